@@ -1,0 +1,407 @@
+Gigue-RMSC interface
+====================
+
+The block has one core clock ``clk`` (1.06 GHz, 943 ps) for the whole datapath and one APB clock
+``pclk`` (200 MHz) for the register bank. The two are asynchronous. Every port is registered
+inside the block next to its pin, so the budgets below count from the flip-flops at the ports.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 6 8 10 54
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Function
+   * - ``clk``
+     - in
+     - 1
+     - 
+     - core clock, 943 ps
+   * - ``rst_n``
+     - in
+     - 1
+     - async
+     - core reset, active low, synchronized inside
+   * - ``pclk``
+     - in
+     - 1
+     - 
+     - APB clock, 5 ns
+   * - ``presetn``
+     - in
+     - 1
+     - async
+     - APB reset, active low, synchronized inside
+   * - ``s_axis_tdata``
+     - in
+     - 32
+     - clk
+     - two raw pixels: bits 9:0 the even column, bits 25:16 the odd column, other bits ignored
+   * - ``s_axis_tvalid``
+     - in
+     - 1
+     - clk
+     - input beat valid
+   * - ``s_axis_tready``
+     - out
+     - 1
+     - clk
+     - input beat accepted when high together with ``s_axis_tvalid``
+   * - ``s_axis_tuser``
+     - in
+     - 1
+     - clk
+     - first beat of a frame
+   * - ``s_axis_tlast``
+     - in
+     - 1
+     - clk
+     - last beat of a line
+   * - ``m_axis_tdata``
+     - out
+     - 32
+     - clk
+     - two Bayer pixels, packed as on the input, other bits zero
+   * - ``m_axis_tvalid``
+     - out
+     - 1
+     - clk
+     - output beat valid
+   * - ``m_axis_tready``
+     - in
+     - 1
+     - clk
+     - output beat taken when high together with ``m_axis_tvalid``
+   * - ``m_axis_tuser``
+     - out
+     - 1
+     - clk
+     - first beat of a frame
+   * - ``m_axis_tlast``
+     - out
+     - 1
+     - clk
+     - last beat of a line
+   * - ``pdaf_valid``
+     - out
+     - 1
+     - clk
+     - phase-detect tap beat, one cycle, never stalled
+   * - ``pdaf_data``
+     - out
+     - 32
+     - clk
+     - phase-detect tap word, see below
+   * - ``apb_psel``, ``apb_penable``, ``apb_pwrite``
+     - in
+     - 1 each
+     - pclk
+     - APB3 control
+   * - ``apb_paddr``
+     - in
+     - 12
+     - pclk
+     - byte address, bits 1:0 ignored
+   * - ``apb_pwdata``
+     - in
+     - 32
+     - pclk
+     - write data
+   * - ``apb_prdata``
+     - out
+     - 32
+     - pclk
+     - read data, zero outside a read's access phase
+   * - ``apb_pready``
+     - out
+     - 1
+     - pclk
+     - access phase ends
+   * - ``apb_pslverr``
+     - out
+     - 1
+     - pclk
+     - access to an unmapped address
+   * - ``irq``
+     - out
+     - 1
+     - pclk
+     - level interrupt, high while an enabled status bit is set
+   * - ``scan_en``
+     - in
+     - 1
+     - 
+     - scan shift enable, also the test enable of every clock gate; held low in function
+   * - ``scan_in``
+     - in
+     - 16
+     - 
+     - scan chain inputs
+   * - ``scan_out``
+     - out
+     - 16
+     - 
+     - scan chain outputs, driven low in the RTL and connected when the chains are stitched
+
+Pixel stream
+------------
+
+A frame is ``HEIGHT`` lines of ``WIDTH`` pixels, sent line by line, two pixels a beat, left to
+right. ``s_axis_tuser`` marks the first beat of the frame and ``s_axis_tlast`` the last beat of
+each line. The stripe's first pixel is column 0 and has the Quad-Bayer phase of the 4x4 period
+at its top-left corner (a green quad at rows 0 and 1, columns 0 and 1), so software cuts stripes
+at multiples of four columns. The output has the same size and the same TUSER and TLAST rules.
+The output's TUSER and TLAST are carried with the data from the input side, so the output
+always has exactly ``HEIGHT`` lines of ``WIDTH / 2`` beats per frame, whatever the input did.
+
+``s_axis_tready`` is low during a core reset, until the first configuration fetch after it has
+completed, while the block holds no output credit, and during the four flush lines at the end
+of a frame (see the specification, section Frame sequence). The block never drops an accepted
+beat, except after a missing frame start as described below. ``m_axis_tready`` can be held low
+for any time. The block then stops taking input once the output buffer's credits are used up.
+
+Framing errors
+~~~~~~~~~~~~~~
+
+The input stage counts beats against ``WIDTH`` and ``HEIGHT`` of the frame being received and
+repairs every framing error so that the frame keeps its size. Each error sets its status bit.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 40 38
+
+   * - Error (status bit)
+     - Seen as
+     - Outcome
+   * - ``sof_missing``
+     - the first beat of a frame arrives without TUSER
+     - beats are accepted and dropped until a beat with TUSER arrives, which starts the frame;
+       the bit is set once for the run of dropped beats
+   * - ``sof_early``
+     - a beat with TUSER arrives before the frame has all its beats
+     - the beat is not accepted yet; the rest of the frame is filled with pixels of value 0,
+       one pair a step, then the beat starts the next frame
+   * - ``eol_early``
+     - TLAST on a beat before the line's last beat
+     - the beat ends its line; the rest of the line is filled with pixels of value 0
+   * - ``eol_missing``
+     - no TLAST on the line's last beat
+     - the beat still ends the line; the next beat is taken as the next line's first
+
+A beat with TUSER and TLAST together is a frame start first. A fill with zero pixels runs
+without input and may take ``WIDTH / 2`` steps a line. A frame start with TUSER that arrives
+while the previous frame is still being filled waits until the fill is done.
+
+Phase-detect tap
+~~~~~~~~~~~~~~~~
+
+When phase-detect correction is enabled (``CTRL.pd_enable``), the corrector emits one tap beat
+for every pixel pair of a frame that holds at least one phase-detect site, in raster order,
+with the pixels' original values. ``pdaf_valid`` is high for one cycle per beat and is never
+stalled. There is at most one beat per cycle.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 85
+
+   * - Bits
+     - Field
+   * - 9:0
+     - original value of the pair's even-column pixel
+   * - 19:10
+     - original value of the pair's odd-column pixel
+   * - 20
+     - the even-column pixel is a site
+   * - 21
+     - the odd-column pixel is a site
+   * - 25:22
+     - tile row of the pair, ``(row + PD_OFFSET.row) mod 16``
+   * - 28:26
+     - pair index within the tile row, ``((column + PD_OFFSET.column) mod 16) / 2``
+   * - 30:29
+     - zero
+   * - 31
+     - first tap beat of the frame
+
+Register map
+------------
+
+Registers are 32 bits wide at word addresses. Fields not listed read as zero and ignore
+writes. The bank answers every access with no wait state, except a write to ``COMMIT`` while a
+configuration fetch is open (see below), and answers with ``apb_pslverr`` high for an address
+that is not in the table. Such an access reads zero and writes nothing.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 16 8 18 48
+
+   * - Address
+     - Register
+     - Access
+     - Reset
+     - Fields
+   * - 0x000
+     - ``ID``
+     - RO
+     - 0x524D0001
+     - block identifier and revision (1 for the base revision)
+   * - 0x004
+     - ``CTRL``
+     - RW
+     - 0
+     - 0: ``pd_enable``
+   * - 0x008
+     - ``WIDTH``
+     - RW
+     - 3072
+     - 11:1: stripe width in pixels (bit 0 reads zero)
+   * - 0x00C
+     - ``HEIGHT``
+     - RW
+     - 2048
+     - 13:1: frame height in lines (bit 0 reads zero)
+   * - 0x010
+     - ``DIR_MARGIN``
+     - RW
+     - 64
+     - 11:0: margin by which a pixel's best direction must win to leave the left neighbour's
+   * - 0x014
+     - ``DIR_CTRL``
+     - RW
+     - 0x410
+     - 7:0: ``vbias``, score penalty per confidence step of the pixel above; 11:8:
+       ``conf_shift``
+   * - 0x018
+     - ``RESTART``
+     - RW
+     - 4
+     - 11:1: the column at which the direction chain restarts (bit 0 reads zero)
+   * - 0x01C
+     - ``PD_OFFSET``
+     - RW
+     - 0
+     - 3:0: row offset into the tile; 11:8: column offset into the tile
+   * - 0x020 to 0x03C
+     - ``PD_TILE0`` to ``PD_TILE7``
+     - RW
+     - 0
+     - ``PD_TILEi`` bits 15:0 are tile row 2i and bits 31:16 tile row 2i+1; bit j of a row
+       marks column j as a site
+   * - 0x040
+     - ``COMMIT``
+     - WO
+     - 
+     - writing 1 to bit 0 commits the configuration registers; reads zero
+   * - 0x044
+     - ``STATUS``
+     - RO
+     - 1
+     - 0: ``fetch_due``, the committed copy has not been fetched by the core yet
+   * - 0x048
+     - ``IRQ_STATUS``
+     - RW1C
+     - 0
+     - 0: ``frame_done``; 1: ``sof_early``; 2: ``sof_missing``; 3: ``eol_early``;
+       4: ``eol_missing``
+   * - 0x04C
+     - ``IRQ_ENABLE``
+     - RW
+     - 0
+     - 4:0: one enable per status bit
+   * - 0x050
+     - ``FCS_THRESH``
+     - reserved
+     - 0
+     - reserved for the final revision; reads zero, writes ignored, no error
+   * - 0x054
+     - ``FCS_CTRL``
+     - reserved
+     - 0
+     - reserved for the final revision; reads zero, writes ignored, no error
+
+``CTRL``, ``WIDTH``, ``HEIGHT``, ``DIR_MARGIN``, ``DIR_CTRL``, ``RESTART``, ``PD_OFFSET`` and
+``PD_TILE0`` to ``PD_TILE7`` are the configuration registers. Reads return what was last
+written. The core uses them only through the committed copy.
+
+The core clamps ``WIDTH`` to the range 64 to 3072 and ``HEIGHT`` to the range 4 to 16382 when
+it takes a frame copy (see the specification, section Configuration). The register still
+reads back the value that was written.
+
+``frame_done`` is set when the last beat of a frame leaves on ``m_axis``. The four error bits are
+set as described under Framing errors. ``irq`` is high while ``IRQ_STATUS & IRQ_ENABLE`` is not
+zero, one ``pclk`` cycle after the status or enable changes.
+
+Where requests meet
+-------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Case
+     - Outcome
+   * - APB write to a configuration register while a fetch is open
+     - the working register is written at once; the fetched data are the committed copy, which
+       the write does not touch
+   * - ``COMMIT`` write while a fetch is open
+     - the bank holds ``apb_pready`` low until the fetch handshake has closed, then copies the
+       working registers and sets ``fetch_due``
+   * - ``COMMIT`` write while the core is in reset
+     - accepted at once; the core fetches after its reset ends in any case
+   * - Two commits before the core fetches
+     - the core fetches once and receives the second
+   * - ``presetn`` while the core waits for a fetch acknowledge
+     - the bank leaves reset with the reset values committed and ``fetch_due`` set, answers the
+       open request with them, and the core fetches again because ``fetch_due`` is set
+   * - ``rst_n`` while a fetch is open
+     - the core drops its request; the bank closes the handshake; after its reset the core waits
+       for the acknowledge to fall before it requests again
+   * - ``presetn`` while an event transfer is open
+     - the bank acknowledges the open transfer without setting any status bit, so those events
+       are lost; later events are delivered
+   * - ``rst_n`` while an event transfer is open
+     - the core drops its request and its pending events; the bank closes the handshake and has
+       set the status bits of that transfer
+   * - Two events of one class before the bank has taken the first
+     - they merge into one status bit; none is lost or cancelled
+   * - APB write of 1 to an ``IRQ_STATUS`` bit in the cycle in which the bank sets the same bit
+     - the bit stays set
+   * - Configuration committed between two frames with no gap
+     - each frame uses exactly the copy that was fetched when its first beat was accepted
+   * - Read and write of one line SRAM in one cycle
+     - cannot happen; the read goes first and the write waits for the next cycle without a
+       read (specification, section Line buffer)
+
+Resets
+------
+
+``rst_n`` and ``presetn`` are asynchronous inputs, each synchronized by two flip-flops of its own
+clock, and act synchronously inside. Each must be held low for at least four cycles of its own
+clock while that clock runs: 4.0 ns for ``rst_n`` and 20 ns for ``presetn``. A reset of one
+domain leaves the other running.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - Reset
+     - Ports during the reset
+     - State after the reset
+   * - ``rst_n`` alone
+     - ``s_axis_tready``, ``m_axis_tvalid`` and ``pdaf_valid`` low from the second ``clk`` edge
+       after ``rst_n`` falls
+     - pipeline empty, output buffer empty, pending events dropped; the core fetches the
+       committed copy and raises ``s_axis_tready`` once it has it; the next input beat must
+       start a frame
+   * - ``presetn`` alone
+     - ``apb_pready`` low and ``irq`` low from the second ``pclk`` edge after ``presetn`` falls
+     - every register at its reset value and committed, ``fetch_due`` set, the core keeps
+       running the frame in flight and fetches the reset values for the next frame
+   * - both
+     - as above
+     - as above; the first frame after both resets uses the reset values

@@ -1,0 +1,557 @@
+Gigue-RMSC specification
+========================
+
+Gigue-RMSC turns a Quad-Bayer raw stream into a Bayer mosaic at full resolution. In the raw
+input each 2x2 quad of pixels has one color. The output has the standard Bayer pattern, in which
+every pixel's color differs from its horizontal and vertical neighbours. The block takes and
+gives two pixels per ``clk`` cycle at 1.06 GHz, in vertical stripes of 64 to 3,072 pixels. It is
+one flat ASAP7 block with an L-shaped outline and nine SRAM macros.
+
+Ports, registers and their timing rules are in the interface document (Gigue-RMSC interface).
+This document gives the function bit for bit, the structure that the RTL follows and the
+budgets that the floorplan and constraints are built on. The Python reference model
+(``model/rmsc_model.py``) follows it exactly, and the testbench compares against it.
+
+Color patterns
+--------------
+
+Rows and columns count from 0 at the first pixel of a frame's stripe. With ``G``, ``R`` and
+``B`` for the three colors, the raw color of pixel (r, c) and its Bayer color are:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - 
+     - raw (quad) color ``Q(r, c)``
+     - Bayer color ``T(r, c)``
+   * - depends on
+     - ``(r / 2) mod 2``, ``(c / 2) mod 2``
+     - ``r mod 2``, ``c mod 2``
+   * - (0, 0)
+     - G
+     - G
+   * - (0, 1)
+     - R
+     - R
+   * - (1, 0)
+     - B
+     - B
+   * - (1, 1)
+     - G
+     - G
+
+So the raw pattern repeats every four rows and columns (``G G R R / G G R R / B B G G /
+B B G G``) and the Bayer pattern every two (``G R / B G``). Six of the sixteen positions of the
+4x4 period already have their Bayer color, and the other ten are rebuilt.
+
+Frame sequence
+--------------
+
+The window former moves in steps. One step shifts two new columns into a window of 9 rows by
+10 columns and, once the window is full, produces one output pair. A line of ``W`` pixels takes
+``W / 2 + 2`` steps: two prefill steps at the line start, which take input and produce nothing,
+``W / 2 - 2`` steps that take input and produce a pair, and two drain steps at the line end,
+which produce a pair from reflected columns and take no input.
+
+While input row ``n`` arrives, the window holds rows ``n - 8`` to ``n`` and produces output row
+``n - 4``. So input rows 0 to 3 of a frame (the prefill lines) produce no output, and after the
+frame's last input row the window former runs four flush lines, rows ``H`` to ``H + 3``, which
+take no input and produce output rows ``H - 4`` to ``H - 1``. Every frame thus gives exactly
+``H`` output lines. The next frame's first beat is accepted after the last flush step.
+
+Every step that produces an output pair takes one credit from the output buffer, drain and
+flush steps included. A step that needs an input pair also needs ``s_axis_tvalid``. A step is
+taken in a cycle only when all that it needs is there, so the pipeline behind the window former
+never stalls and ``m_axis_tready`` reaches no pipeline enable.
+
+Borders
+-------
+
+A row or column outside the frame is a copy of one inside it that has the same colors.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Missing
+     - Copied from
+     - Example
+   * - row ``-k`` (k = 1 to 4)
+     - row ``4 - k``
+     - row -1 from row 3
+   * - row ``H - 1 + k``
+     - row ``H - 5 + k``
+     - row H from row H - 4
+   * - column ``-k``
+     - column ``k + 1``
+     - column -1 from column 2
+   * - column ``W - 1 + k``
+     - column ``W - 2 - k``
+     - column W from column W - 3
+
+Rows repeat with the raw period of four, and columns are mirrored about the centre of the
+first and last quad columns (0.5 and ``W - 1.5``), which also keeps colors. The window reaches
+four rows and four columns beyond a pixel, so every copied row or column lies inside the frame
+when ``H >= 4`` and ``W >= 8``.
+
+``WIDTH`` is even and at least 64, and ``HEIGHT`` is even and at least 4. The core clamps the
+register values into range (interface, Register map). The width bound comes from the line
+buffer (section Line buffer, Narrow stripes). The even height keeps every quad inside the frame,
+which the phase-detect correction relies on.
+
+Line buffer
+-----------
+
+Eight single-port SRAMs of 256 words by 128 bits hold the last eight input rows. A word holds
+twelve 10-bit pixels (bits ``10i+9:10i`` hold pixel ``12w + i`` of word ``w``, bits 127:120 are
+zero), so a macro holds a whole line of up to 3,072 pixels and is addressed once every six
+steps. Rows rotate through the macros: row ``n`` goes to macro ``n mod 8``.
+
+In each line the window reads every macro once per word. The macro that held row ``n - 8`` is
+read for the window and then rewritten with row ``n``, word by word, at the same address. The
+macro holding row ``n - 1`` is read for the window and then rewritten with that row's corrected
+words (write-back). Every macro therefore sees at most one read and one write per word.
+
+Reads are tied to the step that needs them and always win. A finished write word waits in a
+two-entry buffer of its kind (new row, write-back, direction) and goes to its macro in the first
+cycle in which that macro is not read. Two entries are needed because a line whose width is
+not a multiple of 12 ends with a short word that can be finished one step after the full word
+before it. Every macro input comes straight from a flip-flop.
+
+The read data of a macro are valid for one cycle. Each macro has a 120-bit capture register
+beside its pins, loaded in the cycle after the read. A selection beside the macro then sends one
+pair (20 bits) per step through a register stage to the window, so that only eight 20-bit
+streams cross the floorplan from the macro wall to the middle.
+
+Narrow stripes
+~~~~~~~~~~~~~~
+
+A line's first words are read soon after its start, while the previous line's last writes can
+still be in a buffer or in the pipeline. The latest write of a line (the direction word of its
+last pair) leaves the pipeline at most ``D`` cycles after that line's last step, where ``D`` is
+the latency from the window former to the direction write buffer, and the next line reads the
+same word no earlier than ``W / 2 + 2 - A`` steps after the corresponding step of the previous
+line, where ``A`` is the read lookahead. A step takes at least one cycle, so the order is safe
+when ``W / 2 > D + A + 4``. The RTL keeps ``D + A`` at 27 cycles or less, so the minimum width of
+64 keeps every read after the write of the same word, for every gap pattern of the input.
+
+Macro model
+~~~~~~~~~~~
+
+The kit's behavioural model of the SRAMs ORs each write into the stored word. The project's own
+simulation models (``rtl/sim/fakeram_256x128.sv`` and ``rtl/sim/fakeram_256x64.sv``) overwrite the
+word, keep the kit's read timing (data registered at the clock edge with ``ce_in`` high, unknown
+after a cycle with ``ce_in`` low) and start with random contents. They are named as the macro
+models in the sign-off configuration.
+
+Phase-detect correction
+-----------------------
+
+Sites come from a programmed 16 by 16 tile that repeats over the frame: pixel (r, c) is a site
+when bit ``(c + PD_OFFSET.column) mod 16`` of tile row ``(r + PD_OFFSET.row) mod 16`` is set. With
+``CTRL.pd_enable`` low nothing is a site, nothing is corrected and the tap is silent.
+
+The corrector works on row ``n - 1`` while row ``n`` arrives, pair by pair. A site takes the
+weighted mean of its three quad mates, the other pixels of its own quad, which have its color:
+``h`` at (r, c xor 1), ``v`` at (r xor 1, c) and ``d`` at (r xor 1, c xor 1). Mate row
+``r xor 1`` is row ``n`` for an even ``r`` and row ``n - 2`` for an odd one, so the corrector
+needs only the window's three newest rows. A mate that is itself a site is not used.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Mates used
+     - Corrected value
+   * - ``h``, ``v``, ``d``
+     - ``(2h + v + d + 2) >> 2``
+   * - two of them, ``a`` and ``b``
+     - ``(a + b + 1) >> 1``
+   * - one of them
+     - that mate's value
+   * - none
+     - the original value
+
+Because heights and widths are even, every mate lies inside the frame. The correction is written
+back into row ``n - 1``'s macro and seen by every later window. Each pair with at least one site
+gives a tap beat with the original values (interface, Phase-detect tap).
+
+Raw sites in the window
+~~~~~~~~~~~~~~~~~~~~~~~
+
+A window row whose source row is ``n - 1`` or ``n`` has not been corrected yet. The source row is
+the one that a border copy comes from, so at the top of a frame (``n = 4``) window row -1, a copy
+of row 3, is raw too. In a raw window row, before the gradient unit and the interpolator see it,
+each site is replaced by its horizontal mate ``h`` (column ``c xor 1``), and where ``h`` is a site
+as well, by the pixel of the same row four columns towards the window's centre (``c - 4`` for the
+five right-hand columns of the 10-column window, ``c + 4`` for the five left-hand ones), whatever
+that pixel is. Nothing else of the window changes.
+
+The window's row positions that can be raw are the two newest (rows ``n - 1`` and ``n``) and, at
+``n = 4`` only, row -1. On the flush lines the copies come from corrected rows, except row
+``H - 1`` at ``n = H``.
+
+Gradients
+---------
+
+For each pixel of the pair, the gradient unit scores eight directions ``k``, numbered clockwise
+from east with rows counting downwards: 0 east, 1 south-east, 2 south, 3 south-west, 4 west,
+5 north-west, 6 north, 7 north-east. Offsets (dr, dc) are relative to the pixel, and each
+pixel uses the 9x9 neighbourhood centred on itself, taken from the 10-column window.
+
+Direction ``k`` compares pixels that lie four rows or columns apart along ``k``, which always
+have the same raw color. Its vector ``v`` is (0, 4) for east, (4, 4) for south-east and so on.
+Its score is the sum of ``GRAD_TERMS`` absolute differences ``|P(a) - P(a + v)|`` over the first
+``GRAD_TERMS`` anchors ``a`` of its list. East and south-east have these lists:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 45 45
+
+   * - t
+     - east anchor
+     - south-east anchor
+   * - 0
+     - (0, 0)
+     - (0, 0)
+   * - 1
+     - (0, -1)
+     - (-1, -1)
+   * - 2
+     - (-1, 0)
+     - (0, -1)
+   * - 3
+     - (1, 0)
+     - (-1, 0)
+   * - 4
+     - (-1, -1)
+     - (-1, -2)
+   * - 5
+     - (1, -1)
+     - (-2, -1)
+   * - 6
+     - (-2, 0)
+     - (-2, -2)
+   * - 7
+     - (2, 0)
+     - (-3, -3)
+   * - 8
+     - (-2, -1)
+     - (0, -2)
+   * - 9
+     - (2, -1)
+     - (-2, 0)
+
+Direction ``k`` uses the list of east (``k`` even) or south-east (``k`` odd), turned ``k / 2``
+quarter turns clockwise. A quarter turn maps an offset (dr, dc) to (dc, -dr), both for the
+anchors and for ``v``. So the first north anchor after (0, 0) is (1, 0) turned three times, which
+is (0, 1), with ``v`` = (-4, 0). The score has 14 bits.
+
+``GRAD_TERMS`` lies between 6 and 10 and is set to 8 for the base revision (section Size).
+
+Direction choice
+----------------
+
+Scores are first adjusted by the pixel directly above in the previous output row, whose final
+direction ``up_dir`` and confidence ``up_conf`` come from the direction SRAM:
+``adj[k] = score[k] + (k == up_dir ? 0 : up_conf * vbias)``, 15 bits. On the frame's first
+output row ``adj[k] = score[k]``.
+
+From the adjusted scores each pixel has:
+
+- ``best``, the direction with the smallest ``adj``, the lowest index among equals;
+- ``second``, the smallest ``adj`` of the other seven directions;
+- ``conf = min(3, (second - adj[best]) >> conf_shift)``;
+- ``keep``, eight bits, with ``keep[j] = (adj[j] - adj[best] <= DIR_MARGIN)``.
+
+The consistency rule then takes both pixels of the pair in one cycle:
+``d0 = keep0[d_prev] ? d_prev : best0`` and ``d1 = keep1[d0] ? d0 : best1``, and ``d1`` becomes
+``d_prev`` for the next pair. Pixel 0 takes ``d0 = best0`` at column 0 and at column ``RESTART``,
+so the chain restarts at each line start and at the seam of overlapping stripes. Each pixel
+stores its final direction and ``conf`` when that direction is its ``best``, else 0, for the
+row below. The direction SRAM (256 words by 64 bits) holds these twelve 5-bit entries per word
+(bits ``5i+2:5i`` direction, ``5i+4:5i+3`` confidence of pixel ``12w + i``), with one read and
+one write per word and line, as the line SRAMs.
+
+Two stripes that overlap by eight columns give the same output in their kept columns as one
+wider stripe, when the left stripe keeps its columns up to four before its right edge, the
+right stripe restarts at its column 4 (``RESTART`` = 4), and no phase-detect site lies in the
+eight overlapping columns and the four on each side of them.
+
+Interpolation
+-------------
+
+A pixel whose raw color ``Q`` equals its Bayer color ``T`` leaves unchanged (after correction).
+Every other pixel takes the candidate of its final direction. Candidates come from the sector
+of each direction: the offsets of the 9x9 neighbourhood, centre excluded, whose angle to the
+direction's vector ``u`` (east (0, 1), south-east (1, 1) and so on) is at most 45 degrees. The
+sector is ordered by distance, then by the distance from the direction's axis, then with the
+offset whose cross product ``dr * u.c - dc * u.r`` is positive first. For each direction:
+
+- ``S`` is the first pixel of the sector whose raw color is ``T``, the same-color estimate;
+- ``H`` is the first pixel of the sector whose raw color is ``Q``, the pixel's own color;
+- the candidate is ``S`` when ``T`` is green, and otherwise
+  ``clamp(S + ((P - H) >>> 1), 0, 1023)``, where ``P`` is the pixel's own value and ``>>>``
+  shifts a signed 11-bit difference right with its sign.
+
+The second form is the color-difference estimate: the target color follows the local gradient
+of the pixel's own color along the direction. For a green pixel that becomes a red or blue one,
+the guidance is green. Every sector holds a pixel of every color, and the first match is never
+further than the eleventh entry. The colors follow the row and column phase of the position,
+border copies included, and depend on ``(r mod 4, c mod 4)`` alone, so for each pixel of the pair
+``S`` and ``H`` select one of eight window positions per direction.
+
+Output
+------
+
+Output pairs leave in raster order, with TUSER on the first pair of the frame and TLAST on the
+last pair of each line. The output buffer holds at least as many pairs as can be in flight
+between the window former and the buffer plus the credit return delay, so no pair is ever lost
+and the window former never waits for ``m_axis_tready`` while a credit is free.
+
+Configuration
+-------------
+
+The register bank keeps working registers, which APB writes, and a committed copy, which a
+write of ``COMMIT`` loads from them. The core fetches the committed copy through a four-phase
+handshake: after each release of ``rst_n``, and whenever ``fetch_due`` is seen set. The bank
+clears ``fetch_due`` when it acknowledges, and keeps the committed copy unchanged while its
+acknowledge is high. A ``COMMIT`` write in that time waits with ``apb_pready`` low.
+
+The core holds three copies in the ``clk`` domain:
+
+- the fetched copy, loaded when the acknowledge is seen;
+- the frame copy, loaded from the fetched copy (with ``WIDTH`` and ``HEIGHT`` clamped) when the
+  window former accepts a frame's first beat; the input stage, line buffer, window former and
+  corrector use it;
+- the direction unit's copy (``DIR_MARGIN``, ``DIR_CTRL``, ``RESTART``), loaded from the frame
+  copy when the frame's first output pair reaches the direction unit.
+
+So a commit takes effect at the first frame whose first beat is accepted after the fetch, and
+every unit of a frame uses that frame's copy, even with frames back to back.
+
+Events
+------
+
+The core keeps a sticky pending bit per event class (``frame_done`` and the four framing errors).
+When any bit is pending and no transfer is open, it moves the bits into a held word, clears them
+and raises a request. The bank ORs the word into ``IRQ_STATUS`` when it sees the request and
+acknowledges. Events that happen meanwhile collect in the pending bits for the next transfer.
+
+Each side, after its own reset, treats a handshake that it finds open as void. The core waits
+until it sees the acknowledge low before it requests again. The bank acknowledges an event
+request that it finds high without setting status bits, and serves a fetch request that it
+finds high as a new one. A reset can therefore lose the events of one open transfer, and never
+creates an event or blocks a later one.
+
+Resets
+------
+
+Each reset pin passes through two flip-flops of its own clock. Every other flip-flop has a
+synchronous reset or none (datapath registers behind a valid bit), because the kit's scan
+flip-flops have no asynchronous reset. The minimum length is four cycles of the reset's own clock:
+two for the synchronizer, whose first stage can miss an edge that comes with the reset's fall,
+and one for the internal reset to clear every valid bit, handshake flag and counter, plus one of
+margin. Nothing else needs the reset held: the other domain's side of each handshake closes by
+itself (section Events). While a domain's internal reset is high none of its ports accepts a
+transfer (interface, Resets).
+
+Clocks and timing budgets
+-------------------------
+
+All timing is at SS, 0.63 V, 100 C with 5% on-chip variation on cells and nets, 10% on the
+SRAMs, which have a typical view only, and hold is checked at FF as well.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Item
+     - ``func``
+     - ``shift``
+   * - ``clk`` period, setup and hold uncertainty
+     - 943 ps, 30 ps, 8 ps
+     - 10 ns, 30 ps, 8 ps
+   * - ``pclk`` period, setup and hold uncertainty
+     - 5 ns, 150 ps, 8 ps
+     - 10 ns, 150 ps, 8 ps
+   * - input delay ``s_axis_*``, ``m_axis_tready``, ``apb_*``
+     - 380 ps, 470 ps, 2.25 ns
+     - 
+   * - output delay ``s_axis_tready``, ``m_axis_*``, ``pdaf_*``, ``apb_*`` and ``irq``
+     - 380 ps, 470 ps, 330 ps, 2.25 ns
+     - 
+   * - port driver and load
+     - ``BUFx4_ASAP7_75t_L``, 5 fF
+     - same
+
+Port delays count from the mean clock arrival at the registers, so the tree's insertion delay
+does not enter them, and the registers at the ports must stay within the sign-off window of
+that mean.
+
+The logic budget of a ``clk`` stage is what remains of 943 ps after 30 ps of uncertainty, about
+45 ps of flip-flop clock-to-output, 25 ps of setup, 5% OCV on the launch and capture tree
+(about 30 ps at 300 ps of insertion) and about 30 ps of skew: about 780 ps, of which we plan
+700 ps to leave room for wires. An input pin has ``943 - 380 - 30`` = 533 ps to its register, and
+an output register has ``943 - 470 - 30`` = 443 ps to the pin; both are single wires with a
+buffer.
+
+The SRAM's typical figures scaled by the library's SS to TT ratio (about 1.45) give about
+310 ps of access and 70 ps of setup. The read path is the access plus a short wire to the
+capture register, and the wire from the capture register to the window gets a cycle of its own.
+These SRAM figures are estimates. The SRAM clock pins are clocked early by a stated amount at
+FF, so that macro input hold is met by skew instead of hold buffers, and register-to-SRAM setup
+pays for it.
+
+Crossings
+~~~~~~~~~
+
+Only these signals cross between ``clk`` and ``pclk``, and each goes through two flip-flops
+(``rmsc_sync``) or is held stable by a handshake whose control goes through them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 50
+
+   * - Signal
+     - Direction
+     - Scheme
+   * - fetch request, event request
+     - clk to pclk
+     - two-stage synchronizer
+   * - fetch acknowledge, event acknowledge, ``fetch_due``
+     - pclk to clk
+     - two-stage synchronizer
+   * - committed copy
+     - pclk to clk
+     - held while the acknowledge is high, captured when the synchronized acknowledge rises
+   * - event word
+     - clk to pclk
+     - held while the request is high, captured when the synchronized request is seen
+   * - ``rst_n``, ``presetn``
+     - pin to own clock
+     - two-stage synchronizer
+
+Scan and clock gating
+---------------------
+
+Every flip-flop is a scan flip-flop. In ``shift`` mode ``scan_en`` is high and both clocks run at
+100 MHz. The 16 chains stay within one clock domain, are stitched by placement, and never end on
+a synchronizer's first stage. Clock gates are the kit's ``ICG`` cells behind ``rmsc_clock_gate``,
+with the test enable on ``scan_en``. They gate the capture registers, the write staging and the
+pipeline stages by their valid bits.
+
+Size
+----
+
+The first estimate by unit is 4,500 cells for the line buffer, 2,500 for the window former,
+3,000 for the corrector, 12,000 for the gradient unit with ``GRAD_TERMS`` = 8, 2,500 for the
+direction choice, 10,000 for the interpolator and its alignment registers, 2,500 for the input
+and output stages and 3,000 for the register bank and crossings: about 40,000 synthesized cells,
+and 47,000 placed with the tree and repair buffers. Each gradient term is worth about 1,200
+cells. ``GRAD_TERMS`` is set from the first placement so that the placed count (standard cells
+without taps, fill or decap) comes nearest to 47,000. The measured counts are in the run table.
+
+Utilization is the placed cell area over the core less the macro footprints. The eight line
+SRAMs are 16.72 um by 84 um (1,404 um2) and the direction SRAM 16.72 um by 42 um (702 um2), so
+the macros take 11,937 um2. At 44% with about 6,000 um2 of cells the free area is about
+13,600 um2 and the core about 25,600 um2. An L of 168 um by 176 um less a notch of 56 um by 70 um
+(a third of the width and 40% of the height) gives 25,648 um2. These figures are recomputed from
+the first placement and frozen at RTL freeze.
+
+Floorplan
+---------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Region
+     - Contents
+   * - West wall, x from 0 to 83 um
+     - the eight line SRAMs in four columns of two, N and FN, with 8 um pin channels between
+       the first and second and between the third and fourth columns; the two middle columns
+       stand back to back; the channels hold the capture registers, selection and write buffers
+   * - Gap through the wall at mid-height, 8 um
+     - the pixel input pins and their wires only
+   * - Middle, east of the wall and south of the notch
+     - input stage at the south-west corner, window former at the west side, gradient and
+       interpolation datapaths around it, direction choice between them, output stage at the
+       south edge
+   * - North strip, between the wall and the notch
+     - register bank and crossings; the direction SRAM in its north-east corner, pins facing west
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Edge
+     - Pins
+   * - West, in the gap through the wall
+     - ``s_axis_*``
+   * - South, under the middle
+     - ``m_axis_*``, ``clk``, ``rst_n``
+   * - North, west of the notch
+     - ``apb_*``, ``pclk``, ``presetn``, ``irq``
+   * - Notch inner edges
+     - ``pdaf_*``
+   * - East, below the notch
+     - ``scan_*``
+
+The middle holds about four fifths of the standard cells in less than two thirds of the free
+area and congests first. It is planned at about 52% and held to a density budget by the
+project's floorplan check. The power grid has M1 and M2 rails, an M5 and M6 mesh, and upper
+straps with the block's supply pins on M8. Signals route on M1 to M7.
+
+Throughput
+----------
+
+The workload figure is the number of output pixels of a frame of 3,072-pixel lines divided by
+the cycles from its first to its last output beat, with the input always valid and the output
+always ready. A line takes ``W / 2 + 2`` steps, so the figure is ``3072 / 1538`` = 1.997 within a
+frame, against a goal of at least 1.99. It covers 50-megapixel capture at 30 frames per second
+with stripe overlap and blanking: 1.5 Gpixel/s against 2.1 Gpixel/s available.
+
+Internal interfaces
+-------------------
+
+These signals join the units and are named as here in the RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 12 60
+
+   * - Signal
+     - Width
+     - Meaning
+   * - ``win_valid``
+     - 1
+     - a window with an output pair, one cycle per producing step
+   * - ``win_pixels``
+     - 900
+     - ``win_pixels[10*(10*i+j) +: 10]`` is window row ``i`` (0 oldest, 4 centre, 8 newest) and
+       column ``j`` (0 to 9; pixel 0 of the pair is at column 4, pixel 1 at column 5), raw
+       sites already replaced
+   * - ``win_row``
+     - 14
+     - output row of the pair
+   * - ``win_col``
+     - 12
+     - column of pixel 0 (even)
+   * - ``win_sof``, ``win_eol``, ``win_eof``
+     - 1 each
+     - first pair of the frame, last pair of a line, last pair of the frame
+   * - ``win_cfg_dir``
+     - 24
+     - frame copy's ``DIR_MARGIN`` (11:0), ``vbias`` (19:12), ``conf_shift`` (23:20), for the
+       direction unit to load at ``win_sof``
+   * - ``win_restart``
+     - 12
+     - frame copy's ``RESTART``
+   * - ``out_valid``, ``out_data``, ``out_sof``, ``out_eol``
+     - 1, 20, 1, 1
+     - output pair from the interpolator to the output stage, ``out_data`` = pixel 1, pixel 0
+   * - ``credit_return``
+     - 1
+     - one pulse per pair that leaves the output buffer

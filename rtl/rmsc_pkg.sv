@@ -1,0 +1,36 @@
+// Shared sizes and the configuration bus
+package rmsc_pkg;
+
+  localparam int PIXEL_BITS = 10;
+  localparam int MAX_WIDTH = 3072;
+  localparam int MIN_WIDTH = 64;
+  localparam int MIN_HEIGHT = 4;
+  localparam int MAX_HEIGHT = 16382;
+
+  // output buffer entries, and so the credits that the window former starts with
+  localparam int OUT_FIFO_DEPTH = 32;
+
+  // event bits, in IRQ_STATUS order
+  localparam int EV_FRAME_DONE = 0;
+  localparam int EV_SOF_EARLY = 1;
+  localparam int EV_SOF_MISSING = 2;
+  localparam int EV_EOL_EARLY = 3;
+  localparam int EV_EOL_MISSING = 4;
+  localparam int EVENTS = 5;
+
+  typedef struct packed {
+    logic [255:0] pd_tile;      // bit 16*row + column
+    logic [3:0]   pd_col_off;
+    logic [3:0]   pd_row_off;
+    logic [11:0]  restart;
+    logic [3:0]   conf_shift;
+    logic [7:0]   vbias;
+    logic [11:0]  dir_margin;
+    logic [13:0]  height;
+    logic [11:0]  width;
+    logic         pd_enable;
+  } rmsc_cfg_t;
+
+  localparam int CFG_BITS = $bits(rmsc_cfg_t);
+
+endpackage
