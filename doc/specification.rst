@@ -140,7 +140,7 @@ Macro model
 ~~~~~~~~~~~
 
 The kit's behavioural model of the SRAMs ORs each write into the stored word. The project's own
-simulation models (``rtl/sim/fakeram_256x128.sv`` and ``rtl/sim/fakeram_256x64.sv``) overwrite the
+simulation models (``rtl/models/fakeram_256x128.sv`` and ``rtl/models/fakeram_256x64.sv``) overwrite the
 word, keep the kit's read timing (data registered at the clock edge with ``ce_in`` high, unknown
 after a cycle with ``ce_in`` low) and start with random contents. They are named as the macro
 models in the sign-off configuration.
@@ -187,6 +187,9 @@ each site is replaced by its horizontal mate ``h`` (column ``c xor 1``), and whe
 as well, by the pixel of the same row four columns towards the window's centre (``c - 4`` for the
 five right-hand columns of the 10-column window, ``c + 4`` for the five left-hand ones), whatever
 that pixel is. Nothing else of the window changes.
+
+A border copy carries the site mark of its source pixel, as it carries its value, so a copied
+column is looked up in the tile at its source column.
 
 The window's row positions that can be raw are the two newest (rows ``n - 1`` and ``n``) and, at
 ``n = 4`` only, row -1. On the flush lines the copies come from corrected rows, except row
@@ -245,8 +248,8 @@ Its score is the sum of ``GRAD_TERMS`` absolute differences ``|P(a) - P(a + v)|`
 
 Direction ``k`` uses the list of east (``k`` even) or south-east (``k`` odd), turned ``k / 2``
 quarter turns clockwise. A quarter turn maps an offset (dr, dc) to (dc, -dr), both for the
-anchors and for ``v``. So the first north anchor after (0, 0) is (1, 0) turned three times, which
-is (0, 1), with ``v`` = (-4, 0). The score has 14 bits.
+anchors and for ``v``. So the second north anchor is the east anchor (0, -1) turned three times,
+which is (1, 0), with ``v`` = (-4, 0). The score has 14 bits.
 
 ``GRAD_TERMS`` lies between 6 and 10 and is set to 8 for the base revision (section Size).
 
@@ -276,8 +279,9 @@ one write per word and line, as the line SRAMs.
 
 Two stripes that overlap by eight columns give the same output in their kept columns as one
 wider stripe, when the left stripe keeps its columns up to four before its right edge, the
-right stripe restarts at its column 4 (``RESTART`` = 4), and no phase-detect site lies in the
-eight overlapping columns and the four on each side of them.
+right stripe restarts at its column 4 (``RESTART`` = 4), and the right stripe's
+``PD_OFFSET.column`` is its first column's image column modulo 16, so that both stripes see the
+same sites.
 
 Interpolation
 -------------
@@ -549,9 +553,10 @@ These signals join the units and are named as here in the RTL.
    * - ``win_restart``
      - 12
      - frame copy's ``RESTART``
-   * - ``out_valid``, ``out_data``, ``out_sof``, ``out_eol``
-     - 1, 20, 1, 1
-     - output pair from the interpolator to the output stage, ``out_data`` = pixel 1, pixel 0
+   * - ``out_valid``, ``out_data``, ``out_sof``, ``out_eol``, ``out_eof``
+     - 1, 20, 1, 1, 1
+     - output pair from the interpolator to the output stage, ``out_data`` = pixel 1, pixel 0;
+       the flags as on the window bus
    * - ``credit_return``
      - 1
      - one pulse per pair that leaves the output buffer

@@ -1,0 +1,222 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before design work started, and again after
+the specification changed it. Each row gives the failing case that a review showed, its
+severity, the fix now in the specification (or the reason for none) and the bench run or flow
+run that covers it. Bench runs are named by their ``+test`` plusarg. The status column says
+whether that cover has been run on the integrated design, and with what result.
+
+Plan review
+-----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 15 12
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - O1
+     - With a cycle-counted slot schedule, a 2-cycle input gap puts a read and a write-back of
+       one single-port macro on the same edge, and at a line end the last corrected word meets
+       the next line's first write.
+     - serious
+     - The schedule counts window steps. Reads always win, and each finished write word waits
+       in a two-entry buffer until the first cycle in which its macro is not read.
+     - ``gaps``; line-buffer unit bench assertion (no read and write in one cycle)
+     - open
+   * - O2
+     - Credits taken per input pair lose the two drain pairs at a line end when only one
+       output entry is free, and never return after the prefill rows.
+     - serious
+     - One credit per step that produces an output pair, drain and flush steps included, none
+       for prefill; ``s_axis_tready`` follows the window former.
+     - ``gaps``, ``workload``
+     - open
+   * - O3
+     - Row ``n`` is raw across the whole window and row ``n - 1`` at and right of the centre,
+       so output rows next to phase-detect rows see raw sites.
+     - minor
+     - Every site on a window row whose source row is ``n - 1`` or ``n`` is replaced by its
+       horizontal mate (or the pixel four columns towards the centre) before the gradients
+       and the interpolator.
+     - ``pdsites``
+     - open
+   * - O4
+     - A plain mirror at the top border puts a row of the wrong color at row -1.
+     - minor
+     - Rows outside the frame are copied with the raw period of four; columns are mirrored
+       about the centre of the first and last quad column.
+     - ``borders``
+     - open
+   * - O5
+     - Output row 0 takes the previous frame's directions, a line's first pixel the previous
+       line's last direction, and two stripes disagree at their seam.
+     - minor
+     - No previous-row term on row 0; the chain restarts at column 0 and at ``RESTART``.
+     - ``start_stripes``
+     - open
+   * - O6
+     - Four border cycles per line give 1.9935 pixels per cycle, below two.
+     - minor
+     - The figure is defined over a frame's output beats with a goal of 1.99; two prefill and
+       two drain steps per line give 1.997.
+     - ``workload``
+     - open
+   * - L1
+     - The kit's macro model ORs every write into the stored word, so rotated rows and
+       write-backs are corrupted in simulation.
+     - serious
+     - The project's own models of both macros overwrite and keep the kit's read timing; they
+       are named as the macro models in the sign-off configuration.
+     - every bench run; gate-level runs in the first full sign-off
+     - open
+   * - L2
+     - Plain reflection makes same-color differences cross-color on the first and last four
+       rows.
+     - serious
+     - As O4.
+     - ``borders``
+     - open
+   * - L3
+     - One configuration snapshot cannot serve a pipeline that holds parts of two frames.
+     - serious
+     - A frame copy is taken when a frame's first beat is accepted, and the direction unit
+       takes its own copy when that frame's first output pair reaches it.
+     - ``config``
+     - open
+   * - L4
+     - Event toggles invent an event after a reset of one side and cancel in bursts.
+     - serious
+     - Sticky pending bits in the ``clk`` domain sent with a four-phase handshake; each side
+       voids an open handshake after its own reset.
+     - ``reset_core``, ``reset_apb``, ``framing``
+     - open
+   * - L5
+     - The configuration handshake does not survive a reset of either side, and a commit
+       during a core reset holds the source registers without bound.
+     - serious
+     - A committed copy in the ``pclk`` domain, fetched by the core after every reset release
+       and whenever ``fetch_due`` is set; ``s_axis_tready`` stays low until the first fetch
+       completes.
+     - ``reset_core``, ``reset_apb``, ``config``
+     - open
+   * - L6
+     - On the final revision, a base driver leaves the false-color threshold at zero, which
+       pulls nearly every pixel to its quad average.
+     - minor
+     - The base revision reserves the two addresses (read zero, no error). The final
+       revision's reset values must give a defined image under a base driver.
+     - the final revision's bench (not built yet)
+     - not built yet
+   * - L7
+     - A frame shorter than the window's reach makes rows from the previous frame.
+     - minor
+     - ``HEIGHT`` is clamped to at least 4 and an early frame start fills the rest of the frame
+       with zero pixels, so every frame reaching the window former has its programmed height.
+     - ``framing``
+     - open
+   * - B1
+     - The size and the utilization were counted on different netlists.
+     - serious
+     - Both use placed standard cells without taps, fill or decap, measured at the first
+       placement; ``GRAD_TERMS`` is set from that count.
+     - first placement run
+     - open
+   * - B2
+     - The middle region is far denser than the 44% average.
+     - serious
+     - The middle macro columns stand back to back with 8 um pin channels, the direction SRAM
+       sits in the north strip, and each region has a density budget held by the floorplan
+       check.
+     - floorplan check; first placement's density map
+     - open
+   * - B3
+     - (rejected) The output budget would have to absorb the clock tree's insertion delay.
+     - none
+     - Port budgets count from the mean clock arrival at the registers, so insertion delay does
+       not enter them.
+     - port-register skew in the first full sign-off
+     - not run yet
+   * - B4
+     - The early SRAM clock was argued backwards.
+     - minor
+     - The skew is stated at FF, where hold is checked; every macro input comes from a flip-flop.
+     - hold at the macro pins in the first full sign-off
+     - not run yet
+   * - B5
+     - A 10% derate understates the SRAMs at SS by about 45%.
+     - minor
+     - Budgets use the typical figures scaled by 1.45 (310 ps access, 70 ps setup), marked as
+       estimates.
+     - SRAM path slack at the first placement
+     - open
+   * - B6
+     - The 8 um gap through the wall holds only 14 rows after halos.
+     - minor
+     - The gap carries the input pins and their wires only; the input stage sits in the
+       middle's south-west corner.
+     - floorplan check (no cells in the gap)
+     - open
+
+Second review of the plan
+-------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 15 12
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - R1
+     - ``presetn`` pulsed while the core waits for a fetch acknowledge: the bank voids the open
+       request and the core waits for ever with ``s_axis_tready`` low. An event request left
+       open across ``presetn`` blocks later interrupts the same way.
+     - serious
+     - After its reset the bank serves a fetch request that it finds high as a new one, and
+       acknowledges an open event request without setting status.
+     - ``reset_apb``
+     - open
+   * - R2
+     - A commit during a frame's first lines reaches the later units when the frame-start flag
+       arrives, so one frame is corrected with one configuration and interpolated with another.
+     - serious
+     - The frame copy is loaded when the frame's first beat is accepted and changes only at the
+       next frame's first beat; later units load from it.
+     - ``config``
+     - open
+   * - R3
+     - On a 3,062-pixel stripe the short last word is finished one step after the full word
+       before it and overwrites it in a one-entry buffer.
+     - serious
+     - Two-entry write buffers for each kind of write.
+     - ``gaps`` (width 100, sites in the last word)
+     - open
+   * - R4
+     - Output row 0 sees row 3, copied to row -1, as corrected although it is row ``n - 1``.
+     - minor
+     - Raw-site replacement is decided by the source row of each window row.
+     - ``pdsites`` (site at row 3, column 8)
+     - open
+   * - R5
+     - Correcting row 0 would need row -1, a copy of row 3, which has not arrived.
+     - minor
+     - The corrector uses only the three quad mates of a site, which lie in rows ``r xor 1``,
+       always inside a frame of even height.
+     - ``pdsites``
+     - open
+   * - R6
+     - On a 16-pixel stripe the next line reads word 0 before its correction is written back.
+     - serious
+     - Stripes are at least 64 pixels wide (``WIDTH`` is clamped); the specification derives
+       the bound from the pipeline latencies (``D + A <= 27``).
+     - ``narrow``; line-buffer unit bench assertion (read after write of each word)
+     - open
