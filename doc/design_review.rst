@@ -220,3 +220,132 @@ Second review of the plan
        the bound from the pipeline latencies (``D + A <= 27``).
      - ``narrow``; line-buffer unit bench assertion (read after write of each word)
      - open
+
+Review of the specification's changes
+-------------------------------------
+
+The specification changed the plan (minimum stripe width, two-entry write buffers, three
+configuration copies, quad-mate correction, raw-site replacement, the handshakes after a reset,
+the datapath function, framing repair and reset lengths). A review of the changed documents
+against the requirements found the cases below. The documents were fixed as the table says.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 15 12
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - C1
+     - ``rst_n`` falls 0.3 ns after an edge: the internal reset is high from the second edge,
+       but the registered ``s_axis_tready`` is still high then, so a beat is taken on the edge
+       at which the input stage resets and is lost. The same holds for ``m_axis_tvalid``,
+       ``pdaf_valid`` and ``apb_pready``.
+     - serious
+     - The handshake outputs are gated by the synchronized reset, so they are low in the cycle
+       at whose end the logic resets.
+     - ``reset_core``, ``reset_apb``; bench assertion (no handshake while the reset is on)
+     - open
+   * - C2
+     - An APB setup phase sampled during ``presetn`` and an access phase after it: a
+       registered ``apb_pready`` never rises and the bus hangs.
+     - serious
+     - An access phase found without ``apb_pready`` completes one cycle later and is performed.
+     - ``reset_apb`` (access in the first cycles after the reset)
+     - open
+   * - C3
+     - ``rst_n`` during an event transfer: the request can be too short for the bank to see,
+       so the documented outcome (status set) does not always hold.
+     - minor
+     - The interface now states that the transfer's events are all set or all lost.
+     - ``reset_core`` (sweep over the transfer)
+     - open
+   * - C4
+     - A ``COMMIT`` during a core reset still waits while an acknowledge is high, against
+       "accepted at once".
+     - minor
+     - The rule is stated in terms of the bank's acknowledge only.
+     - ``config``, ``reset_core``
+     - open
+   * - C5
+     - The interface promised a second fetch after ``presetn`` during an open fetch, while the
+       specification clears ``fetch_due`` at the acknowledge.
+     - minor
+     - One behaviour: the open request is served as a new fetch with the reset values, which
+       clears ``fetch_due``.
+     - ``reset_apb``
+     - open
+   * - C6
+     - ``presetn`` released inside the flush lines: the next frame's first beat is accepted
+       before the fetch, with the old copy.
+     - minor
+     - The interface states that the reset values apply from the first frame whose first beat
+       is accepted after the fetch.
+     - ``reset_apb``
+     - open
+   * - C7
+     - With a registered ``s_axis_tready`` an early frame-start beat is accepted, against "not
+       accepted yet"; zero fills were missing from the list of times when ready is low.
+     - minor
+     - The input stage takes and holds the beat; zero fills and the held beat keep ready low.
+     - ``framing``
+     - open
+   * - C8
+     - Whether a border copy of a site is a site was undefined, so the model and the RTL could
+       differ at row -1 and in mirrored columns.
+     - minor
+     - A copy carries its source's site mark; mates and the four-column fallback are window
+       positions.
+     - ``pdsites``, ``borders``
+     - open
+   * - C9
+     - The stripe-seam claim fails against a wide stripe that restarts only at its own
+       ``RESTART``.
+     - minor
+     - The claim is stated against a wide stripe that restarts at the same image columns.
+     - ``start_stripes``
+     - open
+   * - C10
+     - The stage budget left out the data path's 5% derate (about 44 ps of wire left at 700 ps
+       of logic).
+     - minor
+     - Plan 650 ps of logic per stage.
+     - first placement's setup slack
+     - open
+   * - C11
+     - The SRAM clock advance had no figure, so neither macro hold nor register-to-SRAM setup
+       had a target.
+     - minor
+     - 30 ps at FF, about 50 ps at SS.
+     - clock tree and hold at the macro pins in the first full pass
+     - not run yet
+   * - C12
+     - A purely registered ``m_axis_tready`` repeats a beat after each transfer.
+     - minor
+     - The pin drives the output register's load enable and the buffer's read, with a
+       443 ps budget stated in the specification.
+     - ``gaps`` (random backpressure, loss and duplicate check); port timing at placement
+     - open
+   * - C13
+     - A ``COMMIT`` on the edge where the acknowledge rises changes the committed copy about
+       1.9 ns before the core captures it, with no bound on that path.
+     - minor
+     - The acknowledge never rises on an edge that changes the copy, and both held words carry
+       a bound of one ``pclk`` period.
+     - ``config``; the crossings check
+     - open
+   * - C14
+     - Reads meeting a status update had no stated outcome.
+     - minor
+     - A read returns the value from before the edge that ends it.
+     - ``config``
+     - open
+   * - C15
+     - The final revision's density in the middle was not planned (about 59% there).
+     - minor
+     - The specification states 59% for the final revision's middle.
+     - the final revision's floorplan check (not built yet)
+     - not built yet

@@ -160,8 +160,9 @@ The output's TUSER and TLAST are carried with the data from the input side, so t
 always has exactly ``HEIGHT`` lines of ``WIDTH / 2`` beats per frame, whatever the input did.
 
 ``s_axis_tready`` is low during a core reset, until the first configuration fetch after it has
-completed, while the block holds no output credit, and during the four flush lines at the end
-of a frame (see the specification, section Frame sequence). The block never drops an accepted
+completed, while the block holds no output credit, during a zero fill (Framing errors), while
+an accepted frame-start beat waits, and during the four flush lines at the end of a frame (see
+the specification, section Frame sequence). The block never drops an accepted
 beat, except after a missing frame start as described below. ``m_axis_tready`` can be held low
 for any time. The block then stops taking input once the output buffer's credits are used up.
 
@@ -184,8 +185,8 @@ repairs every framing error so that the frame keeps its size. Each error sets it
        the bit is set once for the run of dropped beats
    * - ``sof_early``
      - a beat with TUSER arrives before the frame has all its beats
-     - the beat is not accepted yet; the rest of the frame is filled with pixels of value 0,
-       one pair a step, then the beat starts the next frame
+     - the input stage takes the beat and holds it; the rest of the frame is filled with
+       pixels of value 0, one pair a step, then the held beat starts the next frame
    * - ``eol_early``
      - TLAST on a beat before the line's last beat
      - the beat ends its line; the rest of the line is filled with pixels of value 0
@@ -332,7 +333,9 @@ The core clamps ``WIDTH`` to the range 64 to 3072 and ``HEIGHT`` to the range 4 
 it takes a frame copy (see the specification, section Configuration). The register still
 reads back the value that was written.
 
-``frame_done`` is set when the last beat of a frame leaves on ``m_axis``. The four error bits are
+``frame_done`` is set when the last beat of a frame leaves on ``m_axis``. A read returns the
+register's value from before the clock edge that ends the access, also when a status bit or
+``fetch_due`` changes on that edge. The four error bits are
 set as described under Framing errors. ``irq`` is high while ``IRQ_STATUS & IRQ_ENABLE`` is not
 zero, one ``pclk`` cycle after the status or enable changes.
 
@@ -348,16 +351,20 @@ Where requests meet
    * - APB write to a configuration register while a fetch is open
      - the working register is written at once; the fetched data are the committed copy, which
        the write does not touch
-   * - ``COMMIT`` write while a fetch is open
-     - the bank holds ``apb_pready`` low until the fetch handshake has closed, then copies the
-       working registers and sets ``fetch_due``
+   * - ``COMMIT`` write while the bank's fetch acknowledge is high
+     - the bank holds ``apb_pready`` low until its acknowledge has fallen, then copies the
+       working registers and sets ``fetch_due``; the acknowledge never rises on the edge on
+       which the committed copy changes, so the copy is stable for at least one ``pclk`` cycle
+       before and during every acknowledge
    * - ``COMMIT`` write while the core is in reset
-     - accepted at once; the core fetches after its reset ends in any case
+     - completes as any other ``COMMIT`` (it waits only while the acknowledge is high); the core
+       fetches after its reset ends in any case
    * - Two commits before the core fetches
      - the core fetches once and receives the second
    * - ``presetn`` while the core waits for a fetch acknowledge
-     - the bank leaves reset with the reset values committed and ``fetch_due`` set, answers the
-       open request with them, and the core fetches again because ``fetch_due`` is set
+     - the bank leaves reset with the reset values committed and ``fetch_due`` set, and answers
+       the open request with them as a new fetch, which clears ``fetch_due``; the core so
+       receives the reset values and does not fetch again
    * - ``rst_n`` while a fetch is open
      - the core drops its request; the bank closes the handshake; after its reset the core waits
        for the acknowledge to fall before it requests again
@@ -365,12 +372,16 @@ Where requests meet
      - the bank acknowledges the open transfer without setting any status bit, so those events
        are lost; later events are delivered
    * - ``rst_n`` while an event transfer is open
-     - the core drops its request and its pending events; the bank closes the handshake and has
-       set the status bits of that transfer
+     - the core drops its request and its pending events; the bank closes the handshake; the
+       events of that transfer are either all set in ``IRQ_STATUS`` or all lost, depending on
+       whether the bank saw the request before it fell
    * - Two events of one class before the bank has taken the first
      - they merge into one status bit; none is lost or cancelled
    * - APB write of 1 to an ``IRQ_STATUS`` bit in the cycle in which the bank sets the same bit
      - the bit stays set
+   * - APB access whose setup phase falls in the bank's reset and whose access phase comes after
+     - the access is performed and completes with one wait state: ``apb_pready`` rises in the
+       cycle after the bank finds an access phase without it
    * - Configuration committed between two frames with no gap
      - each frame uses exactly the copy that was fetched when its first beat was accepted
    * - Read and write of one line SRAM in one cycle
@@ -383,7 +394,10 @@ Resets
 ``rst_n`` and ``presetn`` are asynchronous inputs, each synchronized by two flip-flops of its own
 clock, and act synchronously inside. Each must be held low for at least four cycles of its own
 clock while that clock runs: 4.0 ns for ``rst_n`` and 20 ns for ``presetn``. A reset of one
-domain leaves the other running.
+domain leaves the other running. The handshake outputs (``s_axis_tready``, ``m_axis_tvalid``,
+``pdaf_valid``, ``apb_pready``) are forced low by the synchronized reset in the same cycle in
+which it reaches the logic behind them, so no transfer completes on the edge at which that
+logic takes its reset.
 
 .. list-table::
    :header-rows: 1
@@ -394,14 +408,16 @@ domain leaves the other running.
      - State after the reset
    * - ``rst_n`` alone
      - ``s_axis_tready``, ``m_axis_tvalid`` and ``pdaf_valid`` low from the second ``clk`` edge
-       after ``rst_n`` falls
+       after ``rst_n`` falls (the third if the synchronizer's first stage misses the fall)
      - pipeline empty, output buffer empty, pending events dropped; the core fetches the
        committed copy and raises ``s_axis_tready`` once it has it; the next input beat must
        start a frame
    * - ``presetn`` alone
-     - ``apb_pready`` low and ``irq`` low from the second ``pclk`` edge after ``presetn`` falls
-     - every register at its reset value and committed, ``fetch_due`` set, the core keeps
-       running the frame in flight and fetches the reset values for the next frame
+     - ``apb_pready`` low from the second ``pclk`` edge after ``presetn`` falls (the third if
+       the first stage misses), ``irq`` low one cycle later
+     - every register at its reset value and committed, ``fetch_due`` set; the core keeps
+       running the frame in flight, fetches the reset values, and uses them from the first frame
+       whose first beat it accepts after that fetch
    * - both
      - as above
      - as above; the first frame after both resets uses the reset values

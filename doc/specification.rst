@@ -278,7 +278,9 @@ row below. The direction SRAM (256 words by 64 bits) holds these twelve 5-bit en
 one write per word and line, as the line SRAMs.
 
 Two stripes that overlap by eight columns give the same output in their kept columns as one
-wider stripe, when the left stripe keeps its columns up to four before its right edge, the
+wider stripe that restarts at the same image columns (the left stripe's column 0 and
+``RESTART``, and the seam), when the left stripe keeps its columns up to four before its right
+edge, the
 right stripe restarts at its column 4 (``RESTART`` = 4), and the right stripe's
 ``PD_OFFSET.column`` is its first column's image column modulo 16, so that both stripes see the
 same sites.
@@ -359,7 +361,8 @@ two for the synchronizer, whose first stage can miss an edge that comes with the
 and one for the internal reset to clear every valid bit, handshake flag and counter, plus one of
 margin. Nothing else needs the reset held: the other domain's side of each handshake closes by
 itself (section Events). While a domain's internal reset is high none of its ports accepts a
-transfer (interface, Resets).
+transfer (interface, Resets). The handshake outputs are gated by the synchronized reset itself,
+so that they are low in the cycle at whose end the logic behind them takes its reset.
 
 Clocks and timing budgets
 -------------------------
@@ -396,17 +399,23 @@ that mean.
 
 The logic budget of a ``clk`` stage is what remains of 943 ps after 30 ps of uncertainty, about
 45 ps of flip-flop clock-to-output, 25 ps of setup, 5% OCV on the launch and capture tree
-(about 30 ps at 300 ps of insertion) and about 30 ps of skew: about 780 ps, of which we plan
-700 ps to leave room for wires. An input pin has ``943 - 380 - 30`` = 533 ps to its register, and
+(about 30 ps at 300 ps of insertion) and about 30 ps of skew: about 780 ps. The 5% late derate
+applies to the data path too, so clock-to-output, logic and wires together have about 740 ps.
+We plan 650 ps of logic, which leaves about 90 ps for wires. An input pin has ``943 - 380 - 30`` = 533 ps to its register, and
 an output register has ``943 - 470 - 30`` = 443 ps to the pin; both are single wires with a
 buffer.
 
 The SRAM's typical figures scaled by the library's SS to TT ratio (about 1.45) give about
 310 ps of access and 70 ps of setup. The read path is the access plus a short wire to the
 capture register, and the wire from the capture register to the window gets a cycle of its own.
-These SRAM figures are estimates. The SRAM clock pins are clocked early by a stated amount at
-FF, so that macro input hold is met by skew instead of hold buffers, and register-to-SRAM setup
-pays for it.
+These SRAM figures are estimates. The SRAM clock pins are clocked 30 ps early at FF (about 50 ps
+at SS), so that macro input hold is met by skew instead of hold buffers. Register-to-SRAM setup
+pays the 50 ps at SS out of the roughly 500 ps that a flip-flop-driven macro input has to spare.
+
+``m_axis_tready`` is the one input that acts in the cycle in which it arrives: a beat taken at an
+edge must be replaced at that edge, so the pin drives the load enable of the output register
+and the output buffer's read. It has ``943 - 470 - 30`` = 443 ps for that fan-out of about 25
+flip-flops.
 
 Crossings
 ~~~~~~~~~
@@ -429,10 +438,12 @@ Only these signals cross between ``clk`` and ``pclk``, and each goes through two
      - two-stage synchronizer
    * - committed copy
      - pclk to clk
-     - held while the acknowledge is high, captured when the synchronized acknowledge rises
+     - stable from one ``pclk`` cycle before the acknowledge rises until it falls, captured when
+       the synchronized acknowledge rises; bounded to one ``pclk`` period
    * - event word
      - clk to pclk
-     - held while the request is high, captured when the synchronized request is seen
+     - held while the request is high, captured when the synchronized request is seen; bounded
+       to one ``pclk`` period
    * - ``rst_n``, ``presetn``
      - pin to own clock
      - two-stage synchronizer
@@ -504,8 +515,9 @@ Floorplan
      - ``scan_*``
 
 The middle holds about four fifths of the standard cells in less than two thirds of the free
-area and congests first. It is planned at about 52% and held to a density budget by the
-project's floorplan check. The power grid has M1 and M2 rails, an M5 and M6 mesh, and upper
+area and congests first. It is planned at about 52% in the base revision and 59% in the final
+one, whose extra logic lands there, and is held to a density budget by the project's floorplan
+check. The power grid has M1 and M2 rails, an M5 and M6 mesh, and upper
 straps with the block's supply pins on M8. Signals route on M1 to M7.
 
 Throughput

@@ -33,4 +33,19 @@ package rmsc_pkg;
 
   localparam int CFG_BITS = $bits(rmsc_cfg_t);
 
+  // phase-detect site of pixel (row, column) in the repeating 16x16 tile
+  function automatic logic pd_site(
+    input logic [255:0] tile,
+    input logic [3:0]   row_off,
+    input logic [3:0]   col_off,
+    input logic [13:0]  row,
+    input logic [11:0]  col
+  );
+    logic [3:0] tile_row;
+    logic [3:0] tile_col;
+    tile_row = row[3:0] + row_off;
+    tile_col = col[3:0] + col_off;
+    return tile[{tile_row, tile_col}];
+  endfunction
+
 endpackage
