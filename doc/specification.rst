@@ -328,9 +328,11 @@ acknowledge is high. A ``COMMIT`` write in that time waits with ``apb_pready`` l
 The core holds three copies in the ``clk`` domain:
 
 - the fetched copy, loaded when the acknowledge is seen;
-- the frame copy, loaded from the fetched copy (with ``WIDTH`` and ``HEIGHT`` clamped) when the
-  window former accepts a frame's first beat; the input stage, line buffer, window former and
-  corrector use it;
+- the frame copy, taken from the fetched copy (with ``WIDTH`` and ``HEIGHT`` clamped) in the
+  cycle after a frame's first beat is accepted on ``s_axis``, held while that beat waits in the
+  input buffer, and put in place when the frame's first step is taken; the input stage, line
+  buffer, window former and corrector use it. A frame start that arrives while an earlier one
+  still waits in the input buffer (a frame of fewer than four beats) replaces the waiting copy;
 - the direction unit's copy (``DIR_MARGIN``, ``DIR_CTRL``, ``RESTART``), loaded from the frame
   copy when the frame's first output pair reaches the direction unit.
 

@@ -138,16 +138,27 @@ module rmsc_axis_in (
     cfg_clamped.height = height_clamped;
   end
 
+  // The copy is taken when the frame's first beat enters the input buffer, not when the frame
+  // starts: the beat can wait there while the previous frame flushes, and a commit made after
+  // the beat was accepted must not reach its frame.
+  rmsc_pkg::rmsc_cfg_t cfg_pending;
+
+  always_ff @(posedge clk) begin
+    if (port_valid && port_user) begin
+      cfg_pending <= cfg_clamped;
+    end
+  end
+
   logic idle;
   logic start;
 
   always_ff @(posedge clk) begin
     if (start) begin
-      cfg_frame <= cfg_clamped;
-      half <= width_clamped[11:1];
-      half_minus_one <= width_clamped[11:1] - 11'd1;
-      half_plus_one <= width_clamped[11:1] + 11'd1;
-      height_minus_one <= height_clamped - 14'd1;
+      cfg_frame <= cfg_pending;
+      half <= cfg_pending.width[11:1];
+      half_minus_one <= cfg_pending.width[11:1] - 11'd1;
+      half_plus_one <= cfg_pending.width[11:1] + 11'd1;
+      height_minus_one <= cfg_pending.height - 14'd1;
     end
   end
 
