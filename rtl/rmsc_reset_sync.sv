@@ -1,0 +1,15 @@
+// Reset pin to a synchronous active-high reset of its own clock
+module rmsc_reset_sync (
+  input  logic clk,
+  input  logic rst_n,
+  output logic rst
+);
+
+  logic meta;
+
+  always_ff @(posedge clk) begin
+    meta <= !rst_n;
+    rst <= meta;
+  end
+
+endmodule
