@@ -116,7 +116,8 @@ Ports
      - out
      - 32
      - pclk
-     - read data, zero outside a read's access phase
+     - read data, zero outside a read's access phase (except in a cycle in which ``presetn``
+       cuts short an access whose setup phase the bank had taken)
    * - ``apb_pready``
      - out
      - 1
@@ -363,8 +364,8 @@ Where requests meet
      - the core fetches once and receives the second
    * - ``presetn`` while the core waits for a fetch acknowledge
      - the bank leaves reset with the reset values committed and ``fetch_due`` set, and answers
-       the open request with them as a new fetch, which clears ``fetch_due``; the core so
-       receives the reset values and does not fetch again
+       the open request with them as a new fetch; ``fetch_due`` stays set, so the core fetches
+       the same values once more
    * - ``rst_n`` while a fetch is open
      - the core drops its request; the bank closes the handshake; after its reset the core waits
        for the acknowledge to fall before it requests again

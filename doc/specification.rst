@@ -348,7 +348,10 @@ and raises a request. The bank ORs the word into ``IRQ_STATUS`` when it sees the
 acknowledges. Events that happen meanwhile collect in the pending bits for the next transfer.
 
 Each side, after its own reset, treats a handshake that it finds open as void. The core waits
-until it sees the acknowledge low before it requests again. The bank acknowledges an event
+31 ``clk`` cycles after its reset and then until it sees the acknowledge low before it requests
+again. The wait covers a request that the reset cut to a pulse of one to three cycles, which the
+bank's synchronizer can still catch and answer up to two ``pclk`` periods later; it suffices
+for ``pclk`` periods up to 13 ns, so also in ``shift`` mode. The bank acknowledges an event
 request that it finds high without setting status bits, and serves a fetch request that it
 finds high as a new one. A reset can therefore lose the events of one open transfer, and never
 creates an event or blocks a later one.
