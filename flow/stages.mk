@@ -1,0 +1,14 @@
+# Each stage of the flow also depends on its own hooks, so that a change restarts the flow there
+
+FLOW_SETTINGS ?= $(DESIGN_DIR)
+SHARED = $(FLOW_SETTINGS)/checks.tcl $(FLOW_SETTINGS)/floorplan_params.tcl
+
+$(RESULTS_DIR)/1_synth.odb: $(FLOW_SETTINGS)/constraints_check.tcl $(SHARED)
+$(RESULTS_DIR)/2_1_floorplan.odb: $(FLOW_SETTINGS)/config.mk $(FLOW_SETTINGS)/floorplan_params.mk \
+    $(FLOW_SETTINGS)/pins.tcl $(FLOW_SETTINGS)/scan_swap.tcl $(SHARED)
+$(RESULTS_DIR)/2_2_floorplan_macro.odb: $(FLOW_SETTINGS)/macros.tcl $(SHARED)
+$(RESULTS_DIR)/2_3_floorplan_tapcell.odb: $(FLOW_SETTINGS)/taps.tcl $(SHARED)
+$(RESULTS_DIR)/2_4_floorplan_pdn.odb: $(FLOW_SETTINGS)/pdn.tcl $(FLOW_SETTINGS)/floorplan_done.tcl $(SHARED)
+$(RESULTS_DIR)/3_3_place_gp.odb: $(FLOW_SETTINGS)/budgets.tcl $(FLOW_SETTINGS)/budgets_done.tcl $(SHARED)
+$(RESULTS_DIR)/3_4_place_resized.odb: $(FLOW_SETTINGS)/place_repair.tcl
+$(RESULTS_DIR)/3_5_place_dp.odb: $(FLOW_SETTINGS)/place_done.tcl $(SHARED)
