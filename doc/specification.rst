@@ -418,9 +418,10 @@ at SS), so that macro input hold is met by skew instead of hold buffers. Registe
 pays the 50 ps at SS out of the roughly 500 ps that a flip-flop-driven macro input has to spare.
 
 ``m_axis_tready`` is the one input that acts in the cycle in which it arrives: a beat taken at an
-edge must be replaced at that edge, so the pin drives the load enable of the output register
-and the output buffer's read. It has ``943 - 470 - 30`` = 443 ps for that fan-out of about 25
-flip-flops.
+edge must be replaced at that edge, so the pin chooses between holding the port registers and
+loading them from two staging registers that hold the next beats. Both choices come straight
+from flip-flops, and the buffer's pointers follow one cycle later from a registered copy of the
+pin. It has ``943 - 470 - 30`` = 443 ps for that fan-out of about 25 flip-flops.
 
 Crossings
 ~~~~~~~~~

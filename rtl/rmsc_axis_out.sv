@@ -1,8 +1,8 @@
 // Output buffer and AXI4-Stream master. Pairs from the interpolator are written into a
-// buffer of OUT_FIFO_DEPTH entries, which the credit scheme keeps from overflowing, and
-// each pair that moves from the buffer into the port registers returns one credit.
-// m_axis_tready only selects between two prepared candidates for the port registers, so
-// all pointer and count updates run one cycle later from its registered copy.
+// buffer of OUT_FIFO_DEPTH entries, which the credit scheme keeps from overflowing, and move
+// from there into two staging slots, each move returning one credit. m_axis_tready only
+// chooses whether the port registers hold or load the slot at the head, and the buffer's
+// read and every pointer and count update run one cycle later from its registered copy.
 module rmsc_axis_out (
   input  logic        clk,
   input  logic        rst,
@@ -44,20 +44,32 @@ module rmsc_axis_out (
   // ready or nothing was shown.
   assign loaded = available_last && (ready_last || !shown_last);
 
+  // staging slots
+  beat_t      stage [2];
+  logic       stage_first;
+  logic [1:0] stage_count;
+  logic       head_slot;
+  logic [1:0] waiting;
+  logic       fill_slot;
+  beat_t      head;
+  logic       available;
+
+  // A slot that the port registers empty at one edge is refilled at the next, so two slots
+  // keep one beat per cycle going with the sink always ready.
+  assign head_slot = stage_first ^ loaded;
+  assign waiting = stage_count - {1'b0, loaded};
+  assign head = stage[head_slot];
+  assign available = waiting != 2'd0;
+  assign fill_slot = head_slot ^ waiting[0];
+
   // buffer
   beat_t                 buffer [DEPTH];
   logic [INDEX_BITS-1:0] write_index;
   logic [INDEX_BITS-1:0] read_index;
-  logic [INDEX_BITS-1:0] head_index;
   logic [INDEX_BITS:0]   count;
-  logic [INDEX_BITS:0]   stored;
-  logic                  available;
-  beat_t                 head;
+  logic                  move;
 
-  assign head_index = loaded ? read_index + 1'b1 : read_index;
-  assign stored = count - {{INDEX_BITS{1'b0}}, loaded};
-  assign available = stored != '0;
-  assign head = buffer[head_index];
+  assign move = count != '0 && waiting != 2'd2;
 
   always_ff @(posedge clk) begin
     if (out_valid) begin
@@ -74,8 +86,26 @@ module rmsc_axis_out (
       if (out_valid) begin
         write_index <= write_index + 1'b1;
       end
-      read_index <= head_index;
-      count <= stored + {{INDEX_BITS{1'b0}}, out_valid};
+      if (move) begin
+        read_index <= read_index + 1'b1;
+      end
+      count <= count - {{INDEX_BITS{1'b0}}, move} + {{INDEX_BITS{1'b0}}, out_valid};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (move) begin
+      stage[fill_slot] <= buffer[read_index];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      stage_first <= 1'b0;
+      stage_count <= '0;
+    end else begin
+      stage_first <= head_slot;
+      stage_count <= waiting + {1'b0, move};
     end
   end
 
@@ -89,6 +119,8 @@ module rmsc_axis_out (
   assign held_valid = m_axis_tvalid || available;
 
   // The ready pin drives these selects and its own register only (470 ps input delay).
+  // Both sides of each select come from the slots and the port registers, never through
+  // the buffer's read.
   always_ff @(posedge clk) begin
     if (m_axis_tready) begin
       port_pair <= head.pair;
@@ -97,22 +129,18 @@ module rmsc_axis_out (
     end
   end
 
+  // Reset goes into both sides of the select, so that the pin stays the last gate.
+  logic [3:0] flags_next;
+  logic [3:0] flags_held;
+
+  assign flags_next = rst ? 4'd0 : {available, head.sof, head.eol, head.eof};
+  assign flags_held = rst ? 4'd0 : {held_valid, held.sof, held.eol, held.eof};
+
   always_ff @(posedge clk) begin
-    if (rst) begin
-      m_axis_tvalid <= 1'b0;
-      m_axis_tuser <= 1'b0;
-      m_axis_tlast <= 1'b0;
-      port_eof <= 1'b0;
-    end else if (m_axis_tready) begin
-      m_axis_tvalid <= available;
-      m_axis_tuser <= head.sof;
-      m_axis_tlast <= head.eol;
-      port_eof <= head.eof;
+    if (m_axis_tready) begin
+      {m_axis_tvalid, m_axis_tuser, m_axis_tlast, port_eof} <= flags_next;
     end else begin
-      m_axis_tvalid <= held_valid;
-      m_axis_tuser <= held.sof;
-      m_axis_tlast <= held.eol;
-      port_eof <= held.eof;
+      {m_axis_tvalid, m_axis_tuser, m_axis_tlast, port_eof} <= flags_held;
     end
   end
 
@@ -136,13 +164,13 @@ module rmsc_axis_out (
       available_last <= available;
       shown_last <= m_axis_tvalid;
       eof_shown <= m_axis_tvalid && port_eof;
-      credit_return <= loaded;
+      credit_return <= move;
       ev_frame_done <= eof_shown && ready_last;
     end
   end
 
   no_overflow: assert property (@(posedge clk) disable iff (rst)
-    out_valid |-> stored < (INDEX_BITS+1)'(DEPTH));
+    out_valid |-> count < (INDEX_BITS+1)'(DEPTH));
 
   beat_held: assert property (@(posedge clk) disable iff (rst)
     m_axis_tvalid && !m_axis_tready |=> m_axis_tvalid && $stable(m_axis_tdata) && $stable(m_axis_tuser) && $stable(m_axis_tlast));
