@@ -71,4 +71,47 @@ if {[llength $problems]} {
 }
 puts "scan: $swapped flops swapped for scan flops"
 
+# Clock gates open while shifting
+# Synthesis ties the test enable of the clock gates that it infers low; in shift mode every
+# gate must pass the clock, so each test enable moves to scan_en. A tie cell left without a
+# load goes too.
+set gates 0
+set ties {}
+foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} {
+        continue
+    }
+    set test_pin [$inst findITerm SE]
+    set old_net [$test_pin getNet]
+    if {$old_net eq $enable_net} {
+        continue
+    }
+    $test_pin disconnect
+    $test_pin connect $enable_net
+    if {$old_net ne "NULL"} {
+        lappend ties $old_net
+    }
+    incr gates
+}
+foreach net [lsort -unique $ties] {
+    set loads 0
+    set drivers {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            lappend drivers [$iterm getInst]
+        } else {
+            incr loads
+        }
+    }
+    if {$loads == 0 && [llength [$net getBTerms]] == 0} {
+        foreach driver $drivers {
+            if {[string match TIE* [[$driver getMaster] getName]]} {
+                odb::dbInst_destroy $driver
+            }
+        }
+        odb::dbNet_destroy $net
+    }
+}
+puts "scan: $gates clock-gate test enables moved to scan_en"
+
 rmsc_check_endpoints

@@ -1,0 +1,8 @@
+# Write the netlist of a placed ASAP7 DEF: openroad -exit scripts/def_to_verilog.tcl, with DEF and VERILOG in the environment
+set platform $env(FLOW_HOME)/platforms/asap7
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+foreach lef {asap7sc7p5t_28_L_1x_220121a asap7sc7p5t_28_SL_1x_220121a fakeram_256x128 fakeram_256x64} {
+    read_lef $platform/lef/$lef.lef
+}
+read_def $env(DEF)
+write_verilog $env(VERILOG)

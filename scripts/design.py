@@ -1,0 +1,23 @@
+#!/usr/bin/env python3
+"""Print one entry of design.json for make: a list as words, anything else as it stands."""
+import json
+import sys
+
+
+def main():
+    if len(sys.argv) != 2:
+        sys.exit("usage: design.py KEY[.KEY...]")
+    try:
+        with open("design.json") as source:
+            value = json.load(source)
+    except OSError as error:
+        sys.exit(f"design.py: {error}")
+    for key in sys.argv[1].split("."):
+        if not isinstance(value, dict) or value.get(key) is None:
+            sys.exit(f"design.py: design.json has no {sys.argv[1]}")
+        value = value[key]
+    print(" ".join(value) if isinstance(value, list) else value)
+
+
+if __name__ == "__main__":
+    main()

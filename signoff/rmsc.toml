@@ -1,0 +1,113 @@
+# Gigue-RMSC sign-off configuration, as the implementation stands
+include = "signoff/rmsc.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/synth/rmsc.v"
+def = "build/pnr/results/asap7/rmsc/base/6_final.def"
+gds = "build/pnr/results/asap7/rmsc/base/6_final.gds"
+
+# Modes
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+# Port budgets while shifting: the functional ports keep their functional delays
+[[timing.port]]
+name = "s_axis_*"
+modes = ["shift"]
+input_ns = [0.0, 0.380]
+output_ns = [0.0, 0.380]
+
+[[timing.port]]
+name = "m_axis_*"
+modes = ["shift"]
+input_ns = [0.0, 0.470]
+output_ns = [0.0, 0.470]
+
+[[timing.port]]
+name = "pdaf_*"
+modes = ["shift"]
+output_ns = [0.0, 0.330]
+
+[[timing.port]]
+name = "apb_*"
+modes = ["shift"]
+input_ns = [0.0, 2.25]
+output_ns = [0.0, 2.25]
+
+[[timing.port]]
+name = "irq"
+modes = ["shift"]
+output_ns = [0.0, 2.25]
+
+# Scan ports: a token delay in function, where nothing samples them, and 2 ns of a shift cycle for the tester
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.1]
+output_ns = [0.0, 0.1]
+
+[[timing.port]]
+name = "scan_*"
+modes = ["shift"]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+
+# SRAMs, simulated by our own models, which overwrite where the kit's model ORs
+[[macro]]
+name = "fakeram_256x128"
+model = ["rtl/models/fakeram_256x128.sv"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["rtl/models/fakeram_256x64.sv"]
+
+# Resets
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "presetn"]
+modes = ["func"]
+reason = "asynchronous reset pins, each through two flip-flops of its own clock (rmsc_reset_sync)"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "presetn"]
+modes = ["shift"]
+reason = "while shifting, the reset synchronizers are scan flops that load their scan input, so the pins reach nothing"
+
+# Handshakes between clk and pclk
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_cdc.fetch_req", "u_cdc.event_req"]
+reason = "fetch and event requests into pclk, each through rmsc_sync"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs.fetch_ack", "u_regs.fetch_due", "u_regs.event_ack"]
+reason = "fetch and event acknowledges and fetch_due into clk, each through rmsc_sync"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.committed_*"]
+reason = "committed copy, held while the fetch acknowledge is high and captured when its synchronized copy is seen"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cdc.event_word"]
+reason = "event word, held while the event request is high and captured when its synchronized copy is seen"
+
+# Scan
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and the chains stitched after the first global placement; the RTL ties scan_out low"
+
+[power]
+mode = "func"
+corner = "SS"
