@@ -15,7 +15,7 @@ need = @for tool in $(1); do command -v $$tool >/dev/null || { echo "$@: $$tool 
 
 CELL_MIX_ARGS := --max-slvt-pct 25 --refuse 'DFFHQx4*' --refuse 'DFFLQx4*' --refuse 'DFFASRHQN*' --refuse 'DHL*' --refuse 'DLL*'
 
-include tools/synth.mk tools/pnr.mk
+include tools/synth.mk tools/pnr.mk tools/scan.mk
 
 # Files that the layout flow leaves; signoff/rmsc.toml names the final ones
 PLACED_DEF ?= $(PNR_RESULTS)/3_place.def
@@ -68,7 +68,7 @@ signoff: synth final
 
 # CI: each step in order, stopping at the first that fails or runs over its time
 
-CI_STEPS := model-test cases signoff-function synth place equiv-placed early floorplan-check
+CI_STEPS := model-test cases signoff-function synth place scan-shift scan-shift-bad equiv-placed early floorplan-check
 CI_STEP_SECONDS ?= 1800
 
 ci:

@@ -455,27 +455,36 @@ def scan_chains(check, design, flops):
         end = None
         while net is not None and steps < 200000:
             steps += 1
-            loads = [(o, p) for o, p in design["nets"].get(net, []) if (o, p) != ("PIN", port)]
-            nxt = None
-            for owner, pin in loads:
-                if owner == "PIN" and pin.startswith("scan_out"):
-                    end = pin
-                elif pin == "SI" and owner in flop_names:
-                    nxt = ("flop", owner)
-                elif owner in components and BUFFERS.match(components[owner]["master"]) and pin == "A":
-                    nxt = nxt or ("buffer", owner)
-            if end or nxt is None:
+            found = []
+            nets, visited = [net], set()
+            while nets:
+                current = nets.pop()
+                if current in visited:
+                    continue
+                visited.add(current)
+                for owner, pin in design["nets"].get(current, []):
+                    if (owner, pin) == ("PIN", port):
+                        continue
+                    if owner == "PIN" and pin.startswith("scan_out"):
+                        found.append(("port", pin))
+                    elif pin == "SI" and owner in flop_names:
+                        found.append(("flop", owner))
+                    elif owner in components and BUFFERS.match(components[owner]["master"]) and pin == "A":
+                        if pin_net.get((owner, "Y")):
+                            nets.append(pin_net[(owner, "Y")])
+            if len(found) != 1:
+                misses.append(f"the chain from {port} reaches {len(found)} scan inputs or ports after {len(chain)} flops")
                 break
-            kind, owner = nxt
-            if kind == "flop":
-                if owner in seen:
-                    misses.append(f"{owner} is in the chains of {seen[owner]} and {port}")
-                    break
-                seen[owner] = port
-                chain.append(owner)
-                net = pin_net.get((owner, "QN"))
-            else:
-                net = pin_net.get((owner, "Y"))
+            kind, owner = found[0]
+            if kind == "port":
+                end = owner
+                break
+            if owner in seen:
+                misses.append(f"{owner} is in the chains of {seen[owner]} and {port}")
+                break
+            seen[owner] = port
+            chain.append(owner)
+            net = pin_net.get((owner, "QN"))
         if end is None:
             misses.append(f"the chain from {port} does not reach a scan_out port")
         else:

@@ -9,3 +9,5 @@ foreach blockage [$block getBlockages] {
     }
 }
 puts "budget: $removed blockages removed"
+
+source [file join [file dirname [info script]] scan_stitch.tcl]
