@@ -57,7 +57,7 @@ floorplan-check: place
 
 signoff-function: design.json
 	$(call need,signoff)
-	signoff run signoff/rmsc.toml --only lock,design,bench,mutants --out build/signoff-function -j $(CORES)
+	signoff run signoff/rmsc.toml --only lock,design,bench,coverage,mutants --out build/signoff-function -j $(CORES)
 
 signoff: synth final
 	$(call need,signoff)

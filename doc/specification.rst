@@ -251,7 +251,7 @@ quarter turns clockwise. A quarter turn maps an offset (dr, dc) to (dc, -dr), bo
 anchors and for ``v``. So the second north anchor is the east anchor (0, -1) turned three times,
 which is (1, 0), with ``v`` = (-4, 0). The score has 14 bits.
 
-``GRAD_TERMS`` lies between 6 and 10 and is set to 8 for the base revision (section Size).
+``GRAD_TERMS`` lies between 6 and 10 and is set to 10 for the base revision (section Size).
 
 Direction choice
 ----------------
@@ -473,6 +473,15 @@ and output stages and 3,000 for the register bank and crossings: about 40,000 sy
 and 47,000 placed with the tree and repair buffers. Each gradient term is worth about 1,200
 cells. ``GRAD_TERMS`` is set from the first placement so that the placed count (standard cells
 without taps, fill or decap) comes nearest to 47,000. The measured counts are in the run table.
+
+The first synthesis gave 45,505 cells with ``GRAD_TERMS`` = 8, of which 10,824 flip-flops. With the
+clock gates that synthesis infers from the register enables (1,492 gates over 9,861 bits), the
+enable multiplexers go, and the netlist has 33,871 cells. The first placements then gave 35,771
+placed cells (6,741 um2) with 8 terms and 37,178 (6,978 um2) with 10, about 700 cells and
+120 um2 per term. Every value in the range leaves the block below 47,000, so ``GRAD_TERMS`` is 10,
+the nearest. The block is so about a fifth smaller in cells than planned, and its outline is
+derived from the measured 6,978 um2: a core of 27,793 um2 in a bounding box of 182.7 um by
+176.6 um with a notch of 60.8 um by 70.5 um.
 
 Utilization is the placed cell area over the core less the macro footprints. The eight line
 SRAMs are 16.72 um by 84 um (1,404 um2) and the direction SRAM 16.72 um by 42 um (702 um2), so

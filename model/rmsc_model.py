@@ -5,7 +5,7 @@ from dataclasses import field
 
 import numpy as np
 
-GRAD_TERMS_DEFAULT = 8
+GRAD_TERMS_DEFAULT = 10
 
 PIXEL_MAX = 1023
 MIN_WIDTH = 64

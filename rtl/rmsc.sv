@@ -6,7 +6,7 @@
 // choice picks one of eight interpolated candidates per pixel and the Bayer pair leaves on
 // m_axis. The register bank runs on pclk and hands its committed configuration to the core.
 module rmsc #(
-  parameter int GRAD_TERMS = 8
+  parameter int GRAD_TERMS = 10
 ) (
   input  logic        clk,
   input  logic        rst_n,

@@ -4,7 +4,7 @@
 // adds them in pairs, the second reduces the pairs to two halves and the third adds the
 // halves, so the scores leave three cycles after the window.
 module rmsc_gradient #(
-  parameter int GRAD_TERMS = 8
+  parameter int GRAD_TERMS = 10
 ) (
   input  logic           clk,
   input  logic           rst,
