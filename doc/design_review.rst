@@ -27,8 +27,8 @@ Plan review
      - serious
      - The schedule counts window steps. Reads always win, and each finished write word waits
        in a two-entry buffer until the first cycle in which its macro is not read.
-     - ``gaps``; line-buffer unit bench assertion (no read and write in one cycle)
-     - open
+     - ``gaps``; the line controller's assertion ``read_write_apart``, active in every bench run
+     - passes (bench at ``e4ebb5a``)
    * - O2
      - Credits taken per input pair lose the two drain pairs at a line end when only one
        output entry is free, and never return after the prefill rows.
@@ -36,7 +36,7 @@ Plan review
      - One credit per step that produces an output pair, drain and flush steps included, none
        for prefill; ``s_axis_tready`` follows the window former.
      - ``gaps``, ``workload``
-     - open
+     - passes (bench at ``e4ebb5a``)
    * - O3
      - Row ``n`` is raw across the whole window and row ``n - 1`` at and right of the centre,
        so output rows next to phase-detect rows see raw sites.
@@ -45,28 +45,28 @@ Plan review
        horizontal mate (or the pixel four columns towards the centre) before the gradients
        and the interpolator.
      - ``pdsites``
-     - open
+     - passes (bench at ``e4ebb5a``)
    * - O4
      - A plain mirror at the top border puts a row of the wrong color at row -1.
      - minor
      - Rows outside the frame are copied with the raw period of four; columns are mirrored
        about the centre of the first and last quad column.
      - ``borders``
-     - open
+     - passes (bench at ``e4ebb5a``)
    * - O5
      - Output row 0 takes the previous frame's directions, a line's first pixel the previous
        line's last direction, and two stripes disagree at their seam.
      - minor
      - No previous-row term on row 0; the chain restarts at column 0 and at ``RESTART``.
      - ``start_stripes``
-     - open
+     - passes (bench at ``e4ebb5a``)
    * - O6
      - Four border cycles per line give 1.9935 pixels per cycle, below two.
      - minor
      - The figure is defined over a frame's output beats with a goal of 1.99; two prefill and
        two drain steps per line give 1.997.
      - ``workload``
-     - open
+     - passes (bench at ``e4ebb5a``)
    * - L1
      - The kit's macro model ORs every write into the stored word, so rotated rows and
        write-backs are corrupted in simulation.
@@ -81,21 +81,21 @@ Plan review
      - serious
      - As O4.
      - ``borders``
-     - open
+     - passes (bench at ``e4ebb5a``)
    * - L3
      - One configuration snapshot cannot serve a pipeline that holds parts of two frames.
      - serious
      - A frame copy is taken when a frame's first beat is accepted, and the direction unit
        takes its own copy when that frame's first output pair reaches it.
      - ``config``
-     - open
+     - passes (bench at ``e4ebb5a``)
    * - L4
      - Event toggles invent an event after a reset of one side and cancel in bursts.
      - serious
      - Sticky pending bits in the ``clk`` domain sent with a four-phase handshake; each side
        voids an open handshake after its own reset.
      - ``reset_core``, ``reset_apb``, ``framing``
-     - open
+     - passes (bench at ``e4ebb5a``)
    * - L5
      - The configuration handshake does not survive a reset of either side, and a commit
        during a core reset holds the source registers without bound.
@@ -104,7 +104,7 @@ Plan review
        and whenever ``fetch_due`` is set; ``s_axis_tready`` stays low until the first fetch
        completes.
      - ``reset_core``, ``reset_apb``, ``config``
-     - open
+     - passes (bench at ``e4ebb5a``)
    * - L6
      - On the final revision, a base driver leaves the false-color threshold at zero, which
        pulls nearly every pixel to its quad average.
@@ -119,14 +119,14 @@ Plan review
      - ``HEIGHT`` is clamped to at least 4 and an early frame start fills the rest of the frame
        with zero pixels, so every frame reaching the window former has its programmed height.
      - ``framing``
-     - open
+     - passes (bench at ``e4ebb5a``)
    * - B1
      - The size and the utilization were counted on different netlists.
      - serious
      - Both use placed standard cells without taps, fill or decap, measured at the first
        placement; ``GRAD_TERMS`` is set from that count.
-     - first placement run
-     - open
+     - first placement runs ``pnr_g8``, ``pnr_g10``, ``pnr_g10b``
+     - done: 37,412 placed cells at 44.0%, ``GRAD_TERMS`` 10 (run records)
    * - B2
      - The middle region is far denser than the 44% average.
      - serious
@@ -134,7 +134,7 @@ Plan review
        sits in the north strip, and each region has a density budget held by the floorplan
        check.
      - floorplan check; first placement's density map
-     - open
+     - passes at placement (``pnr_g10b``: middle 48.9% of a 55% budget)
    * - B3
      - (rejected) The output budget would have to absorb the clock tree's insertion delay.
      - none
@@ -161,7 +161,7 @@ Plan review
      - The gap carries the input pins and their wires only; the input stage sits in the
        middle's south-west corner.
      - floorplan check (no cells in the gap)
-     - open
+     - passes at placement (``pnr_g10b``)
 
 Second review of the plan
 -------------------------
@@ -184,7 +184,7 @@ Second review of the plan
      - After its reset the bank serves a fetch request that it finds high as a new one, and
        acknowledges an open event request without setting status.
      - ``reset_apb``
-     - open
+     - passes (bench at ``e4ebb5a``)
    * - R2
      - A commit during a frame's first lines reaches the later units when the frame-start flag
        arrives, so one frame is corrected with one configuration and interpolated with another.
@@ -192,34 +192,34 @@ Second review of the plan
      - The frame copy is loaded when the frame's first beat is accepted and changes only at the
        next frame's first beat; later units load from it.
      - ``config``
-     - open
+     - passes (bench at ``e4ebb5a``)
    * - R3
      - On a 3,062-pixel stripe the short last word is finished one step after the full word
        before it and overwrites it in a one-entry buffer.
      - serious
      - Two-entry write buffers for each kind of write.
      - ``gaps`` (width 100, sites in the last word)
-     - open
+     - passes (bench at ``e4ebb5a``)
    * - R4
      - Output row 0 sees row 3, copied to row -1, as corrected although it is row ``n - 1``.
      - minor
      - Raw-site replacement is decided by the source row of each window row.
      - ``pdsites`` (site at row 3, column 8)
-     - open
+     - passes (bench at ``e4ebb5a``)
    * - R5
      - Correcting row 0 would need row -1, a copy of row 3, which has not arrived.
      - minor
      - The corrector uses only the three quad mates of a site, which lie in rows ``r xor 1``,
        always inside a frame of even height.
      - ``pdsites``
-     - open
+     - passes (bench at ``e4ebb5a``)
    * - R6
      - On a 16-pixel stripe the next line reads word 0 before its correction is written back.
      - serious
      - Stripes are at least 64 pixels wide (``WIDTH`` is clamped); the specification derives
        the bound from the pipeline latencies (``D + A <= 27``).
-     - ``narrow``; line-buffer unit bench assertion (read after write of each word)
-     - open
+     - ``narrow`` (sites next to every line start and end, so a read before the write-back changes the output)
+     - passes (bench at ``e4ebb5a``)
 
 Review of the specification's changes
 -------------------------------------
@@ -247,29 +247,29 @@ against the requirements found the cases below. The documents were fixed as the 
      - serious
      - The handshake outputs are gated by the synchronized reset, so they are low in the cycle
        at whose end the logic resets.
-     - ``reset_core``, ``reset_apb``; bench assertion (no handshake while the reset is on)
-     - open
+     - ``reset_core``, ``reset_apb``; bench assertions on the handshake outputs during each reset
+     - passes (bench at ``e4ebb5a``)
    * - C2
      - An APB setup phase sampled during ``presetn`` and an access phase after it: a
        registered ``apb_pready`` never rises and the bus hangs.
      - serious
      - An access phase found without ``apb_pready`` completes one cycle later and is performed.
      - ``reset_apb`` (access in the first cycles after the reset)
-     - open
+     - passes (bench at ``e4ebb5a``)
    * - C3
      - ``rst_n`` during an event transfer: the request can be too short for the bank to see,
        so the documented outcome (status set) does not always hold.
      - minor
      - The interface now states that the transfer's events are all set or all lost.
      - ``reset_core`` (sweep over the transfer)
-     - open
+     - passes (bench at ``e4ebb5a``)
    * - C4
      - A ``COMMIT`` during a core reset still waits while an acknowledge is high, against
        "accepted at once".
      - minor
      - The rule is stated in terms of the bank's acknowledge only.
      - ``config``, ``reset_core``
-     - open
+     - passes (bench at ``e4ebb5a``)
    * - C5
      - The interface promised a second fetch after ``presetn`` during an open fetch, while the
        specification clears ``fetch_due`` at the acknowledge.
@@ -277,7 +277,7 @@ against the requirements found the cases below. The documents were fixed as the 
      - One behaviour: the open request is served as a new fetch with the reset values, which
        clears ``fetch_due``.
      - ``reset_apb``
-     - open
+     - passes (bench at ``e4ebb5a``)
    * - C6
      - ``presetn`` released inside the flush lines: the next frame's first beat is accepted
        before the fetch, with the old copy.
@@ -285,14 +285,14 @@ against the requirements found the cases below. The documents were fixed as the 
      - The interface states that the reset values apply from the first frame whose first beat
        is accepted after the fetch.
      - ``reset_apb``
-     - open
+     - passes (bench at ``e4ebb5a``)
    * - C7
      - With a registered ``s_axis_tready`` an early frame-start beat is accepted, against "not
        accepted yet"; zero fills were missing from the list of times when ready is low.
      - minor
      - The input stage takes and holds the beat; zero fills and the held beat keep ready low.
      - ``framing``
-     - open
+     - passes (bench at ``e4ebb5a``)
    * - C8
      - Whether a border copy of a site is a site was undefined, so the model and the RTL could
        differ at row -1 and in mirrored columns.
@@ -300,14 +300,14 @@ against the requirements found the cases below. The documents were fixed as the 
      - A copy carries its source's site mark; mates and the four-column fallback are window
        positions.
      - ``pdsites``, ``borders``
-     - open
+     - passes (bench at ``e4ebb5a``)
    * - C9
      - The stripe-seam claim fails against a wide stripe that restarts only at its own
        ``RESTART``.
      - minor
      - The claim is stated against a wide stripe that restarts at the same image columns.
      - ``start_stripes``
-     - open
+     - passes (bench at ``e4ebb5a``)
    * - C10
      - The stage budget left out the data path's 5% derate (about 44 ps of wire left at 700 ps
        of logic).
@@ -342,7 +342,7 @@ against the requirements found the cases below. The documents were fixed as the 
      - minor
      - A read returns the value from before the edge that ends it.
      - ``config``
-     - open
+     - passes (bench at ``e4ebb5a``)
    * - C15
      - The final revision's density in the middle was not planned (about 59% there).
      - minor

@@ -295,4 +295,8 @@ module rmsc_line_ctrl (
     end
   end
 
+  // a single-port macro never sees a read and a write in one cycle
+  read_write_apart: assert property (@(posedge clk) disable iff (rst)
+    bank_read |-> bank_write == '0);
+
 endmodule
