@@ -54,3 +54,32 @@ export TNS_END_PERCENT = 100
 # SLVT is held to a quarter of the cells, and synthesis sets the mix: repair keeps each cell's Vt.
 export SKIP_VT_SWAP = 1
 export SKIP_REPORT_METRICS = 1
+
+# Clock tree
+# The tree builder's options (CTS_ARGS) stand with the router's make include in tools/.
+export PRE_CTS_TCL = $(FLOW_SETTINGS)/cts.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(FLOW_SETTINGS)/cts_done.tcl
+# SRAM clock pins arrive this much (ps, fast corner) ahead of the registers that drive them.
+export SRAM_CLOCK_ADVANCE = 45
+export SRAM_CLOCK_BUFFER = BUFx12f_ASAP7_75t_L
+# Hold margin (ps) at both corners, for the change from placed estimates to extraction
+export HOLD_SLACK_MARGIN = 10
+
+# Global routing
+# A gcell edge over capacity after the last incremental route stops the flow (route.tcl).
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_SETTINGS)/route.tcl
+
+# Detailed routing
+export DETAILED_ROUTE_ARGS = -bottom_routing_layer M2 -top_routing_layer M7 -verbose 1
+export POST_DETAIL_ROUTE_TCL = $(FLOW_SETTINGS)/route_done.tcl
+
+# Fill and final files
+# Fillers alone: decap cells placed after routing can break spacing to the wires.
+export FILL_CELLS = FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L
+export PRE_FINAL_REPORT_TCL = $(FLOW_SETTINGS)/final.tcl
+export POST_FINAL_REPORT_TCL = $(FLOW_SETTINGS)/final_done.tcl
+
+# ECO round on the routed block (flow/eco.tcl), in ps
+export ECO_SETUP_MARGIN = 0
+export ECO_HOLD_MARGIN = 2

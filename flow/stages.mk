@@ -9,6 +9,13 @@ $(RESULTS_DIR)/2_1_floorplan.odb: $(FLOW_SETTINGS)/config.mk $(FLOW_SETTINGS)/fl
 $(RESULTS_DIR)/2_2_floorplan_macro.odb: $(FLOW_SETTINGS)/macros.tcl $(SHARED)
 $(RESULTS_DIR)/2_3_floorplan_tapcell.odb: $(FLOW_SETTINGS)/taps.tcl $(SHARED)
 $(RESULTS_DIR)/2_4_floorplan_pdn.odb: $(FLOW_SETTINGS)/pdn.tcl $(FLOW_SETTINGS)/floorplan_done.tcl $(SHARED)
-$(RESULTS_DIR)/3_3_place_gp.odb: $(FLOW_SETTINGS)/budgets.tcl $(FLOW_SETTINGS)/budgets_done.tcl $(SHARED)
+$(RESULTS_DIR)/3_3_place_gp.odb: $(FLOW_SETTINGS)/budgets.tcl $(FLOW_SETTINGS)/budgets_done.tcl \
+    $(FLOW_SETTINGS)/scan_stitch.tcl $(SHARED)
 $(RESULTS_DIR)/3_4_place_resized.odb: $(FLOW_SETTINGS)/place_repair.tcl
 $(RESULTS_DIR)/3_5_place_dp.odb: $(FLOW_SETTINGS)/place_done.tcl $(SHARED)
+$(RESULTS_DIR)/4_1_cts.odb: $(FLOW_SETTINGS)/cts.tcl $(FLOW_SETTINGS)/cts_done.tcl $(FLOW_SETTINGS)/clocks.tcl \
+    $(FLOW_SETTINGS)/timing.tcl $(SHARED)
+$(RESULTS_DIR)/5_1_grt.odb: $(FLOW_SETTINGS)/route.tcl $(FLOW_SETTINGS)/timing.tcl $(SHARED)
+$(RESULTS_DIR)/5_2_route.odb: $(FLOW_SETTINGS)/route_done.tcl $(SHARED)
+$(LOG_DIR)/6_report.log: $(FLOW_SETTINGS)/final.tcl $(FLOW_SETTINGS)/final_done.tcl $(FLOW_SETTINGS)/clocks.tcl \
+    $(FLOW_SETTINGS)/timing.tcl $(SHARED)
