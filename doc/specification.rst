@@ -413,9 +413,11 @@ buffer.
 The SRAM's typical figures scaled by the library's SS to TT ratio (about 1.45) give about
 310 ps of access and 70 ps of setup. The read path is the access plus a short wire to the
 capture register, and the wire from the capture register to the window gets a cycle of its own.
-These SRAM figures are estimates. The SRAM clock pins are clocked 30 ps early at FF (about 50 ps
-at SS), so that macro input hold is met by skew instead of hold buffers. Register-to-SRAM setup
-pays the 50 ps at SS out of the roughly 500 ps that a flip-flop-driven macro input has to spare.
+These SRAM figures are estimates. The SRAM clock pins are clocked early, so that macro input hold
+is met by skew instead of hold buffers. The macro's 50 ps hold, the 8 ps hold uncertainty and a
+10 ps repair margin need about 37 ps more than the register and its inverter give at FF, so the
+tree aims at 45 ps at FF, which is about twice that at SS. Register-to-SRAM setup pays for it out
+of more than 600 ps to spare.
 
 ``m_axis_tready`` is the one input that acts in the cycle in which it arrives: a beat taken at an
 edge must be replaced at that edge, so the pin chooses between holding the port registers and
