@@ -53,6 +53,15 @@ early: place
 floorplan-check: place
 	$(MAKE) --no-print-directory floorplan_check
 
+# The README's picture of the routed block, drawn by the open layout viewer
+ASAP7_LEF := $(FLOW_HOME)/platforms/asap7/lef
+picture: $(PNR_RESULTS)/6_final.def
+	$(call need,openroad)
+	DEF=$< PICTURE=doc/layout.png LEFS="$(ASAP7_LEF)/asap7_tech_1x_201209.lef \
+	    $(ASAP7_LEF)/asap7sc7p5t_28_L_1x_220121a.lef $(ASAP7_LEF)/asap7sc7p5t_28_SL_1x_220121a.lef \
+	    $(ASAP7_LEF)/fakeram_256x128.lef $(ASAP7_LEF)/fakeram_256x64.lef" QT_QPA_PLATFORM=offscreen \
+	    openroad -no_init -exit scripts/layout_picture.tcl > build/picture.log 2>&1 || { tail -20 build/picture.log; exit 1; }
+
 # Sign-off: the function checks in CI, the whole run outside it
 
 signoff-function: design.json
@@ -84,4 +93,4 @@ ci:
 	done; \
 	echo "CI PASS: $(words $(CI_STEPS)) steps ($(CI_STEPS)) in $$(( $$(date +%s) - started )) s"
 
-.PHONY: all model-test cases sim equiv-placed early floorplan-check signoff-function signoff ci
+.PHONY: all model-test cases sim equiv-placed early floorplan-check signoff-function signoff ci picture
