@@ -81,8 +81,20 @@ def scene(rng, height, width):
     return raw
 
 
-def noise(rng, height, width):
-    return [[rng.randrange(1024) for _ in range(width)] for _ in range(height)]
+def noise(rng, height, width, levels=1024):
+    return [[rng.randrange(levels) for _ in range(width)] for _ in range(height)]
+
+
+def periodic_tail(rng, height, width):
+    """Noise that repeats every four columns from column 40 on, with scores below the widest
+    DIR_MARGIN. On a frame's last line south scores zero, because the rows below it are
+    copies, and east ties with it where the columns repeat, so the best direction is east
+    there and south elsewhere."""
+    raw = noise(rng, height, width, 256)
+    for line in raw:
+        for c in range(40, width):
+            line[c] = line[c - 4]
+    return raw
 
 
 def color_levels(rng, height, width):
@@ -90,6 +102,19 @@ def color_levels(rng, height, width):
     levels = {model.GREEN: 500, model.RED: 150, model.BLUE: 850}
     return [[levels[model.quad_color(r, c)] + rng.randint(-40, 40) for c in range(width)]
             for r in range(height)]
+
+
+def diagonal_checker(rng, height, width, amplitude, spread):
+    """Color levels plus a pattern of period 8 that a step of four rows and four columns
+    leaves unchanged, so that the four diagonal scores stay low and close together."""
+    levels = {model.GREEN: 500, model.RED: 300, model.BLUE: 700}
+    table = [[0] * 8 for _ in range(8)]
+    for r in range(4):
+        for c in range(8):
+            table[r][c] = rng.randint(-amplitude, amplitude)
+            table[r + 4][(c + 4) % 8] = table[r][c]
+    return [[levels[model.quad_color(r, c)] + table[r % 8][c % 8] + rng.randint(-spread, spread)
+             for c in range(width)] for r in range(height)]
 
 
 def tile_from_sites(sites):
@@ -430,10 +455,19 @@ def framing():
                  events={"eol_early", "frame_done"}, frames=4)
 
     # Beats of no frame, which the bench sends right after the last output beat above, so
-    # that sof_missing comes while that frame_done is on its way and no later frame_done
-    # can hide a lost one.
+    # that sof_missing comes while that frame_done is on its way.
     stray = [(data, 0, 0) for data, _, _ in frame_beats(image())[40:43]]
     case.segment(stray, cfg, events={"sof_missing"}, frames=0, trailing=True)
+
+    # One frame and a few beats of no frame, which the bench sends again and again with
+    # the beats moving later each time, so that frame_done and sof_missing meet at every
+    # distance across the event handshake. Each time they are the only events, so a lost
+    # one shows in IRQ_STATUS.
+    case.parameters[0] = len(case.segments)
+    sweep = config(width=64, height=4, pd_tile=tile)
+    case.clean_segment(scene(case.rng, 4, 64), sweep, case.register_set(sweep, base))
+    stray = [(data, 0, 0) for data, _, _ in frame_beats(image())[7:10]]
+    case.segment(stray, sweep, events={"sof_missing"}, frames=0, trailing=True)
     return case
 
 
@@ -467,7 +501,15 @@ def borders():
     tile = tile_from_sites([(0, 0), (0, 1), (1, 1), (3, 0), (2, 14), (3, 15), (0, 2),
                             (1, 13)])
     small = config(width=66, height=4, pd_tile=tile, pd_col_off=14)
-    case.clean_segment(color_levels(case.rng, 4, 66), small, case.register_set(small, first))
+    second = case.register_set(small, first)
+    case.clean_segment(color_levels(case.rng, 4, 66), small, second)
+
+    # Near ties between the diagonal scores, a few units apart, with a margin of 2, so
+    # that the choice of best direction shows in the output. Rows 4 to 11 have no
+    # copied window row, which would tie north and south at zero.
+    ties = config(pd_enable=0, width=64, height=16, dir_margin=2)
+    case.clean_segment(diagonal_checker(case.rng, 16, 64, 30, 2), ties,
+                       case.register_set(ties, second))
     return case
 
 
@@ -530,6 +572,14 @@ def config_run():
         (config(width=76, height=6, dir_margin=4095, vbias=0, conf_shift=15, restart=8,
                 pd_tile=tile_a), scene),
     ]
+    # RESTART moves between the last pairs of one frame and the start of the next, which
+    # arrive together at the direction unit. Every direction is kept with the widest
+    # margin, so only the restarts change the chain, and each frame's last line shows
+    # whether it restarted at its own column and nowhere else. Sites would break the
+    # repeating columns, so there are none.
+    for restart in (58, 4, 56, 4):
+        frames.append((config(pd_enable=0, width=64, height=4, dir_margin=4095,
+                              restart=restart), periodic_tail))
     previous = None
     for cfg, maker in frames:
         frame = cfg.effective()
