@@ -161,12 +161,12 @@ The output's TUSER and TLAST are carried with the data from the input side, so t
 always has exactly ``HEIGHT`` lines of ``WIDTH / 2`` beats per frame, whatever the input did.
 
 ``s_axis_tready`` is low during a core reset, until the first configuration fetch after it has
-completed, while the block holds no output credit, and while the input stage's buffer of four
-beats is full. The buffer fills when the window former takes no input: during a zero fill
-(Framing errors), while an accepted frame-start beat waits, and during the four flush lines at
-the end of a frame (see the specification, section Frame sequence). So up to four beats of the
-next frame are taken during the flush lines, and a frame's first beat is usually accepted
-before the previous frame has left the window former. The block never drops an accepted
+completed, while the block holds no output credit, while the input stage's buffer of four
+beats is full, and during the four flush lines at the end of a frame (see the specification,
+section Frame sequence). The buffer fills when the window former takes no input, for example
+during a zero fill (Framing errors) or while an accepted frame-start beat waits. Up to four beats
+of the next frame can be taken before the flush lines begin, so a frame's first beat is usually
+accepted before the previous frame has left the window former. The block never drops an accepted
 beat, except after a missing frame start as described below. ``m_axis_tready`` can be held low
 for any time. The block then stops taking input once the output buffer's credits are used up.
 

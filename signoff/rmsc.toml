@@ -74,12 +74,6 @@ from = ["rst_n", "presetn"]
 modes = ["func"]
 reason = "asynchronous reset pins, each through two flip-flops of its own clock (rmsc_reset_sync)"
 
-[[crossing]]
-scheme = "other"
-from = ["rst_n", "presetn"]
-modes = ["shift"]
-reason = "while shifting, the reset synchronizers are scan flops that load their scan input, so the pins reach nothing"
-
 # Handshakes between clk and pclk
 [[crossing]]
 scheme = "synchroniser"
@@ -111,3 +105,18 @@ reason = "scan flops are swapped in after the floorplan and the chains stitched 
 [power]
 mode = "func"
 corner = "SS"
+
+# Constant outputs and unread inputs that the interface defines
+[[allow]]
+what = "constant_output"
+names = ["m_axis_tdata[10]", "m_axis_tdata[11]", "m_axis_tdata[12]", "m_axis_tdata[13]", "m_axis_tdata[14]", "m_axis_tdata[15]",
+         "m_axis_tdata[26]", "m_axis_tdata[27]", "m_axis_tdata[28]", "m_axis_tdata[29]", "m_axis_tdata[30]", "m_axis_tdata[31]",
+         "pdaf_data[29]", "pdaf_data[30]"]
+reason = "the 32-bit beat carries two 10-bit pixels in bits 9:0 and 25:16, and tap bits 30:29 are zero, as the interface gives them"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axis_tdata[10]", "s_axis_tdata[11]", "s_axis_tdata[12]", "s_axis_tdata[13]", "s_axis_tdata[14]", "s_axis_tdata[15]",
+         "s_axis_tdata[26]", "s_axis_tdata[27]", "s_axis_tdata[28]", "s_axis_tdata[29]", "s_axis_tdata[30]", "s_axis_tdata[31]",
+         "apb_paddr[0]", "apb_paddr[1]"]
+reason = "the input beat's bits outside the two pixels are ignored, and registers sit at word addresses, as the interface gives them"
