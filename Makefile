@@ -68,11 +68,17 @@ signoff-function: design.json
 	$(call need,signoff)
 	signoff run signoff/rmsc.toml --only lock,design,bench,coverage,mutants --out build/signoff-function -j $(CORES)
 
+# The sign-off command, then the project's own checks on the final layout: the SLVT share and
+# cell kinds, the scan shift through every chain, and the floorplan check.
 signoff: synth final
 	$(call need,signoff)
 	status=0; \
 	signoff run signoff/rmsc.toml --out build/signoff/rmsc -j $(CORES) || status=1; \
 	$(PYTHON) scripts/cell_mix.py $(FINAL_NETLIST) $(CELL_MIX_ARGS) || status=1; \
+	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(FINAL_NETLIST) SCAN_DIR=build/scan-final || status=1; \
+	python3 checks/floorplan_check.py --def $(PNR_RESULTS)/6_final.def --params flow/floorplan_params.tcl \
+	    --settings flow/config.mk || status=1; \
+	if [ $$status -eq 0 ]; then echo "OWN CHECKS PASS"; else echo "OWN CHECKS OR SIGN-OFF FAILED"; fi; \
 	exit $$status
 
 # CI: each step in order, stopping at the first that fails or runs over its time
