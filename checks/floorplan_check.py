@@ -437,7 +437,9 @@ def scan_chains(check, design, flops):
     scan_ins = sorted(p for p in design["pins"] if p.startswith("scan_in"))
     stitched_from_ports = [p for p in scan_ins if any(pin == "SI" for owner, pin in
                                                       design["nets"].get(pin_net.get(("PIN", p), ""), []))]
-    if len(unstitched) == len(flops) or not stitched_from_ports:
+    # A port may reach its first flop through a buffer, so only scan inputs that all still take
+    # their own data net mean that nothing is stitched.
+    if len(unstitched) == len(flops):
         check.skip("scan chains", f"not stitched yet: {len(unstitched)} of {len(flops)} scan inputs take their"
                    f" flop's data net and {len(stitched_from_ports)} scan_in ports reach a flop")
         return
