@@ -546,6 +546,15 @@ always ready. A line takes ``W / 2 + 2`` steps, so the figure is ``3072 / 1538``
 frame, against a goal of at least 1.99. It covers 50-megapixel capture at 30 frames per second
 with stripe overlap and blanking: 1.5 Gpixel/s against 2.1 Gpixel/s available.
 
+RTL freeze
+----------
+
+The base revision's RTL is frozen as signed off (the sign-off run in the run records). From there
+on an RTL change needs a reason from a report, a review finding or a failing test, and the final
+revision's changes come as patches applied to a copy. The outline is fixed with it: a die of
+182.7 um by 176.6 um with the notch of 60.8 um by 70.5 um in the north-east, sized from the first
+placement's 6,978 um2 of cells at 44% of the L core less the macros.
+
 Internal interfaces
 -------------------
 
