@@ -1,0 +1,410 @@
+Gigue-RMSC integration notes
+============================
+
+Gigue-RMSC is delivered to the ISP top as one hard block, ``rmsc``, laid out flat in ASAP7 with
+its nine SRAMs inside. The ISP places two copies, one per camera pipe. Each copy has an L-shaped
+outline whose notch in the north-east belongs to the phase-detect statistics block, which takes
+the tap across the notch's inner edge. These notes give what the top needs to place, route,
+supply and time the block. Ports, registers and their behaviour are in the Gigue-RMSC interface,
+and the budgets are derived in the Gigue-RMSC specification, section Clocks and timing budgets.
+
+Every measured figure below was read from the routed base revision of run ``pnr`` and from the
+views that ``make views`` wrote from it. Figures marked as estimates rest on the SRAMs'
+typical-only views.
+
+Views
+-----
+
+``make views`` runs the flow to its final stage and writes the views into ``build/views/``.
+``make views-check-bad`` shows that the checks of section Checks fail on wrong views.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 52 30
+
+   * - File
+     - Contents
+     - Source
+   * - ``rmsc.gds``
+     - layout of the block, cells and SRAMs merged
+     - copy of the flow's final GDS
+   * - ``rmsc.v``
+     - netlist of the routed block, without fill and tap cells
+     - copy of the flow's final netlist
+   * - ``rmsc.spef``
+     - parasitics of the routed block
+     - the flow's own extraction
+   * - ``rmsc.sdc``
+     - functional constraints of the block, in ps and fF
+     - the routed block's SDC without its ``set_driving_cell`` lines
+   * - ``rmsc.lef``
+     - abstract: outline, pins and obstructions
+     - the router's abstract, with its obstructions cut to the L
+   * - ``rmsc_ss.lib``, ``rmsc_ff.lib``
+     - timing models at SS (0.63 V, 100 C) and FF (0.77 V, 0 C)
+     - the router's timing model, one session per corner
+
+The platform has one set of extraction rules, so the same SPEF serves both corners. Each timing
+model was written in a session that had only its own corner's libraries loaded. A fast model
+written with both corners loaded kept the slow corner's least periods (943.0 ps for ``clk`` and
+773.6 ps for ``pclk``, against 601.5 ps and 487.2 ps), although its port arcs came out equal. The
+models were written from ``rmsc.sdc``, which has no driving cells, because a driver on the clock
+ports would be counted into every arc.
+
+``rmsc.sdc`` keeps the block's port delays as the sign-off reads them. They refer to the clock
+pin of a register near the mean clock arrival (``-reference_pin``), which exists in ``rmsc.v``,
+so the file serves for timing the block alone or flat under its instance path. It does not apply
+to a top that uses the Liberty model, which has its own arcs (section Clocks and timing).
+
+Outline
+-------
+
+Coordinates are in um from the lower-left corner of the bounding box.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Item
+     - Value
+   * - die polygon
+     - (0, 0), (0, 176.58), (121.986, 176.58), (121.986, 106.11), (182.736, 106.11),
+       (182.736, 0)
+   * - bounding box
+     - 182.736 by 176.58, 32,267.5 um2
+   * - area of the L
+     - 27,986.5 um2
+   * - notch
+     - x from 121.986 to 182.736, y from 106.11 to 176.58 (60.75 by 70.47, 4,281.1 um2)
+   * - core polygon
+     - (0.27, 0.27), (0.27, 176.31), (121.716, 176.31), (121.716, 105.84), (182.466, 105.84),
+       (182.466, 0.27), the die polygon inset by 0.27 um
+
+LEF has no L-shaped ``SIZE``, so the abstract's ``SIZE`` is the bounding box. Its obstructions
+cover the L alone, on every layer from the wells to M8. The notch is free on every layer, and M9
+and Pad are free over the whole block, since the block has no shape there. A placer or an
+overlap check that works from ``SIZE`` can still take the notch for part of the block, so the
+statistics block should be placed by hand and fixed. That case has not been tried.
+
+The tap's pins stop 0.1 um short of the notch's edge, because the block's own router took the
+notch for an obstruction. The abstract therefore leaves a strip open on M5 from each tap pin to
+the notch's edge, 0.1 um deep and 0.168 um wide (the pin and 0.072 um on each side, which is the
+spacing that M5 needs to wide metal). The top's wire enters the strip to reach the pin. The
+layout has no metal in any strip other than the pin's own.
+
+Macros
+~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Instance
+     - Master
+     - Lower left (um)
+     - Orientation
+   * - ``g_bank[0].u_bank.u_sram.u_macro``
+     - ``fakeram_256x128``
+     - 0.27, 0.288
+     - FN
+   * - ``g_bank[1].u_bank.u_sram.u_macro``
+     - ``fakeram_256x128``
+     - 0.27, 92.304
+     - FN
+   * - ``g_bank[2].u_bank.u_sram.u_macro``
+     - ``fakeram_256x128``
+     - 24.99, 0.288
+     - N
+   * - ``g_bank[3].u_bank.u_sram.u_macro``
+     - ``fakeram_256x128``
+     - 24.99, 92.304
+     - N
+   * - ``g_bank[4].u_bank.u_sram.u_macro``
+     - ``fakeram_256x128``
+     - 42.21, 0.288
+     - FN
+   * - ``g_bank[5].u_bank.u_sram.u_macro``
+     - ``fakeram_256x128``
+     - 42.21, 92.304
+     - FN
+   * - ``g_bank[6].u_bank.u_sram.u_macro``
+     - ``fakeram_256x128``
+     - 66.93, 0.288
+     - N
+   * - ``g_bank[7].u_bank.u_sram.u_macro``
+     - ``fakeram_256x128``
+     - 66.93, 92.304
+     - N
+   * - ``u_direction.u_dir_sram.u_macro``
+     - ``fakeram_256x64``
+     - 104.996, 134.304
+     - N
+
+Pins
+----
+
+Signal pins are 0.2 um deep, on the edge that the table gives. M4 and M5 pins are 0.024 um wide
+and M7 pins 0.032 um. Positions are the pins' centres along the edge, in um.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 42 12 28
+
+   * - Edge
+     - Ports
+     - Layer
+     - Along the edge
+   * - west (x = 0)
+     - ``s_axis_tdata[31:0]``, ``s_axis_tlast``, ``s_axis_tready``, ``s_axis_tuser``,
+       ``s_axis_tvalid``
+     - M4
+     - y from 85.788 to 90.780, in the gap through the SRAM wall
+   * - south (y = 0)
+     - ``m_axis_tdata[31:0]``, ``m_axis_tlast``, ``m_axis_tready``, ``m_axis_tuser``,
+       ``m_axis_tvalid``, ``clk``, ``rst_n``
+     - M5
+     - x from 129.036 to 137.052 (``clk`` at 133.020, ``rst_n`` at 133.116)
+   * - north (y = 176.58)
+     - ``apb_*``, ``irq``, ``pclk``, ``presetn``
+     - M5 and M7
+     - x from 85.164 to 103.440 (``pclk`` at 103.020), west of the notch
+   * - notch, south side (y = 106.11)
+     - ``pdaf_data[31:0]``, ``pdaf_valid``
+     - M5
+     - x from 123.228 to 180.924, through the access strips
+   * - east (x = 182.736)
+     - ``scan_en``, ``scan_in[15:0]``, ``scan_out[15:0]``
+     - M4
+     - y from 1.788 to 104.316, below the notch
+
+The tap's pins are all on the notch's south side. No pin stands on the notch's west side.
+
+Supply
+------
+
+``VDD`` and ``VSS`` are pins on M8: horizontal straps 1.6 um wide, at a pitch of 10.8 um for each
+net. The lower edges of the ``VSS`` straps lie at y = 0.47 + 10.8 k (17 straps) and those of
+``VDD`` at y = 3.67 + 10.8 k (16 straps). Below the notch the straps run from x = 0.27 to
+182.466, and in the north arm they end at x = 120.986 (``VSS``) and 121.43 (``VDD``). Inside,
+the grid has M1 and M2 rails, an M5 and M6 mesh at 5.4 um and M7 straps at 10.8 um. The top
+drops its M9 mesh onto the M8 straps, since M9 is free over the block. With straps of 1.6 um at
+10.8 um on M9, OpenROAD's grid generator put 236 vias onto the ``VDD`` straps and 247 onto the
+``VSS`` straps, and each net came out in one piece. With M9 obstructed over the block, as in the
+router's own abstract, it refuses the connection (PDN-0006).
+
+The IR-drop limit of 3% per rail at SS is shared between the block and the top, because their
+drops add. The whole sign-off of run ``pnr``, fed at the M8 supply pins on the workload, gives
+the block's own drop as 1.04% (6.5 mV) on the worst rail (run record Whole sign-off of the base
+revision). That figure is an estimate, because it counts 3 mW for each 256x128 SRAM and 2 mW for
+the 256x64 one instead of the SRAMs' own power. It leaves the top about 2 points for its mesh and
+bumps.
+
+Clocks and timing
+-----------------
+
+Both clocks enter on pins of the block and are buffered inside. They are asynchronous to each
+other. The block's budgets count from the mean clock arrival at its registers, so the top sees
+them shifted by the block's insertion delay.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 16 22 24 24
+
+   * - Clock
+     - Period
+     - Uncertainty (setup, hold)
+     - Mean register arrival after the pin, SS / FF
+     - Model's clock tree delay at a sharp edge, SS / FF
+   * - ``clk``
+     - 943 ps
+     - 30 ps, 8 ps
+     - 241.4 ps / 145.2 ps
+     - 116 to 252 ps / 80 to 158 ps
+   * - ``pclk``
+     - 5 ns
+     - 150 ps, 8 ps
+     - 145.4 ps / 83.9 ps
+     - 106 to 125 ps / 65 to 76 ps
+
+The register arrivals come from the flow's final clock report, which includes the drivers that
+the block's constraints put on the clock pins. The least ``clk`` delay of the model is that of
+the clock pin of ``g_bank[2]``'s SRAM, which the tree clocks early on purpose. In shift mode
+both clocks run at 10 ns.
+
+Port budgets
+~~~~~~~~~~~~
+
+All ports are registered next to their pins. The budgets of the specification, counted from
+the mean register arrival, are:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Ports
+     - Clock
+     - Input delay
+     - Output delay
+   * - ``s_axis_tdata``, ``s_axis_tvalid``, ``s_axis_tuser``, ``s_axis_tlast``, ``s_axis_tready``
+     - ``clk``
+     - 380 ps
+     - 380 ps
+   * - ``m_axis_*`` and ``m_axis_tready``
+     - ``clk``
+     - 470 ps
+     - 470 ps
+   * - ``pdaf_valid``, ``pdaf_data``
+     - ``clk``
+     - 
+     - 330 ps
+   * - ``apb_*`` and ``irq``
+     - ``pclk``
+     - 2.25 ns
+     - 2.25 ns
+
+The budgets assume a ``BUFx4_ASAP7_75t_L`` driver on every input and 5 fF on every output. The
+timing models include neither: the top's own drivers and loads take their place. Note that the
+block meets hold at its port registers only with that driver's delay. Timed with sharp input
+edges and the budgets' zero minimum input delay, five of them miss hold: the first registers of
+``scan_in[0]``, ``scan_in[4]``, ``scan_in[8]`` and ``scan_in[9]`` and the register of
+``s_axis_tdata[5]``, by up to 11.9 ps at SS and 6.6 ps at FF. The models hold the exact
+requirement of each pin, so the top's own hold analysis finds these. ``scan_en`` is held low in
+function and has no arc in the models. The scan ports carry a token delay of 100 ps against the
+clock of their chain.
+
+Timing models
+~~~~~~~~~~~~~
+
+The models' setup and hold checks carry the block's 5% on-chip variation. Their delay arcs are
+nominal and take the top's own cell derate. For example, the latest ``clk`` to ``m_axis_tdata[0]``
+at SS is 344.1 ps in the model, and 361.3 ps with the top's 5% late derate, where the block's own
+path reads 360.9 ps. The table compares the arcs that ``checks/views_liberty.tcl`` reports, with
+a sharp clock edge, 5 fF loads and no port delay, against the same ports' paths in the block,
+timed in the session that wrote each model.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 15 15 15 15
+
+   * - Arc (ps)
+     - Model, SS
+     - Block, SS
+     - Model, FF
+     - Block, FF
+   * - ``clk`` to ``m_axis_tdata[0]``, latest, with 1.05
+     - 361.3
+     - 360.9
+     - 207.4
+     - 207.3
+   * - ``clk`` to ``m_axis_tdata[0]``, earliest, with 0.95
+     - 302.3
+     - 302.4
+     - 176.7
+     - 176.9
+   * - ``s_axis_tdata[0]`` setup to ``clk``
+     - -61.1
+     - -61.1
+     - -50.1
+     - -50.1
+   * - ``s_axis_tdata[0]`` hold to ``clk``
+     - 133.1
+     - 133.1
+     - 94.2
+     - 94.2
+
+The block's figures are derived from its paths: a setup is the data delay from the pin to the
+register, less the capture clock's arrival, plus the register's setup time, and a hold is the
+capture clock's arrival plus the hold time, less the data delay. A negative setup means that data
+may arrive after the clock edge at the pin. The large input hold comes from the insertion delay,
+so the top must clock ``rmsc`` early by about the model's clock tree delay, or pay for hold
+buffers on every input.
+
+Two figures differ from the block's sign-off for known reasons. The fast model needs 118.0 ps of
+hold on ``s_axis_tdata[5]`` (with a 25 ps data edge), where the block's final report, with the
+BUFx4 on ``clk``, implies 127.9 ps. The driver's delay on the clock pin belongs to the top's tree
+and is not in the model. The block's own path to ``m_axis_tdata[0]`` also gains 14.6 ps at SS
+(8.9 ps at FF) of common clock path credit between the launching register and the budget's
+reference register. A capture register at the top shares no clock path inside the block, so it
+gets no such credit.
+
+Tied outputs (the zero bits of ``m_axis_tdata`` and ``pdaf_data``) carry no arc and are marked
+constant. The router leaves path exceptions with ``-to`` out of the models. In ``rmsc.sdc`` those
+are the bounds on the crossings between ``clk`` and ``pclk`` inside the block, which no port arc
+passes. The models give the cell an area of 19,244.7 um2, which is not the outline's area. The
+slow model gives ``clk`` a least period of 943.0 ps, the clock's own period, although the block's
+worst setup slack at SS is +54.8 ps. We have not found where the router takes that figure from.
+Every path through an SRAM inside the block rests on the SRAMs' typical view with a 10% derate,
+so the block's internal slack behind the models is an estimate, as is the early clock of the
+SRAM pins.
+
+Resets
+------
+
+``rst_n`` and ``presetn`` are asynchronous, active low, and synchronized by two flip-flops of
+their own clock inside the block (Gigue-RMSC interface, section Resets).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 15 30 35
+
+   * - Reset
+     - Clock
+     - Minimum length
+     - Timing at the pin
+   * - ``rst_n``
+     - ``clk``
+     - 4 ``clk`` cycles, 4.0 ns
+     - its wire inside the block is bounded to one ``clk`` period; setup arc only
+   * - ``presetn``
+     - ``pclk``
+     - 4 ``pclk`` cycles, 20 ns
+     - its wire inside the block is bounded to one ``pclk`` period; setup arc only
+
+Each reset needs its clock running while it is held. A reset of one domain leaves the other
+running.
+
+Revisions
+---------
+
+The base and final revisions share the outline, the pin positions and the macro placement,
+which are frozen at the base revision's sign-off. The final revision is re-implemented inside
+the base's floorplan, and ``make views`` writes its views in the same way. Its timing models,
+netlist, parasitics and GDS will differ, and its LEF must not. The abstract check
+(``checks/views_check.py``) holds a LEF to a routed DEF, pin by pin and edge by edge, and can hold
+the base's abstract to the final revision's DEF. That use has not been run yet.
+
+Checks
+------
+
+``make views`` runs three checks on what it writes. ``make views-check-bad`` runs the first two on
+the router's own abstract, which blocks the notch, and on the L without access strips, the
+routing check on the L obstructed on M9 as well, and the third check on the slow model given as
+the fast one and on a fast model written with both corners loaded. It passes only when every
+check fails on its bad views.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 44 28
+
+   * - Check
+     - What it holds
+     - Result on run ``pnr``
+   * - abstract (``checks/views_check.py``)
+     - the LEF as OpenROAD reads it equals its text; every DEF pin is in the LEF at its place;
+       no obstruction lies outside the L; every open part of the L is a strip from one pin to the
+       outside with no other metal of the GDS in it; every signal pin is on the outline or on
+       a strip
+     - passed: 226 pins, 33 strips
+   * - routing (``checks/views_route.tcl``)
+     - a top with the abstract and one buffer outside the outline for each signal pin routes
+       with OpenROAD's detailed router with no violation; an M9 mesh of the top reaches both
+       supply nets through vias onto the M8 straps
+     - passed: 224 pins; 236 and 247 vias
+   * - timing models (``checks/views_liberty.tcl``)
+     - OpenSTA reads both models, one corner each, and finds the arcs above; the fast model's
+       latest ``clk`` to ``m_axis_tdata[0]`` lies below the slow model's earliest, and its least
+       period of ``clk`` below the slow model's
+     - passed: 197.5 ps against 318.2 ps, 601.5 ps against 943.0 ps
+
+Not checked: the drop of the top's mesh, the block mirrored or turned, the notch holding the
+statistics block, and shift-mode timing, for which no model is written.
