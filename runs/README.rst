@@ -4,8 +4,10 @@ Runs
 One row per run that reached a stage, newest last. Slack is in ps at SS in ``func`` with 5%
 OCV and the specification's uncertainty; at placement the clocks are ideal. Hold is the worst
 hold slack at the flow's fast corner. Cells are placed standard cells without taps, fill or
-decap. Run folders are under ``build/`` and are not kept; the records below give what each run
-decided.
+decap. From the clock tree on, slack and hold are the flow's own figures on extracted
+parasitics, and the sign-off row is the sign-off's. Run folders are under ``build/`` and are not
+kept; the records (``integration.rst``, ``synthesis.rst``, ``placement.rst``, ``routing.rst``,
+``signoff.rst``, ``freeze.rst``) give what each run decided.
 
 .. list-table::
    :header-rows: 1
@@ -64,4 +66,67 @@ decided.
      - -18.6
      - 0
      - 
-     - see record
+     - 37,412 / 6,971
+   * - pnr_scan1
+     - as pnr_g10b, scan chains stitched
+     - placement
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 16 chains, shift passes
+   * - pnr_be1
+     - as pnr_scan1
+     - GDS
+     - +52.6
+     - 0
+     - +8.8
+     - 2 edges
+     - 0
+     - 44,267
+   * - pnr_be2
+     - skew bound 20 ps, SRAM advance goal 45 ps
+     - GDS, ECO
+     - +54.2
+     - 0
+     - -0.2, +9.1 after ECO
+     - 0
+     - 0
+     - 43,861
+   * - pnr_be3, pnr
+     - skew bound 30 ps, eight nets per SRAM
+     - GDS
+     - +54.8
+     - 0
+     - +6.5
+     - 0
+     - 0
+     - 43,377 / 7,549
+   * - signoff (whole)
+     - run pnr, commit ``9694820``
+     - sign-off
+     - +60.4
+     - 0
+     - +8.3
+     - 
+     - 0
+     - SIGNOFF PASS
+   * - pnr_freeze
+     - outline from the routed 7,549 um2
+     - global route (stopped)
+     - 
+     - 
+     - 
+     - 2 edges
+     - 
+     - 
+   * - pnr_freeze2
+     - as pnr_freeze, banks fenced into their channels
+     - global route (stopped)
+     - 
+     - 
+     - 
+     - 98,004
+     - 
+     - 
