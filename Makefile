@@ -70,7 +70,7 @@ signoff-function: design.json
 
 # The sign-off command, then the project's own checks on the final layout: the SLVT share and
 # cell kinds, the scan shift through every chain, and the floorplan check.
-signoff: synth final
+signoff: synth eco
 	$(call need,signoff)
 	status=0; \
 	signoff run signoff/rmsc.toml --out build/signoff/rmsc -j $(CORES) || status=1; \

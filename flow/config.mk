@@ -39,6 +39,7 @@ export PDN_TCL = $(FLOW_SETTINGS)/pdn.tcl
 export POST_PDN_TCL = $(FLOW_SETTINGS)/floorplan_done.tcl
 
 # Routing layers: signals on M2 to M7, the clock from M4, supply pins on M8
+export FASTROUTE_TCL = $(FLOW_SETTINGS)/fastroute.tcl
 export MIN_ROUTING_LAYER = M2
 export MIN_CLK_ROUTING_LAYER = M4
 export MAX_ROUTING_LAYER = M7
