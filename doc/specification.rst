@@ -481,9 +481,11 @@ clock gates that synthesis infers from the register enables (1,492 gates over 9,
 enable multiplexers go, and the netlist has 33,871 cells. The first placements then gave 35,771
 placed cells (6,741 um2) with 8 terms and 37,178 (6,978 um2) with 10, about 700 cells and
 120 um2 per term. Every value in the range leaves the block below 47,000, so ``GRAD_TERMS`` is 10,
-the nearest. The block is so about a fifth smaller in cells than planned, and its outline is
-derived from the measured 6,978 um2: a core of 27,793 um2 in a bounding box of 182.7 um by
-176.6 um with a notch of 60.8 um by 70.5 um.
+the nearest. The block is so about a fifth smaller in cells than planned. The outline was first
+derived from that placement's 6,978 um2. The clock tree, hold repair and port buffers then add
+about 570 um2, so at RTL freeze the outline was derived again from the routed block's 7,549 um2:
+a core of 29,097 um2 in a bounding box of 191.3 um by 176.6 um, with a notch of 63.6 um by
+70.5 um.
 
 Utilization is the placed cell area over the core less the macro footprints. The eight line
 SRAMs are 16.72 um by 84 um (1,404 um2) and the direction SRAM 16.72 um by 42 um (702 um2), so
@@ -552,8 +554,9 @@ RTL freeze
 The base revision's RTL is frozen as signed off (the sign-off run in the run records). From there
 on an RTL change needs a reason from a report, a review finding or a failing test, and the final
 revision's changes come as patches applied to a copy. The outline is fixed with it: a die of
-182.7 um by 176.6 um with the notch of 60.8 um by 70.5 um in the north-east, sized from the first
-placement's 6,978 um2 of cells at 44% of the L core less the macros.
+191.268 um by 176.58 um (33,774 um2 of bounding box) with the notch of 63.558 um by 70.47 um in
+the north-east, sized from the routed block's 7,549 um2 of cells at 44% of the L core less the
+macros.
 
 Internal interfaces
 -------------------

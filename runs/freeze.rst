@@ -1,5 +1,5 @@
-Outline at RTL freeze: two attempts to size it from the routed area
-===================================================================
+Outline at RTL freeze: sizing it from the routed area
+====================================================
 
 The outline in use was derived from the first placement's cell area (6,978 um2, run
 ``pnr_g10b``): 44.0% at placement, as the plan's review fixed the measure (finding B1). The
@@ -32,6 +32,51 @@ wires cross instead, which fits. The plan's structure (only eight 20-bit streams
 words assembled beside each macro) would remove this, but it is an RTL change to the line
 controller and the banks and was not made in this session.
 
-The outline stays as derived from the first placement (die 182.7 um by 176.6 um, 32,268 um2 of
-bounding box, core 28,946 um2 by the sign-off), which routes with no overflow. Utilization on
-the routed block stays at 47.6%, listed as open.
+``pnr_freeze3``: the outline of ``pnr_freeze`` without fences, with M6 holding back a fifth of
+its tracks in global routing instead of the platform's quarter (``flow/fastroute.tcl``). The
+overflow was one track on M6 alone, with every other layer under 65% of its capacity, and in
+``pnr_be1`` the detailed router had cleared the same kind of overflow on M6. The run routed with
+no overflow, no router violation and no antenna violation. It left one hold miss at FF, which the
+scripted ECO stage mended::
+
+    eco: fast hold worst slack -3.5 ps, 1 endpoints failing
+    [INFO RSZ-0032] Inserted 44 hold buffers.
+    eco: 115 cells new, resized or moved
+    (after the round) slow setup +52.1 ps, slow hold +23.3 ps, fast hold +9.3 ps
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Outline from
+     - Overflow
+     - Utilization routed
+     - North strip
+     - Setup SS / hold FF (ps)
+   * - ``pnr``
+     - 6,978 um2 (first placement)
+     - 0
+     - 47.6% (fails 44 +/- 3)
+     - 51.2% (fails 50)
+     - +54.8 / +6.5
+   * - ``pnr_freeze``
+     - 7,549 um2 (routed)
+     - 2 edges on M6
+     - 
+     - 
+     - 
+   * - ``pnr_freeze2``
+     - 7,549 um2, banks fenced
+     - 98,004
+     - 
+     - 
+     - 
+   * - ``pnr_freeze3``
+     - 7,549 um2, M6 at a fifth
+     - 0
+     - 43.9%
+     - 47.0%
+     - +52.1 / +9.3 after the ECO round
+
+The outline of ``pnr_freeze3`` is the one frozen: die 191.268 um by 176.58 um (33,774 um2 of
+bounding box), notch 63.558 um by 70.47 um.
