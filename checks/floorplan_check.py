@@ -238,6 +238,8 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--def", dest="def_file", required=True, help="placed DEF")
     parser.add_argument("--params", default="flow/floorplan_params.tcl")
+    parser.add_argument("--stage", choices=["placed", "final"], default="final",
+                        help="placed: before the clock tree, so without the repair growth")
     parser.add_argument("--settings", default="flow/config.mk")
     parser.add_argument("--lef", action="append", default=[],
                         help="LEF files of the cells and macros (default: the kit's in $FLOW_HOME)")
@@ -245,6 +247,7 @@ def main():
 
     try:
         params = read_params(options.params)
+        params["stage"] = options.stage
         settings = read_settings(options.settings)
         lefs = options.lef or glob.glob(os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"),
                                                      "platforms", "asap7", "lef", "*.lef"))
@@ -309,9 +312,13 @@ def run_checks(check, params, settings, masters, design):
     cell_area = sum(c["area"] for c in cells)
     utilization = cell_area / (core_area - macro_area)
     target, band = float(params["utilization"]), float(params["utilization_band"])
+    if params["stage"] == "placed":
+        # the outline is sized for the routed block, which holds the repair growth on top
+        free = core_area - macro_area
+        target = (float(params["cell_area"]) - float(params["routed_growth"])) / free
     check.item("utilization", abs(utilization - target) <= band + 1e-9,
                f"{cell_area:.0f} um2 of cells over {core_area - macro_area:.0f} um2 of the core less macros"
-               f" = {utilization:.1%}, target {target:.0%} +/- {band:.0%}")
+               f" = {utilization:.1%}, target {target:.1%} +/- {band:.0%} ({params['stage']})")
 
     # Keep-outs and outline
     keep_outs = [(words[0], numbers(words[1:])) for words in map(tcl_split, tcl_split(params["keep_outs"]))]

@@ -24,6 +24,10 @@ LAYER_WIDTH = {"M4": 0.024, "M5": 0.024, "M6": 0.032, "M7": 0.032}
 # Outline targets
 UTILIZATION = 0.44
 UTILIZATION_BAND = 0.03
+# Cell area that the clock tree, hold repair and port buffers add after placement, measured as
+# 7,549 um2 routed against 6,978 um2 placed (runs pnr_g10b and pnr). The outline is sized from
+# the routed area, so a placed design reads this much less.
+ROUTED_GROWTH = 571.0
 NOTCH_WIDTH_SHARE = Fraction(1, 3)
 NOTCH_HEIGHT_SHARE = Fraction(2, 5)
 
@@ -542,6 +546,7 @@ def main():
     tcl.append(f"set floorplan(cell_area) {options.cell_area:.1f}")
     tcl.append(f"set floorplan(utilization) {options.utilization}")
     tcl.append(f"set floorplan(utilization_band) {UTILIZATION_BAND}")
+    tcl.append(f"set floorplan(routed_growth) {ROUTED_GROWTH}")
     tcl.append("")
     tcl.append("# Outline: die and core polygons, and the notch of each")
     tcl.append(f"set floorplan(outline) {tcl_list([c for p in die['polygon'] for c in p])}")

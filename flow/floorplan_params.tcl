@@ -2,6 +2,7 @@
 set floorplan(cell_area) 7549.0
 set floorplan(utilization) 0.44
 set floorplan(utilization_band) 0.03
+set floorplan(routed_growth) 571.0
 
 # Outline: die and core polygons, and the notch of each
 set floorplan(outline) {0 0 191.268 0 191.268 106.11 127.71 106.11 127.71 176.58 0 176.58}
