@@ -58,7 +58,7 @@ place: floorplan
 			RUN_LOG_NAME_STEM=3_picture OPENROAD_EXE=$$(command -v openroad); fi
 
 floorplan_check: $(PNR_PLACED_DEF)
-	python3 checks/floorplan_check.py --def $(PNR_PLACED_DEF) --params flow/floorplan_params.tcl \
+	python3 checks/floorplan_check.py --stage placed --def $(PNR_PLACED_DEF) --params flow/floorplan_params.tcl \
 		--settings flow/config.mk
 
 # Clock tree, routing and the final files
