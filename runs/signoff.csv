@@ -1,16 +1,16 @@
 name,figure,value
 rmsc,bench_cycles,18899
 rmsc,bench_pixels_per_cycle,1.9977
-rmsc,cell_area_um2,7549.23
-rmsc,core_area_um2,28946.3
-rmsc,die_area_um2,32267.5
+rmsc,cell_area_um2,7537.5
+rmsc,core_area_um2,30448.2
+rmsc,die_area_um2,33774.1
 rmsc,excepted_endpoints,1344
 rmsc,exceptions,18
-rmsc,hold_slack_ns,0.00833
+rmsc,hold_slack_ns,0.008766
 rmsc,max_delays_ns,15.943
 rmsc,period_ns,0.943
-rmsc,power_mw,75.1578
-rmsc,setup_slack_ns,0.060361
+rmsc,power_mw,75.3909
+rmsc,setup_slack_ns,0.057094
 rmsc,synth_cells,35237
 rmsc,timed_endpoints,49620
-rmsc,wire_length_um,327189
+rmsc,wire_length_um,343001
