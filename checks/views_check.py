@@ -254,7 +254,11 @@ def read_layer_numbers(path):
 
 
 def foreign_metal(gds_path, layer_numbers, strips, units):
-    """For each access strip, the GDS shapes on its layer inside it that do not reach its pin."""
+    """For each access strip, the GDS shapes on its layer in its open part that do not reach its pin.
+
+    Metal under an obstruction of the abstract is seen by the top's router, so only the open cells
+    of a strip must be clear.
+    """
     import klayout.db as kdb
 
     layout = kdb.Layout()
@@ -262,19 +266,23 @@ def foreign_metal(gds_path, layer_numbers, strips, units):
     top = layout.top_cell()
     scale = 1.0 / (units * layout.dbu)
     findings = []
-    for layer, box, pin, pin_box in strips:
+    for layer, box, pin, pin_box, open_boxes in strips:
         if layer not in layer_numbers:
             raise Unreadable(f"no GDS layer for {layer}")
         index = layout.find_layer(*layer_numbers[layer])
         if index is None:
             raise Unreadable(f"{gds_path} has no layer {layer} {layer_numbers[layer]}")
         strip = kdb.Box(*(round(value * scale) for value in box))
+        open_region = kdb.Region()
+        for open_box in open_boxes:
+            open_region.insert(kdb.Box(*(round(value * scale) for value in open_box)))
+        open_region.merge()
         pin_region = kdb.Region(kdb.Box(*(round(value * scale) for value in pin_box)))
         window = strip.enlarged(round(units * scale), round(units * scale))
         metal = kdb.Region(top.begin_shapes_rec_touching(index, window)) & kdb.Region(window)
         metal.merge()
-        inside = metal.interacting(kdb.Region(strip)) - metal.interacting(pin_region)
-        inside = inside & kdb.Region(strip)
+        inside = metal.interacting(open_region) - metal.interacting(pin_region)
+        inside = inside & open_region
         if not inside.is_empty():
             findings.append((layer, pin, [str(polygon.bbox()) for polygon in inside.each()][:3]))
     return findings
@@ -394,7 +402,9 @@ def main():
                 faults.append(f"{area / units / units:.3f} um2 of the outline open on {layer} at "
                               f"{[microns(v, units) for v in box]} is no access strip from one pin to the outside")
                 continue
-            strips.append((layer, box, served[0][0], served[0][1]))
+            open_boxes = [(outline.xs[column], outline.ys[row], outline.xs[column + 1], outline.ys[row + 1])
+                          for row, column in cells]
+            strips.append((layer, box, served[0][0], served[0][1], open_boxes))
 
     # The layout has nothing in a strip but its own pin's metal
     if args.gds and strips:
@@ -420,7 +430,7 @@ def main():
             return 1
         for name, extent in found:
             faults.append(f"the layout has shapes on {name} in the notch, within {extent}")
-    reached = {name for _, _, name, _ in strips}
+    reached = {strip[2] for strip in strips}
 
     # Signal pins on the outline, so that they are reached from outside
     groups = {}

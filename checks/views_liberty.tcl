@@ -33,9 +33,9 @@ set_output_delay 0 -clock pclk [get_ports {apb_prdata[*]}]
 set_input_transition 0 [all_inputs]
 set_load 5 [all_outputs]
 
-# s_axis_tdata[5] holds the worst hold path of the block's final report, at the fast corner. It
-# gets the edge that the BUFx4 driver of the block's constraints gives there.
-set_input_transition 25.4 [get_ports {s_axis_tdata[5]}]
+# s_axis_tdata[6] has the least hold slack of the pixel inputs in the routed block, at the fast
+# corner. It gets the edge that the BUFx4 driver of the block's constraints gives there.
+set_input_transition 33.5 [get_ports {s_axis_tdata[6]}]
 
 proc slack_of {scene delay point port} {
     set ends [find_timing_paths $point [get_ports $port] -path_delay $delay -scenes $scene]
@@ -57,7 +57,7 @@ foreach scene {ss ff} {
         "pclk to apb_prdata[0], latest" max -to apb_prdata[0] 5000
         "s_axis_tdata[0] setup to clk" max -from s_axis_tdata[0] 943
         "s_axis_tdata[0] hold to clk" min -from s_axis_tdata[0] 0
-        "s_axis_tdata[5] hold to clk, 25 ps edge" min -from s_axis_tdata[5] 0
+        "s_axis_tdata[6] hold to clk, 33.5 ps edge" min -from s_axis_tdata[6] 0
         "m_axis_tready setup to clk" max -from m_axis_tready 943
         "apb_pwdata[0] setup to pclk" max -from apb_pwdata[0] 5000
     } {

@@ -8,15 +8,18 @@ the tap across the notch's inner edge. These notes give what the top needs to pl
 supply and time the block. Ports, registers and their behaviour are in the Gigue-RMSC interface,
 and the budgets are derived in the Gigue-RMSC specification, section Clocks and timing budgets.
 
-Every measured figure below was read from the routed base revision of run ``pnr`` and from the
-views that ``make views`` wrote from it. Figures marked as estimates rest on the SRAMs'
+Every measured figure below comes from run ``pnr`` on the frozen outline: the routed base revision
+after its ECO round (the final DEF, GDS, netlist, parasitics and database of that run), and the
+views that ``make views-files`` wrote from them. Figures marked as estimates rest on the SRAMs'
 typical-only views.
 
 Views
 -----
 
-``make views`` runs the flow to its final stage and writes the views into ``build/views/``.
-``make views-check-bad`` shows that the checks of section Checks fail on wrong views.
+``make views`` runs the flow to its final stage and writes the views into ``build/views/``, and
+``make views-files`` writes them from the final files as they stand. After ``make eco`` those are
+the files of the ECO-mended block. ``make views-check-bad`` shows that the checks of section
+Checks fail on wrong views.
 
 .. list-table::
    :header-rows: 1
@@ -39,7 +42,7 @@ Views
      - the routed block's SDC without its ``set_driving_cell`` lines
    * - ``rmsc.lef``
      - abstract: outline, pins and obstructions
-     - the router's abstract, with its obstructions cut to the L
+     - the router's abstract, with its obstructions cut to the L and its pins' access strips
    * - ``rmsc_ss.lib``, ``rmsc_ff.lib``
      - timing models at SS (0.63 V, 100 C) and FF (0.77 V, 0 C)
      - the router's timing model, one session per corner
@@ -47,7 +50,7 @@ Views
 The platform has one set of extraction rules, so the same SPEF serves both corners. Each timing
 model was written in a session that had only its own corner's libraries loaded. A fast model
 written with both corners loaded kept the slow corner's least periods (943.0 ps for ``clk`` and
-773.6 ps for ``pclk``, against 601.5 ps and 487.2 ps), although its port arcs came out equal. The
+766.6 ps for ``pclk``, against 588.8 ps and 482.0 ps), although its port arcs came out equal. The
 models were written from ``rmsc.sdc``, which has no driving cells, because a driver on the clock
 ports would be counted into every arc.
 
@@ -68,17 +71,17 @@ Coordinates are in um from the lower-left corner of the bounding box.
    * - Item
      - Value
    * - die polygon
-     - (0, 0), (0, 176.58), (121.986, 176.58), (121.986, 106.11), (182.736, 106.11),
-       (182.736, 0)
+     - (0, 0), (0, 176.58), (127.71, 176.58), (127.71, 106.11), (191.268, 106.11),
+       (191.268, 0)
    * - bounding box
-     - 182.736 by 176.58, 32,267.5 um2
+     - 191.268 by 176.58, 33,774.1 um2
    * - area of the L
-     - 27,986.5 um2
+     - 29,295.2 um2
    * - notch
-     - x from 121.986 to 182.736, y from 106.11 to 176.58 (60.75 by 70.47, 4,281.1 um2)
+     - x from 127.71 to 191.268, y from 106.11 to 176.58 (63.558 by 70.47, 4,478.9 um2)
    * - core polygon
-     - (0.27, 0.27), (0.27, 176.31), (121.716, 176.31), (121.716, 105.84), (182.466, 105.84),
-       (182.466, 0.27), the die polygon inset by 0.27 um
+     - (0.27, 0.27), (0.27, 176.31), (127.44, 176.31), (127.44, 105.84), (190.998, 105.84),
+       (190.998, 0.27), the die polygon inset by 0.27 um
 
 LEF has no L-shaped ``SIZE``, so the abstract's ``SIZE`` is the bounding box. Its obstructions
 cover the L alone, on every layer from the wells to M8. The notch is free on every layer, and M9
@@ -89,8 +92,11 @@ statistics block should be placed by hand and fixed. That case has not been trie
 The tap's pins stop 0.1 um short of the notch's edge, because the block's own router took the
 notch for an obstruction. The abstract therefore leaves a strip open on M5 from each tap pin to
 the notch's edge, 0.1 um deep and 0.168 um wide (the pin and 0.072 um on each side, which is the
-spacing that M5 needs to wide metal). The top's wire enters the strip to reach the pin. The
-layout has no metal in any strip other than the pin's own.
+spacing that M5 needs to wide metal). The top's wire enters the strip to reach the pin. One strip
+holds metal of the block other than its pin: beside ``pdaf_data[2]`` the M5 pad of a via on the
+next track reaches 0.009 um past the end of the pin (x from 132.864 to 132.888, y from 106.01 to
+106.019). The abstract keeps that pad under an obstruction, so that the top's router keeps its
+spacing to it. Every other strip is free of metal but its pin's.
 
 Macros
 ~~~~~~
@@ -137,7 +143,7 @@ Macros
      - N
    * - ``u_direction.u_dir_sram.u_macro``
      - ``fakeram_256x64``
-     - 104.996, 134.304
+     - 110.72, 134.304
      - N
 
 Pins
@@ -163,16 +169,16 @@ and M7 pins 0.032 um. Positions are the pins' centres along the edge, in um.
      - ``m_axis_tdata[31:0]``, ``m_axis_tlast``, ``m_axis_tready``, ``m_axis_tuser``,
        ``m_axis_tvalid``, ``clk``, ``rst_n``
      - M5
-     - x from 129.036 to 137.052 (``clk`` at 133.020, ``rst_n`` at 133.116)
+     - x from 133.308 to 140.796 (``clk`` at 137.244, ``rst_n`` at 137.340)
    * - north (y = 176.58)
      - ``apb_*``, ``irq``, ``pclk``, ``presetn``
      - M5 and M7
-     - x from 85.164 to 103.440 (``pclk`` at 103.020), west of the notch
+     - x from 85.164 to 109.212 (``pclk`` on M7 at 108.816), west of the notch
    * - notch, south side (y = 106.11)
      - ``pdaf_data[31:0]``, ``pdaf_valid``
      - M5
-     - x from 123.228 to 180.924, through the access strips
-   * - east (x = 182.736)
+     - x from 128.940 to 189.420, ending at y = 106.01, through the access strips
+   * - east (x = 191.268)
      - ``scan_en``, ``scan_in[15:0]``, ``scan_out[15:0]``
      - M4
      - y from 1.788 to 104.316, below the notch
@@ -185,19 +191,18 @@ Supply
 ``VDD`` and ``VSS`` are pins on M8: horizontal straps 1.6 um wide, at a pitch of 10.8 um for each
 net. The lower edges of the ``VSS`` straps lie at y = 0.47 + 10.8 k (17 straps) and those of
 ``VDD`` at y = 3.67 + 10.8 k (16 straps). Below the notch the straps run from x = 0.27 to
-182.466, and in the north arm they end at x = 120.986 (``VSS``) and 121.43 (``VDD``). Inside,
-the grid has M1 and M2 rails, an M5 and M6 mesh at 5.4 um and M7 straps at 10.8 um. The top
-drops its M9 mesh onto the M8 straps, since M9 is free over the block. With straps of 1.6 um at
-10.8 um on M9, OpenROAD's grid generator put 236 vias onto the ``VDD`` straps and 247 onto the
-``VSS`` straps, and each net came out in one piece. With M9 obstructed over the block, as in the
-router's own abstract, it refuses the connection (PDN-0006).
+190.998, and in the north arm both nets end at x = 126.71. Inside, the grid has M1 and M2 rails,
+an M5 and M6 mesh at 5.4 um and M7 straps at 10.8 um. The top drops its M9 mesh onto the M8
+straps, since M9 is free over the block. With straps of 1.6 um at 10.8 um on M9, OpenROAD's grid
+generator put 252 vias onto the ``VDD`` straps and 264 onto the ``VSS`` straps, and each net
+came out in one piece. With M9 obstructed over the block, as in the router's own abstract, it
+refuses the connection (PDN-0006).
 
 The IR-drop limit of 3% per rail at SS is shared between the block and the top, because their
-drops add. The whole sign-off of run ``pnr``, fed at the M8 supply pins on the workload, gives
-the block's own drop as 1.04% (6.5 mV) on the worst rail (run record Whole sign-off of the base
-revision). That figure is an estimate, because it counts 3 mW for each 256x128 SRAM and 2 mW for
-the 256x64 one instead of the SRAMs' own power. It leaves the top about 2 points for its mesh and
-bumps.
+drops add. The block's own drop on the frozen outline, fed at the M8 supply pins on the workload,
+comes from the whole sign-off of this layout (see the run records). That figure is an estimate,
+because the sign-off counts 3 mW for each 256x128 SRAM and 2 mW for the 256x64 one instead of the
+SRAMs' own power. The top's share is what the limit leaves of it.
 
 Clocks and timing
 -----------------
@@ -218,18 +223,19 @@ them shifted by the block's insertion delay.
    * - ``clk``
      - 943 ps
      - 30 ps, 8 ps
-     - 241.4 ps / 145.2 ps
-     - 116 to 252 ps / 80 to 158 ps
+     - 265.9 ps / 161.5 ps
+     - 144 to 280 ps / 94 to 180 ps
    * - ``pclk``
      - 5 ns
      - 150 ps, 8 ps
-     - 145.4 ps / 83.9 ps
-     - 106 to 125 ps / 65 to 76 ps
+     - 142.7 ps / 81.4 ps
+     - 99 to 123 ps / 60 to 75 ps
 
 The register arrivals come from the flow's final clock report, which includes the drivers that
-the block's constraints put on the clock pins. The least ``clk`` delay of the model is that of
-the clock pin of ``g_bank[2]``'s SRAM, which the tree clocks early on purpose. In shift mode
-both clocks run at 10 ns.
+the block's constraints put on the clock pins. That report was written before the ECO round, and
+the same report made on the database after the round gives the same arrivals. The least ``clk``
+delay of the model is that of the clock pin of ``g_bank[2]``'s SRAM, which the tree clocks early
+on purpose. In shift mode both clocks run at 10 ns.
 
 Port budgets
 ~~~~~~~~~~~~
@@ -263,22 +269,22 @@ the mean register arrival, are:
      - 2.25 ns
 
 The budgets assume a ``BUFx4_ASAP7_75t_L`` driver on every input and 5 fF on every output. The
-timing models include neither: the top's own drivers and loads take their place. Note that the
-block meets hold at its port registers only with that driver's delay. Timed with sharp input
-edges and the budgets' zero minimum input delay, five of them miss hold: the first registers of
-``scan_in[0]``, ``scan_in[4]``, ``scan_in[8]`` and ``scan_in[9]`` and the register of
-``s_axis_tdata[5]``, by up to 11.9 ps at SS and 6.6 ps at FF. The models hold the exact
-requirement of each pin, so the top's own hold analysis finds these. ``scan_en`` is held low in
-function and has no arc in the models. The scan ports carry a token delay of 100 ps against the
-clock of their chain.
+timing models include neither: the top's own drivers and loads take their place. Note that one
+port register meets hold only with that driver's delay. Timed with sharp input edges and the
+budgets' zero minimum input delay, as in the sessions that wrote the models, the first register
+of the chain behind ``scan_in[7]`` misses hold by 5.7 ps at SS and 3.5 ps at FF. Every functional
+input still meets hold then, ``s_axis_tdata[6]`` with the least slack (10.4 ps at SS, 1.9 ps at
+FF). The models hold the exact requirement of each pin, so the top's own hold analysis finds
+these. ``scan_en`` is held low in function and has no arc in the models. The scan ports carry a
+token delay of 100 ps against the clock of their chain.
 
 Timing models
 ~~~~~~~~~~~~~
 
 The models' setup and hold checks carry the block's 5% on-chip variation. Their delay arcs are
 nominal and take the top's own cell derate. For example, the latest ``clk`` to ``m_axis_tdata[0]``
-at SS is 344.1 ps in the model, and 361.3 ps with the top's 5% late derate, where the block's own
-path reads 360.9 ps. The table compares the arcs that ``checks/views_liberty.tcl`` reports, with
+at SS is 375.2 ps in the model, and 394.0 ps with the top's 5% late derate, where the block's own
+path reads 393.6 ps. The table compares the arcs that ``checks/views_liberty.tcl`` reports, with
 a sharp clock edge, 5 fF loads and no port delay, against the same ports' paths in the block,
 timed in the session that wrote each model.
 
@@ -292,25 +298,25 @@ timed in the session that wrote each model.
      - Model, FF
      - Block, FF
    * - ``clk`` to ``m_axis_tdata[0]``, latest, with 1.05
-     - 361.3
-     - 360.9
-     - 207.4
-     - 207.3
+     - 394.0
+     - 393.6
+     - 229.3
+     - 229.2
    * - ``clk`` to ``m_axis_tdata[0]``, earliest, with 0.95
-     - 302.3
-     - 302.4
-     - 176.7
-     - 176.9
+     - 332.6
+     - 332.7
+     - 196.8
+     - 196.9
    * - ``s_axis_tdata[0]`` setup to ``clk``
-     - -61.1
-     - -61.1
-     - -50.1
-     - -50.1
+     - -125.2
+     - -125.2
+     - -80.3
+     - -80.3
    * - ``s_axis_tdata[0]`` hold to ``clk``
-     - 133.1
-     - 133.1
-     - 94.2
-     - 94.2
+     - 199.9
+     - 199.9
+     - 125.5
+     - 125.5
 
 The block's figures are derived from its paths: a setup is the data delay from the pin to the
 register, less the capture clock's arrival, plus the register's setup time, and a hold is the
@@ -319,20 +325,26 @@ may arrive after the clock edge at the pin. The large input hold comes from the 
 so the top must clock ``rmsc`` early by about the model's clock tree delay, or pay for hold
 buffers on every input.
 
-Two figures differ from the block's sign-off for known reasons. The fast model needs 118.0 ps of
-hold on ``s_axis_tdata[5]`` (with a 25 ps data edge), where the block's final report, with the
-BUFx4 on ``clk``, implies 127.9 ps. The driver's delay on the clock pin belongs to the top's tree
-and is not in the model. The block's own path to ``m_axis_tdata[0]`` also gains 14.6 ps at SS
-(8.9 ps at FF) of common clock path credit between the launching register and the budget's
-reference register. A capture register at the top shares no clock path inside the block, so it
-gets no such credit.
+Two figures differ from the block's own timing for known reasons. The fast model needs 124.7 ps
+of hold on ``s_axis_tdata[6]`` (with a 33.5 ps data edge), where the block's path, timed on the
+database after the ECO round with its own constraints and so with the BUFx4 on ``clk``, implies
+134.1 ps. The driver's delay on the clock pin belongs to the top's tree and is not in the model.
+The block's own path to ``m_axis_tdata[0]`` also gains 7.2 ps at SS (4.7 ps at FF) of common
+clock path credit between the launching register and the budget's reference register. A capture
+register at the top shares no clock path inside the block, so it gets no such credit.
+
+The flow's final timing report was written before the ECO round. It gives the worst setup slack
+as +52.1 ps at SS and one hold miss at FF, 3.5 ps on ``s_axis_tdata[8]`` with the BUFx4 driver.
+The ECO round mended that miss with hold buffers, and its own report gives +52.1 ps of setup at
+SS, +23.3 ps of hold at SS and +9.3 ps of hold at FF. The models were written from the database
+after the round.
 
 Tied outputs (the zero bits of ``m_axis_tdata`` and ``pdaf_data``) carry no arc and are marked
 constant. The router leaves path exceptions with ``-to`` out of the models. In ``rmsc.sdc`` those
 are the bounds on the crossings between ``clk`` and ``pclk`` inside the block, which no port arc
-passes. The models give the cell an area of 19,244.7 um2, which is not the outline's area. The
+passes. The models give the cell an area of 19,233.0 um2, which is not the outline's area. The
 slow model gives ``clk`` a least period of 943.0 ps, the clock's own period, although the block's
-worst setup slack at SS is +54.8 ps. We have not found where the router takes that figure from.
+worst setup slack at SS is +52.1 ps. We have not found where the router takes that figure from.
 Every path through an SRAM inside the block rests on the SRAMs' typical view with a 10% derate,
 so the block's internal slack behind the models is an estimate, as is the early clock of the
 SRAM pins.
@@ -369,18 +381,23 @@ Revisions
 The base and final revisions share the outline, the pin positions and the macro placement,
 which are frozen at the base revision's sign-off. The final revision is re-implemented inside
 the base's floorplan, and ``make views`` writes its views in the same way. Its timing models,
-netlist, parasitics and GDS will differ, and its LEF must not. The abstract check
-(``checks/views_check.py``) holds a LEF to a routed DEF, pin by pin and edge by edge, and can hold
-the base's abstract to the final revision's DEF. That use has not been run yet.
+netlist, parasitics and GDS will differ, and the outline and pins of its LEF must not. The
+obstructions in the access strips follow each revision's own metal, so they can differ. The
+abstract check (``checks/views_check.py``) holds a LEF to a routed DEF and its GDS, pin by pin and
+edge by edge, and can hold the base's abstract to the final revision's layout. That would also
+show metal of the final revision in a part of a strip that the base's abstract leaves open. That
+use has not been run yet.
 
 Checks
 ------
 
 ``make views`` runs three checks on what it writes. ``make views-check-bad`` runs the first two on
 the router's own abstract, which blocks the notch, and on the L without access strips, the
-routing check on the L obstructed on M9 as well, and the third check on the slow model given as
-the fast one and on a fast model written with both corners loaded. It passes only when every
-check fails on its bad views.
+routing check on the L obstructed on M9 as well, and the abstract check on the L whose strips
+leave the block's own metal open (made only where a strip holds such metal, as the one beside
+``pdaf_data[2]`` does). It runs the third check on the slow model given as the fast one and on a
+fast model written with both corners loaded. It passes only when every check fails on its bad
+views.
 
 .. list-table::
    :header-rows: 1
@@ -392,19 +409,19 @@ check fails on its bad views.
    * - abstract (``checks/views_check.py``)
      - the LEF as OpenROAD reads it equals its text; every DEF pin is in the LEF at its place;
        no obstruction lies outside the L; every open part of the L is a strip from one pin to the
-       outside with no other metal of the GDS in it; every signal pin is on the outline or on
-       a strip
-     - passed: 226 pins, 33 strips
+       outside, and no metal of the GDS lies in its open part but its pin's; every signal pin is
+       on the outline or on a strip
+     - passed: 226 pins, 33 strips, one via pad under an obstruction
    * - routing (``checks/views_route.tcl``)
      - a top with the abstract and one buffer outside the outline for each signal pin routes
        with OpenROAD's detailed router with no violation; an M9 mesh of the top reaches both
        supply nets through vias onto the M8 straps
-     - passed: 224 pins; 236 and 247 vias
+     - passed: 224 pins; 252 and 264 vias
    * - timing models (``checks/views_liberty.tcl``)
      - OpenSTA reads both models, one corner each, and finds the arcs above; the fast model's
        latest ``clk`` to ``m_axis_tdata[0]`` lies below the slow model's earliest, and its least
        period of ``clk`` below the slow model's
-     - passed: 197.5 ps against 318.2 ps, 601.5 ps against 943.0 ps
+     - passed: 218.4 ps against 350.1 ps, 588.8 ps against 943.0 ps
 
 Not checked: the drop of the top's mesh, the block mirrored or turned, the notch holding the
 statistics block, and shift-mode timing, for which no model is written.

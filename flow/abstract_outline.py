@@ -2,6 +2,7 @@
 """Cuts the obstructions of a block's LEF abstract to the outline of its DEF."""
 
 import argparse
+import math
 import re
 import sys
 
@@ -124,8 +125,47 @@ def access_strips(pins, points, reach, clearance):
                 elif 0 < x0 - xa <= reach and not inside(points, xa - 0.5, (y0 + y1) / 2):
                     candidates.append((x0 - xa, (xa, y0 - clearance, x0, y1 + clearance)))
         if not touching and candidates:
-            strips.append((pin, layer, min(candidates)[1]))
+            strips.append((pin, layer, min(candidates)[1], (x0, y0, x1, y1)))
     return strips
+
+
+def layout_metal(gds_path, layer_properties, strips, units, origin):
+    """For each access strip, the layout's metal inside it that is not its own pin's, as boxes.
+
+    The block's router may run another net's wire or via pad beside a pin and past its end. Such
+    metal stays under an obstruction, or the top's router would take it for free space.
+    """
+    import klayout.db as kdb
+
+    with open(layer_properties) as handle:
+        numbers = {name: (int(layer), int(datatype)) for layer, datatype, name in
+                   re.findall(r"<name>\s*(\d+)\s*/\s*(\d+)\s+(\S+)\s+drawing\s*</name>", handle.read())}
+    layout = kdb.Layout()
+    layout.read(gds_path)
+    top = layout.top_cell()
+    scale = 1.0 / (units * layout.dbu)
+
+    def to_layout(box):
+        x0, y0, x1, y1 = box
+        return kdb.Box(round((x0 + origin[0]) * scale), round((y0 + origin[1]) * scale),
+                       round((x1 + origin[0]) * scale), round((y1 + origin[1]) * scale))
+
+    found = []
+    for pin, layer, strip, pin_box in strips:
+        index = layout.find_layer(*numbers[layer]) if layer in numbers else None
+        if index is None:
+            raise Unreadable(f"{gds_path}: no drawn layer for {layer}")
+        window = to_layout(strip).enlarged(round(units * scale), round(units * scale))
+        metal = kdb.Region(top.begin_shapes_rec_touching(index, window)) & kdb.Region(window)
+        metal.merge()
+        foreign = (metal - metal.interacting(kdb.Region(to_layout(pin_box)))) & kdb.Region(to_layout(strip))
+        for polygon in foreign.each():
+            box = polygon.bbox()
+            found.append((pin, layer, (math.floor(box.left / scale) - origin[0],
+                                       math.floor(box.bottom / scale) - origin[1],
+                                       math.ceil(box.right / scale) - origin[0],
+                                       math.ceil(box.top / scale) - origin[1])))
+    return found
 
 
 def grid_rectangles(rectangles, holes):
@@ -168,8 +208,11 @@ def microns(value, units):
     return text if text != "-0" else "0"
 
 
-def cut_obstructions(lef_text, rectangles, strips, units, origin, top_layer):
-    """The LEF text with every OBS layer up to top_layer covering the rectangles less the strips."""
+def cut_obstructions(lef_text, rectangles, strips, strip_metal, units, origin, top_layer):
+    """The LEF text with every OBS layer up to top_layer covering the rectangles less the strips.
+
+    The layout's own metal inside a strip (strip_metal) stays covered.
+    """
     lines = lef_text.splitlines(keepends=True)
     starts = [i for i, line in enumerate(lines) if line.strip() == "OBS"]
     if len(starts) != 1:
@@ -194,7 +237,12 @@ def cut_obstructions(lef_text, rectangles, strips, units, origin, top_layer):
     section = [lines[start]]
     local = [(x0 - origin[0], y0 - origin[1], x1 - origin[0], y1 - origin[1]) for x0, y0, x1, y1 in rectangles]
     for layer in kept:
-        holes = [box for _, strip_layer, box in strips if strip_layer == layer]
+        holes = []
+        for pin, strip_layer, strip, _ in strips:
+            if strip_layer != layer:
+                continue
+            metal = [box for metal_pin, metal_layer, box in strip_metal if metal_pin == pin and metal_layer == layer]
+            holes += grid_rectangles([strip], metal) if metal else [strip]
         boxes = grid_rectangles(local, holes) if holes else local
         section.append(f"{indent}  LAYER {layer} ;\n")
         for box in boxes:
@@ -212,8 +260,12 @@ def main():
                         help="largest gap (um) between a pin and the outline that gets an access strip")
     parser.add_argument("--clearance", type=float, required=True,
                         help="opening (um) on each side of a pin's access strip")
+    parser.add_argument("--gds", help="layout whose metal inside a strip stays under an obstruction")
+    parser.add_argument("--layer-properties", help="KLayout layer properties (.lyp) naming the GDS layers")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
+    if args.gds and not args.layer_properties:
+        parser.error("--gds needs --layer-properties")
 
     try:
         units, points = read_outline(args.def_path)
@@ -224,8 +276,9 @@ def main():
         local_points = [(x - origin[0], y - origin[1]) for x, y in points]
         strips = access_strips(read_pins(lef_text, units), local_points, round(args.reach * units),
                                    round(args.clearance * units))
-        text, kept, freed = cut_obstructions(lef_text, rectangles, strips, units, origin, args.top_layer)
-    except (OSError, Unreadable) as error:
+        metal = layout_metal(args.gds, args.layer_properties, strips, units, origin) if args.gds else []
+        text, kept, freed = cut_obstructions(lef_text, rectangles, strips, metal, units, origin, args.top_layer)
+    except (OSError, Unreadable, RuntimeError) as error:
         print(f"abstract outline: {error}", file=sys.stderr)
         return 1
 
@@ -234,8 +287,13 @@ def main():
     boxes = ", ".join(f"({' '.join(microns(v, units) for v in box)})" for box in rectangles)
     print(f"abstract outline: {len(rectangles)} rectangles {boxes} on {len(kept)} layers up to "
           f"{args.top_layer}; no obstruction on {' '.join(freed) or 'no layer'}")
-    for pin, layer, box in strips:
+    for pin, layer, box, _ in strips:
         print(f"abstract outline: access strip on {layer} for {pin} at ({' '.join(microns(v, units) for v in box)})")
+    for pin, layer, box in metal:
+        print(f"abstract outline: layout metal kept under an obstruction on {layer} in the strip of {pin} "
+              f"at ({' '.join(microns(v, units) for v in box)})")
+    if not args.gds:
+        print("abstract outline: no layout given, so the strips are open whatever metal lies in them")
     return 0
 
 
