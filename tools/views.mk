@@ -19,7 +19,7 @@ views_liberty_check = VIEWS_SS_LIB=$(1) VIEWS_FF_LIB=$(2) VIEWS_DIR=$(3) sta -no
 
 .PHONY: views views-files views-check-bad
 
-views: final
+views: eco
 	$(MAKE) --no-print-directory views-files
 
 views-files: $(VIEWS_FILES) $(VIEWS_CHECKS)
@@ -66,11 +66,17 @@ $(VIEWS_WORK)/rmsc_box.lef: flow/abstract.tcl $(PNR_RESULTS)/6_final.odb
 	VIEWS_ODB=$(PNR_RESULTS)/6_final.odb VIEWS_BOX_LEF=$(abspath $@) \
 	$(VIEWS_ROUTER) flow/abstract.tcl > $(VIEWS_WORK)/abstract.log 2>&1 || $(call views_fail,$(VIEWS_WORK)/abstract.log)
 
-$(VIEWS_DIR)/rmsc.lef: $(VIEWS_WORK)/rmsc_box.lef flow/abstract_outline.py flow/views.mk $(PNR_RESULTS)/6_final.def
-	$(PYTHON) flow/abstract_outline.py --def $(PNR_RESULTS)/6_final.def --lef $< --out $@ \
-	    --top-layer $(VIEWS_TOP_LAYER) --reach $(VIEWS_STRIP_REACH) --clearance $(VIEWS_STRIP_CLEARANCE) \
-	    > $(VIEWS_WORK)/outline.log || $(call views_fail,$(VIEWS_WORK)/outline.log)
+# The layout's own metal inside an access strip stays under an obstruction.
+views_outline = $(PYTHON) flow/abstract_outline.py --def $(PNR_RESULTS)/6_final.def --lef $(VIEWS_WORK)/rmsc_box.lef
+
+$(VIEWS_DIR)/rmsc.lef: $(VIEWS_WORK)/rmsc_box.lef flow/abstract_outline.py flow/views.mk $(PNR_RESULTS)/6_final.def \
+	    $(PNR_RESULTS)/6_final.gds
+	$(views_outline) --out $@ --top-layer $(VIEWS_TOP_LAYER) --reach $(VIEWS_STRIP_REACH) \
+	    --clearance $(VIEWS_STRIP_CLEARANCE) --gds $(PNR_RESULTS)/6_final.gds \
+	    --layer-properties $(VIEWS_PLATFORM)/KLayout/asap7.lyp > $(VIEWS_WORK)/outline.log || \
+	    $(call views_fail,$(VIEWS_WORK)/outline.log)
 	@head -1 $(VIEWS_WORK)/outline.log
+	@grep -h 'layout metal kept' $(VIEWS_WORK)/outline.log || true
 
 # Checks of the abstract: pins and outline against the DEF and the GDS, and a top routed to every pin
 views_readback = VIEWS_TECH_LEF=$(VIEWS_TECH_LEF) VIEWS_LEF=$(1) VIEWS_READBACK=$(2) \
@@ -102,15 +108,27 @@ $(VIEWS_WORK)/liberty_check.log: $(VIEWS_DIR)/rmsc_ss.lib $(VIEWS_DIR)/rmsc_ff.l
 	mv $@.new $@
 
 # The checks on bad views: the router's own abstract over the bounding box, which blocks the notch,
-# the L without access strips, the L obstructed on M9 too (route check only), the slow model given
-# as the fast one, and a fast model written with both corners loaded. Each must fail.
+# the L without access strips, the L obstructed on M9 too (route check only), the L with strips that
+# leave the layout's own metal open (abstract check only, where the layout has such metal), the slow
+# model given as the fast one, and a fast model written with both corners loaded. Each must fail.
 views-check-bad: $(VIEWS_WORK)/rmsc_box.lef $(VIEWS_DIR)/rmsc.lef $(VIEWS_DIR)/rmsc_ss.lib checks/views_mixed_model.tcl
 	mkdir -p $(VIEWS_WORK)/bad
-	$(PYTHON) flow/abstract_outline.py --def $(PNR_RESULTS)/6_final.def --lef $(VIEWS_WORK)/rmsc_box.lef \
-	    --out $(VIEWS_WORK)/bad/rmsc_nostrip.lef --top-layer $(VIEWS_TOP_LAYER) --reach 0 --clearance 0 > /dev/null
-	$(PYTHON) flow/abstract_outline.py --def $(PNR_RESULTS)/6_final.def --lef $(VIEWS_WORK)/rmsc_box.lef \
-	    --out $(VIEWS_WORK)/bad/rmsc_m9.lef --top-layer M9 --reach $(VIEWS_STRIP_REACH) \
-	    --clearance $(VIEWS_STRIP_CLEARANCE) > /dev/null
+	$(views_outline) --out $(VIEWS_WORK)/bad/rmsc_nostrip.lef --top-layer $(VIEWS_TOP_LAYER) --reach 0 --clearance 0 \
+	    > /dev/null
+	$(views_outline) --out $(VIEWS_WORK)/bad/rmsc_m9.lef --top-layer M9 --reach $(VIEWS_STRIP_REACH) \
+	    --clearance $(VIEWS_STRIP_CLEARANCE) --gds $(PNR_RESULTS)/6_final.gds \
+	    --layer-properties $(VIEWS_PLATFORM)/KLayout/asap7.lyp > /dev/null
+	if grep -q 'layout metal kept' $(VIEWS_WORK)/outline.log; then \
+	    $(views_outline) --out $(VIEWS_WORK)/bad/rmsc_open.lef --top-layer $(VIEWS_TOP_LAYER) --reach $(VIEWS_STRIP_REACH) \
+	        --clearance $(VIEWS_STRIP_CLEARANCE) > /dev/null; \
+	    $(call views_readback,$(VIEWS_WORK)/bad/rmsc_open.lef,$(VIEWS_WORK)/bad/rmsc_open.readback) \
+	        > $(VIEWS_WORK)/bad/rmsc_open.readback.log 2>&1 || { echo "views-check-bad: rmsc_open.lef cannot be read back"; exit 1; }; \
+	    if $(call views_abstract_check,$(VIEWS_WORK)/bad/rmsc_open.lef,$(VIEWS_WORK)/bad/rmsc_open.readback) \
+	        > $(VIEWS_WORK)/bad/rmsc_open.check.log; then echo "views-check-bad: the abstract check passed rmsc_open.lef"; exit 1; fi; \
+	    tail -1 $(VIEWS_WORK)/bad/rmsc_open.check.log; \
+	else \
+	    echo "views-check-bad: no layout metal in any access strip, so rmsc_open.lef is not made"; \
+	fi
 	for lef in rmsc_box rmsc_nostrip; do \
 	    file=$(VIEWS_WORK)/$$lef.lef; test $$lef = rmsc_box || file=$(VIEWS_WORK)/bad/$$lef.lef; \
 	    $(call views_readback,$$file,$(VIEWS_WORK)/bad/$$lef.readback) > $(VIEWS_WORK)/bad/$$lef.readback.log 2>&1 || \
