@@ -11,21 +11,22 @@ macros. This repository holds the base revision, which is signed off.
 
 ## Targets and results
 
-Figures come from the whole sign-off run at commit `9694820` on the layout of commit `3a75e46`
-(run `pnr`, recorded in `runs/signoff.csv`), unless the row names another run.
+Figures come from the whole sign-off run at commit `e9610b7` on the routed, ECO-mended block of
+run `pnr` with the frozen outline (recorded in `runs/signoff.csv`), unless the row names
+another source.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Core clock at SS with 5% OCV, 30 ps uncertainty | 943 ps | setup +60.4 ps | sign-off |
-| APB clock | 5 ns | met (included in the setup figure) | sign-off |
-| Hold at SS and FF, 8 ps uncertainty | >= 0 | +20.5 ps SS, +8.3 ps FF | sign-off |
-| Scan shift at 100 MHz | met | setup +6.87 ns; 16 chains shift in simulation | sign-off, `make scan-shift` |
-| Port budgets (380, 470, 330 ps, 2.25 ns) | met from the mean arrival | met; port registers within 10.3 ps of the mean | sign-off |
+| Core clock at SS with 5% OCV, 30 ps uncertainty | 943 ps | setup +57.1 ps | sign-off |
+| APB clock | 5 ns | met (within the setup figure) | sign-off |
+| Hold at SS and FF, 8 ps uncertainty | >= 0 | +23.4 ps SS, +8.8 ps FF | sign-off |
+| Scan shift at 100 MHz | met | setup +6.83 ns; 16 chains shift in simulation | sign-off, `make scan-shift` |
+| Port budgets (380, 470, 330 ps, 2.25 ns) | met from the mean arrival | met; port registers within 11.0 ps of the mean | sign-off |
 | Throughput, full-width workload | >= 1.99 pixels/cycle | 1.9977 | bench `workload` |
-| SLVT share | <= 25% of cells | 7.4% | `scripts/cell_mix.py`, run `pnr` |
-| Utilization on the L less macros | 44% | 44.0% at first placement (`pnr_g10b`); 47.6% routed (open) | floorplan check |
-| Placed cells | about 47,000 | 43,377 routed (37,412 at first placement), `GRAD_TERMS` = 10 | sign-off |
-| Static IR drop per rail at SS | <= 3% | 1.04% | sign-off (SRAM power an estimate) |
+| SLVT share | <= 25% of cells | 7.9% | `scripts/cell_mix.py`, run `pnr` |
+| Utilization on the L less macros | 44% | 43.9% routed (40.5% at placement) | floorplan check |
+| Placed cells | about 47,000 | 42,992, `GRAD_TERMS` = 10 | sign-off |
+| Static IR drop per rail at SS | <= 3% | 2.00% | sign-off (SRAM power an estimate) |
 | Signal routing | M1 to M7 | M2 to M7, 0 router violations, 0 DRC markers | sign-off |
 | Coverage, lines and branches | >= 90% | 99.5%, 99.5% | sign-off |
 | Mutants caught | 85% and 70% | 96.7% and 95.0% | sign-off |
@@ -38,24 +39,26 @@ SRAMs' share of power and the IR drop.
 Closed for the base revision: the specification and interface, the reference model, the RTL of
 every unit, the testbench (eleven runs, Verilator and the four-state simulator), constraints for
 both modes, synthesis with clock gating, scan chains, floorplan, power grid, clock trees,
-routing, fill, GDS, the ECO stage, and a whole sign-off run with SIGNOFF PASS. The RTL is frozen
-at commit `9694820`: from there on an RTL change needs a reason from a report, a review or a
-failing test. The outline is fixed at 182.7 um by 176.6 um (32,268 um2 of bounding box) with a
-60.8 um by 70.5 um notch.
+routing, fill, GDS, the ECO stage, the hand-off views, and a whole sign-off run with SIGNOFF PASS.
+The RTL is frozen as signed off: from there on an RTL change needs a reason from a report, a
+review or a failing test. The outline is fixed at 191.268 um by 176.58 um (33,774 um2 of bounding
+box) with a 63.558 um by 70.47 um notch, sized from the routed block's cell area.
 
 Open:
 
-- The routed block reads 47.6% utilization and 51.2% in the north strip, against the floorplan
-  check's 44 +/- 3% and 50%, because the outline was sized from the first placement. Sized from
-  the routed area, global routing overflowed (`runs/freeze.rst`). Listed in `signoff/pending`.
-- The line controller sends each write word as one 120-bit bus to all banks, where the plan keeps
-  wide buses at the macros; it routes, but it is why the bank logic cannot be fenced into its
-  channels (`runs/freeze.rst`).
 - The final revision (false-color suppression) is not built yet.
+- The line controller sends each write word as one 120-bit bus to all banks, where the plan keeps
+  wide buses at the macros; it routes, but it keeps the bank logic from being fenced into its
+  channels (`runs/freeze.rst`).
+- The block has 42,992 placed cells against the planned 47,000: clock gating removed the enable
+  multiplexers, and `GRAD_TERMS` is at the top of its range.
 - Two mutants survive, each with a written argument that no port shows them (`tb/README.rst`).
+- A four-state run of the final netlist on the `reset_both` case shows unknown pixel data after
+  both resets; the sign-off's gate-level runs from random starts pass. It has not been looked
+  into further.
 
 Runs and their records are in `runs/`. The design review's findings and what covers each are in
-`doc/design_review.rst`.
+`doc/design_review.rst`, and the integration notes in `doc/integration.rst`.
 
 ## Building and testing
 
@@ -64,8 +67,8 @@ tests, regenerates the cases, runs `signoff` on lock, design, bench, coverage an
 synthesizes, places with the scan chains stitched, shifts every chain in simulation, proves the
 placed netlist equal to the RTL, runs the sign-off's early check on the placed DEF and the
 floorplan check, in about 7 minutes. `make signoff` rebuilds the block from a clean checkout to
-GDS and runs the whole sign-off and the project's own checks. `make picture` draws
-`doc/layout.png`.
+GDS, the ECO stage included, and runs the whole sign-off and the project's own checks.
+`make views` writes the hand-off views, and `make picture` draws `doc/layout.png`.
 
 The project needs the `signoff` command (the sign-off), the team's synthesis, place-and-route,
 simulation and equivalence tools (see `tools/README.rst`), the OpenROAD flow scripts with the
