@@ -74,7 +74,7 @@ Plan review
      - The project's own models of both macros overwrite and keep the kit's read timing; they
        are named as the macro models in the sign-off configuration.
      - every bench run; gate-level runs in the first full sign-off
-     - open
+     - passes (bench; gate-level runs in the whole sign-off at ``e9610b7``)
    * - L2
      - Plain reflection makes same-color differences cross-color on the first and last four
        rows.
@@ -141,20 +141,20 @@ Plan review
      - Port budgets count from the mean clock arrival at the registers, so insertion delay does
        not enter them.
      - port-register skew in the first full sign-off
-     - not run yet
+     - passes (port skew 11.0 ps, whole sign-off at ``e9610b7``)
    * - B4
      - The early SRAM clock was argued backwards.
      - minor
      - The skew is stated at FF, where hold is checked; every macro input comes from a flip-flop.
      - hold at the macro pins in the first full sign-off
-     - not run yet
+     - passes (hold at FF +8.8 ps, whole sign-off at ``e9610b7``; advance 17 to 50 ps at FF)
    * - B5
      - A 10% derate understates the SRAMs at SS by about 45%.
      - minor
      - Budgets use the typical figures scaled by 1.45 (310 ps access, 70 ps setup), marked as
        estimates.
      - SRAM path slack at the first placement
-     - open
+     - passes (SRAM paths met in the whole sign-off at ``e9610b7``, estimates)
    * - B6
      - The 8 um gap through the wall holds only 14 rows after halos.
      - minor
@@ -314,21 +314,21 @@ against the requirements found the cases below. The documents were fixed as the 
      - minor
      - Plan 650 ps of logic per stage.
      - first placement's setup slack
-     - open
+     - passes (setup +57.1 ps at SS, whole sign-off at ``e9610b7``)
    * - C11
      - The SRAM clock advance had no figure, so neither macro hold nor register-to-SRAM setup
        had a target.
      - minor
      - 30 ps at FF, about 50 ps at SS.
      - clock tree and hold at the macro pins in the first full pass
-     - not run yet
+     - done (17 to 50 ps at FF, aim 45 ps; run records)
    * - C12
      - A purely registered ``m_axis_tready`` repeats a beat after each transfer.
      - minor
      - The pin drives the output register's load enable and the buffer's read, with a
        443 ps budget stated in the specification.
      - ``gaps`` (random backpressure, loss and duplicate check); port timing at placement
-     - open
+     - passes (bench; port timing in the whole sign-off at ``e9610b7``)
    * - C13
      - A ``COMMIT`` on the edge where the acknowledge rises changes the committed copy about
        1.9 ns before the core captures it, with no bound on that path.
@@ -336,7 +336,7 @@ against the requirements found the cases below. The documents were fixed as the 
      - The acknowledge never rises on an edge that changes the copy, and both held words carry
        a bound of one ``pclk`` period.
      - ``config``; the crossings check
-     - open
+     - passes (crossings check, whole sign-off at ``e9610b7``)
    * - C14
      - Reads meeting a status update had no stated outcome.
      - minor
