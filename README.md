@@ -23,7 +23,7 @@ another source.
 | Scan shift at 100 MHz | met | setup +6.83 ns; 16 chains shift in simulation | sign-off, `make scan-shift` |
 | Port budgets (380, 470, 330 ps, 2.25 ns) | met from the mean arrival | met; port registers within 11.0 ps of the mean | sign-off |
 | Throughput, full-width workload | >= 1.99 pixels/cycle | 1.9977 | bench `workload` |
-| SLVT share | <= 25% of cells | 7.9% | `scripts/cell_mix.py`, run `pnr` |
+| SLVT share | <= 25% of cells | 7.8% | `scripts/cell_mix.py` on the final netlist, `make signoff` |
 | Utilization on the L less macros | 44% | 43.9% routed (40.5% at placement) | floorplan check |
 | Placed cells | about 47,000 | 42,992, `GRAD_TERMS` = 10 | sign-off |
 | Static IR drop per rail at SS | <= 3% | 2.00% | sign-off (SRAM power an estimate) |
