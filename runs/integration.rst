@@ -2,7 +2,7 @@ First integration of the RTL and the testbench
 ==============================================
 
 The units were written against the specification and joined in ``rtl/rmsc.sv`` at commit
-``ba61b74``. The bench, written from the specification by another member, was built in Verilator
+``ba61b74``. The bench, written from the specification apart from the RTL, was built in Verilator
 with the whole RTL and run once per case (seed 1).
 
 Nine of the eleven runs passed at once. ``config`` failed from the second of five back-to-back
