@@ -90,3 +90,11 @@ Lines of the report of the signed-off run::
 
 Paths through the SRAMs rest on their typical-only views and are estimates, and so are the
 macros' share of power and the IR drop.
+
+Release bars
+------------
+
+``signoff run signoff/rmsc.toml -j 8 --release`` in a clean clone of commit ``cd1d53f`` on the
+same layout, with nothing open::
+
+    SIGNOFF PASS rmsc: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
