@@ -73,7 +73,7 @@ route: cts
 final: route
 	$(PNR_FLOW) finish
 	if [ ! -e $(PNR_REPORTS)/6_final.png ] || [ $(PNR_ROUTED_DEF) -nt $(PNR_REPORTS)/6_final.png ]; then \
-		QT_QPA_PLATFORM=offscreen $(PNR_FLOW) run RUN_SCRIPT=$(abspath flow/final_picture.tcl) \
+		QT_QPA_PLATFORM=offscreen $(PNR_FLOW) run RUN_SCRIPT=$(abspath flow/picture.tcl) PICTURE_STAGE=6_final \
 			RUN_LOG_NAME_STEM=6_picture OPENROAD_EXE=$$(command -v openroad); fi
 
 # ECO round on the routed block, with the sign-off's parasitics where they are newer than the DEF
@@ -84,6 +84,6 @@ eco: final
 		ECO_PARASITICS=$(abspath $(PNR_ECO_PARASITICS))
 	if [ -e $(PNR_RESULTS)/7_eco.changed ]; then \
 		$(PNR_FLOW) do-gds && \
-		QT_QPA_PLATFORM=offscreen $(PNR_FLOW) run RUN_SCRIPT=$(abspath flow/final_picture.tcl) \
+		QT_QPA_PLATFORM=offscreen $(PNR_FLOW) run RUN_SCRIPT=$(abspath flow/picture.tcl) PICTURE_STAGE=6_final \
 			RUN_LOG_NAME_STEM=7_picture OPENROAD_EXE=$$(command -v openroad) && \
 		rm $(PNR_RESULTS)/7_eco.changed; fi
