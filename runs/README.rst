@@ -7,7 +7,8 @@ hold slack at the flow's fast corner. Cells are placed standard cells without ta
 decap. From the clock tree on, slack and hold are the flow's own figures on extracted
 parasitics, and the sign-off row is the sign-off's. Run folders are under ``build/`` and are not
 kept; the records (``integration.rst``, ``synthesis.rst``, ``placement.rst``, ``routing.rst``,
-``signoff.rst``, ``freeze.rst``) give what each run decided.
+``signoff.rst``, ``freeze.rst``, ``make-signoff.rst``, ``standin.rst``) give what each run
+decided. CI (``make ci`` from a clean clone) passed at ``e4ebb5a``, ``86598c5`` and ``e72b17d``.
 
 .. list-table::
    :header-rows: 1
@@ -22,6 +23,33 @@ kept; the records (``integration.rst``, ``synthesis.rst``, ``placement.rst``, ``
      - Overflow
      - DRC
      - Cells / um2
+   * - pnr_scratch2
+     - stand-in netlist (44,190 cells), outline from 6,000 um2
+     - placement
+     - -51
+     - 
+     - 
+     - 3
+     - 
+     - 47,559 / 6,219
+   * - pnr_scratch6
+     - stand-in, outline from 6,219 um2
+     - placement
+     - -70
+     - 
+     - 
+     - 3
+     - 
+     - 48,909 / 6,267
+   * - pnr_scratch7
+     - stand-in, repair keeps each cell's Vt
+     - placement
+     - +5
+     - 
+     - 
+     - 0
+     - 
+     - 49,887 / 6,556
    * - synth
      - RTL at ``5db92f5``, no clock gates, ``GRAD_TERMS`` 8
      - synthesis
@@ -104,6 +132,15 @@ kept; the records (``integration.rst``, ``synthesis.rst``, ``placement.rst``, ``
      - 0
      - 43,377 / 7,549
    * - signoff (whole)
+     - run pnr, commit ``d2d56bf``
+     - sign-off
+     - +60.4
+     - 0
+     - +8.3
+     - 
+     - 0
+     - SIGNOFF FAIL (structure, crossings, stale pending rows)
+   * - signoff (whole)
      - run pnr, commit ``9694820``
      - sign-off
      - +60.4
@@ -112,6 +149,15 @@ kept; the records (``integration.rst``, ``synthesis.rst``, ``placement.rst``, ``
      - 
      - 0
      - SIGNOFF PASS
+   * - make signoff
+     - clean clone of ``287bb88``
+     - GDS, sign-off
+     - +60.4
+     - 0
+     - +8.3
+     - 
+     - 0
+     - SIGNOFF PASS; floorplan check fails (47.6%)
    * - pnr_freeze
      - outline from the routed 7,549 um2
      - global route (stopped)
@@ -130,3 +176,48 @@ kept; the records (``integration.rst``, ``synthesis.rst``, ``placement.rst``, ``
      - 98,004
      - 
      - 
+   * - pnr_freeze3
+     - outline from 7,549 um2, M6 keeps a fifth back
+     - GDS, ECO
+     - +52.1
+     - 0
+     - -3.5, +9.3 after ECO
+     - 0
+     - 0
+     - 42,948 / 7,536
+   * - pnr
+     - frozen outline, commit ``6f29bd3``
+     - GDS, ECO
+     - +52.1
+     - 0
+     - +9.3 after ECO
+     - 0
+     - 0
+     - 42,992 / 7,537
+   * - signoff (whole)
+     - run pnr, commit ``e9610b7``
+     - sign-off
+     - +57.1
+     - 0
+     - +8.8
+     - 
+     - 0
+     - SIGNOFF PASS
+   * - make signoff
+     - clean clone of ``e72b17d``
+     - GDS, ECO, sign-off
+     - +57.1
+     - 0
+     - +8.8
+     - 
+     - 0
+     - SIGNOFF PASS; own checks pass
+   * - signoff --release
+     - run pnr, commit ``cd1d53f``
+     - sign-off
+     - +57.1
+     - 0
+     - +8.8
+     - 
+     - 0
+     - SIGNOFF PASS

@@ -22,9 +22,9 @@ another source.
 | Hold at SS and FF, 8 ps uncertainty | >= 0 | +23.4 ps SS, +8.8 ps FF | sign-off |
 | Scan shift at 100 MHz | met | setup +6.83 ns; 16 chains shift in simulation | sign-off, `make scan-shift` |
 | Port budgets (380, 470, 330 ps, 2.25 ns) | met from the mean arrival | met; port registers within 11.0 ps of the mean | sign-off |
-| Throughput, full-width workload | >= 1.99 pixels/cycle | 1.9977 | bench `workload` |
+| Throughput, full-width workload | >= 1.99 pixels/cycle | 1.9977 | bench `workload` in the sign-off run |
 | SLVT share | <= 25% of cells | 7.8% | `scripts/cell_mix.py` on the final netlist, `make signoff` |
-| Utilization on the L less macros | 44% | 43.9% routed (40.5% at placement) | floorplan check |
+| Utilization on the L less macros | 44% | 43.9% routed (40.5% at placement) | floorplan check on run `pnr`, and in `make signoff` at `e72b17d` |
 | Placed cells | about 47,000 | 42,992, `GRAD_TERMS` = 10 | sign-off |
 | Static IR drop per rail at SS | <= 3% | 2.00% | sign-off (SRAM power an estimate) |
 | Signal routing | M1 to M7 | M2 to M7, 0 router violations, 0 DRC markers | sign-off |
