@@ -1,7 +1,8 @@
 # Place and route with laypnr on the OpenROAD flow scripts (platform asap7)
 
 PNR_RUN ?= pnr
-PNR_NETLIST ?= build/synth/rmsc.v
+PNR_CONFIG ?= flow/config.mk
+PNR_NETLIST ?= $(SYNTH_DIR)/rmsc.v
 PNR_SDC ?= constraints/func.sdc
 PNR_THREADS ?= 4
 PNR_ROUTER ?= /usr/local/bin/laypnr
@@ -25,7 +26,7 @@ PNR_PLACED_DEF := $(PNR_RESULTS)/3_place.def
 PNR_ROUTED_DEF := $(PNR_RESULTS)/6_final.def
 
 PNR_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile -f $(abspath flow/stages.mk) \
-	DESIGN_CONFIG=$(abspath flow/config.mk) WORK_HOME=$(PNR_WORK) \
+	DESIGN_CONFIG=$(abspath $(PNR_CONFIG)) WORK_HOME=$(PNR_WORK) \
 	OPENROAD_EXE=$(PNR_ROUTER) NUM_CORES=$(PNR_THREADS) \
 	SYNTH_NETLIST_FILES=$(abspath $(PNR_NETLIST)) SDC_FILE=$(abspath $(PNR_SDC)) \
 	RMSC_SDC=$(abspath $(PNR_SDC)) CTS_ARGS='$(PNR_CTS_ARGS)'
@@ -34,14 +35,18 @@ PNR_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile -f $(abspath fl
 
 # Netlist and constraints into the flow
 # The flow would run its own synthesis ahead of these files. Its stamps are written first, so
-# that they are older than the copies, and the flow restarts from the netlist only when it changed.
+# that they are older than the copies. Each file is replaced only where its content changed, so
+# the flow restarts from the netlist only when the netlist did, whatever the files' dates.
 # The SDC is read through a line that sources it in place, because it sources its neighbours.
+pnr_update = { cmp -s $(1) $(2) || cp $(1) $(2); }
 $(PNR_RESULTS)/1_2_yosys.v: $(PNR_NETLIST) $(PNR_SDC) $(wildcard constraints/*)
 	mkdir -p $(PNR_RESULTS) $(PNR_LOGS) $(PNR_REPORTS)
-	echo "netlist from synthesis" > $(PNR_RESULTS)/clock_period.txt
-	touch $(PNR_RESULTS)/1_1_yosys_canonicalize.rtlil
-	echo "source $(abspath $(PNR_SDC))" > $(PNR_RESULTS)/1_2_yosys.sdc
-	cp $(PNR_NETLIST) $@
+	test -e $(PNR_RESULTS)/clock_period.txt || echo "netlist from synthesis" > $(PNR_RESULTS)/clock_period.txt
+	test -e $(PNR_RESULTS)/1_1_yosys_canonicalize.rtlil || touch $(PNR_RESULTS)/1_1_yosys_canonicalize.rtlil
+	echo "source $(abspath $(PNR_SDC))" > $(PNR_RESULTS)/1_2_yosys.sdc.new
+	$(call pnr_update,$(PNR_RESULTS)/1_2_yosys.sdc.new,$(PNR_RESULTS)/1_2_yosys.sdc)
+	rm $(PNR_RESULTS)/1_2_yosys.sdc.new
+	$(call pnr_update,$(PNR_NETLIST),$@)
 
 floorplan: $(PNR_RESULTS)/1_2_yosys.v
 	$(PNR_FLOW) floorplan
@@ -59,7 +64,7 @@ place: floorplan
 
 floorplan_check: $(PNR_PLACED_DEF)
 	python3 checks/floorplan_check.py --stage placed --def $(PNR_PLACED_DEF) --params flow/floorplan_params.tcl \
-		--settings flow/config.mk
+		--settings $(PNR_CONFIG)
 
 # Clock tree, routing and the final files
 # Each target asks the flow for its last stage; the flow's own stamps and the hook dependencies

@@ -1,6 +1,6 @@
 # Scan shift simulation in Poppy, with cell models that gatesyn writes from the Liberty files
 
-SCAN_DIR ?= build/scan
+SCAN_DIR ?= $(LEVEL_BUILD)/scan
 SCAN_NETLIST ?= $(SCAN_DIR)/placed/rmsc.v
 SCAN_CHAINS ?= $(PNR_RESULTS)/scan_chains.tsv
 SCAN_THREADS ?= 4

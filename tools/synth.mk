@@ -2,10 +2,11 @@
 
 FLOW_HOME ?= /opt/orfs/flow
 export FLOW_HOME
-SYNTH_DIR := build/synth
+SYNTH_DIR ?= build/synth
+DESIGN_FILE ?= design.json
 SYNTH_THREADS ?= 4
 GRAD_TERMS ?=
-EQUIV_DIR ?= build/equiv
+EQUIV_DIR ?= $(LEVEL_BUILD)/equiv
 NETLIST ?= $(SYNTH_DIR)/rmsc.v
 
 # Synthesis
@@ -18,9 +19,9 @@ $(SYNTH_DIR)/parameters.txt: FORCE
 	@echo "GRAD_TERMS=$(GRAD_TERMS)" > $@.new
 	@cmp -s $@.new $@ && rm $@.new || mv $@.new $@
 
-$(SYNTH_DIR)/rmsc.v: tools/synth.tcl constraints/func.sdc design.json $(RTL_FILES) $(SYNTH_DIR)/parameters.txt
+$(SYNTH_DIR)/rmsc.v: tools/synth.tcl constraints/func.sdc $(DESIGN_FILE) $(RTL_FILES) $(SYNTH_DIR)/parameters.txt
 	$(call need,gatesyn)
-	$(if $(RTL_FILES),,$(error design.json lists no RTL files))
+	$(if $(RTL_FILES),,$(error $(DESIGN_FILE) lists no RTL files))
 	rm -rf $(SYNTH_DIR)/stages $(SYNTH_DIR)/rmsc.v $(SYNTH_DIR)/synth.log
 	gatesyn tools/synth.tcl $(SYNTH_DIR) "$(GRAD_TERMS)" $(SYNTH_THREADS) constraints/func.sdc $(RTL_FILES) \
 	    > $(SYNTH_DIR)/synth.log 2>&1 || { tail -40 $(SYNTH_DIR)/synth.log; exit 1; }
@@ -49,9 +50,9 @@ equiv: $(SYNTH_DIR)/rmsc.v
 
 # The testbench's runs in the simulator, each compiled and run at once
 
-sim-poppy: design.json
+sim-poppy: $(DESIGN_FILE)
 	$(call need,poppy)
-	$(PYTHON) scripts/run_bench.py --out build/sim-poppy --models $(MODELS) \
+	$(PYTHON) scripts/run_bench.py --out $(LEVEL_BUILD)/sim-poppy --models $(MODELS) \
 	    --command "poppy sim -f {filelist} --top {top} --seed 1 {plusargs}"
 
 .PHONY: synth equiv sim-poppy FORCE

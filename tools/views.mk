@@ -2,7 +2,7 @@
 
 include flow/views.mk
 
-VIEWS_DIR := build/views
+VIEWS_DIR ?= build/views
 VIEWS_WORK := $(VIEWS_DIR)/work
 VIEWS_THREADS ?= 3
 VIEWS_PLATFORM := $(FLOW_HOME)/platforms/asap7
