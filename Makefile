@@ -7,8 +7,47 @@ SHELL := /bin/bash
 
 PYTHON ?= python3
 CORES ?= 4
+
+# Levels
+# The base revision rmsc is frozen as signed off. The final revision rmsc_final is the base's RTL
+# and testbench with the patches in eco/ applied to a copy, laid out in the base's floorplan with
+# its own settings. LEVEL selects one; `make signoff` and `make ci` run both.
+LEVEL ?= rmsc
+ifeq ($(LEVEL),rmsc)
+DESIGN_FILE := design.json
+LEVEL_BUILD := build
+SYNTH_DIR := build/synth
+PNR_RUN ?= pnr
+PNR_CONFIG := flow/config.mk
+SIGNOFF_CONFIG := signoff/rmsc.toml
+else ifeq ($(LEVEL),rmsc_final)
+DESIGN_FILE := design_final.json
+LEVEL_BUILD := build/final
+SYNTH_DIR := build/final/synth
+PNR_RUN ?= pnr_final
+PNR_CONFIG := flow/final/config.mk
+SIGNOFF_CONFIG := signoff/rmsc_final.toml
+else
+$(error LEVEL is rmsc or rmsc_final, not $(LEVEL))
+endif
+export DESIGN_FILE
+
 RTL_FILES := $(shell $(PYTHON) scripts/design.py files 2>/dev/null)
+BENCH_FILES := $(shell $(PYTHON) scripts/design.py bench.files 2>/dev/null)
 MODELS := $(wildcard rtl/models/*.sv)
+
+# The final revision's sources: a copy of rtl/ and tb/ with every patch of eco/rtl and then of
+# eco/tb applied in name order. A patch that does not apply exactly stops the build. Files whose
+# content did not change keep their dates, so only what a patch changed is rebuilt.
+FINAL_SRC := build/final/src
+FINAL_INPUTS := $(wildcard rtl/*.sv rtl/models/*.sv tb/*.sv eco/rtl/*.patch eco/tb/*.patch) scripts/apply_eco.sh
+
+final-src: $(FINAL_SRC)/applied.txt
+
+$(FINAL_SRC)/applied.txt: $(FINAL_INPUTS)
+	scripts/apply_eco.sh $(FINAL_SRC)
+
+$(filter $(FINAL_SRC)/%,$(RTL_FILES) $(BENCH_FILES)): | $(FINAL_SRC)/applied.txt
 
 # A step fails at once where one of its tools is missing.
 need = @for tool in $(1); do command -v $$tool >/dev/null || { echo "$@: $$tool is not installed"; exit 1; }; done
@@ -17,9 +56,9 @@ CELL_MIX_ARGS := --max-slvt-pct 25 --refuse 'DFFHQx4*' --refuse 'DFFLQx4*' --ref
 
 include tools/synth.mk tools/pnr.mk tools/scan.mk tools/views.mk
 
-# Files that the layout flow leaves; signoff/rmsc.toml names the final ones
+# Files that the layout flow leaves; the sign-off configuration names the final ones
 PLACED_DEF ?= $(PNR_RESULTS)/3_place.def
-PLACED_NETLIST ?= build/placed/rmsc.v
+PLACED_NETLIST ?= $(LEVEL_BUILD)/placed/rmsc.v
 FINAL_NETLIST ?= $(PNR_RESULTS)/6_final.v
 
 all: ci
@@ -34,8 +73,8 @@ cases:
 
 # Testbench in Verilator, with the runs that design.json lists
 
-sim: design.json
-	$(PYTHON) scripts/run_bench.py --out build/sim --models $(MODELS)
+sim: $(DESIGN_FILE) $(RTL_FILES) $(BENCH_FILES)
+	$(PYTHON) scripts/run_bench.py --out $(LEVEL_BUILD)/sim --models $(MODELS)
 
 # Checks on the placed design
 
@@ -44,11 +83,11 @@ equiv-placed: place
 	mkdir -p $(dir $(PLACED_NETLIST))
 	DEF=$(PLACED_DEF) VERILOG=$(PLACED_NETLIST) openroad -no_init -exit scripts/def_to_verilog.tcl \
 	    > $(PLACED_NETLIST).log 2>&1 || { tail -20 $(PLACED_NETLIST).log; exit 1; }
-	$(MAKE) --no-print-directory equiv NETLIST=$(PLACED_NETLIST) EQUIV_DIR=build/equiv-placed
+	$(MAKE) --no-print-directory equiv NETLIST=$(PLACED_NETLIST) EQUIV_DIR=$(LEVEL_BUILD)/equiv-placed
 
 early: place
 	$(call need,signoff)
-	signoff run signoff/rmsc.toml --early $(PLACED_DEF) --out build/signoff-early -j $(CORES)
+	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) --out $(LEVEL_BUILD)/signoff-early -j $(CORES)
 
 floorplan-check: place
 	$(MAKE) --no-print-directory floorplan_check
@@ -64,34 +103,70 @@ picture: $(PNR_RESULTS)/6_final.def
 
 # Sign-off: the function checks in CI, the whole run outside it
 
-signoff-function: design.json
+signoff-function: $(DESIGN_FILE) $(RTL_FILES) $(BENCH_FILES)
 	$(call need,signoff)
-	signoff run signoff/rmsc.toml --only lock,design,bench,coverage,mutants --out build/signoff-function -j $(CORES)
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(LEVEL_BUILD)/signoff-function -j $(CORES)
 
 # The sign-off command, then the project's own checks on the final layout: the SLVT share and
-# cell kinds, the scan shift through every chain, and the floorplan check.
-signoff: synth eco
-	$(call need,signoff)
+# cell kinds, the scan shift through every chain, the floorplan check and, for the final
+# revision, the macro placement against the base's.
+BASE_FINAL_DEF := build/pnr/results/asap7/rmsc/base/6_final.def
+
+signoff:
 	status=0; \
-	signoff run signoff/rmsc.toml --out build/signoff/rmsc -j $(CORES) || status=1; \
-	$(PYTHON) scripts/cell_mix.py $(FINAL_NETLIST) $(CELL_MIX_ARGS) || status=1; \
-	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(FINAL_NETLIST) SCAN_DIR=build/scan-final || status=1; \
-	python3 checks/floorplan_check.py --def $(PNR_RESULTS)/6_final.def --params flow/floorplan_params.tcl \
-	    --settings flow/config.mk || status=1; \
-	if [ $$status -eq 0 ]; then echo "OWN CHECKS PASS"; else echo "OWN CHECKS OR SIGN-OFF FAILED"; fi; \
+	$(MAKE) --no-print-directory signoff-level LEVEL=rmsc || status=1; \
+	$(MAKE) --no-print-directory signoff-level LEVEL=rmsc_final || status=1; \
+	if [ $$status -eq 0 ]; then echo "BOTH LEVELS PASS"; else echo "A LEVEL FAILED"; fi; \
 	exit $$status
 
-# CI: each step in order, stopping at the first that fails or runs over its time
+signoff-level: synth eco
+	$(call need,signoff)
+	status=0; \
+	signoff run $(SIGNOFF_CONFIG) --out build/signoff/$(LEVEL) -j $(CORES) || status=1; \
+	$(PYTHON) scripts/cell_mix.py $(FINAL_NETLIST) $(CELL_MIX_ARGS) || status=1; \
+	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(FINAL_NETLIST) SCAN_DIR=$(LEVEL_BUILD)/scan-final || status=1; \
+	python3 checks/floorplan_check.py --def $(PNR_RESULTS)/6_final.def --params flow/floorplan_params.tcl \
+	    --settings $(PNR_CONFIG) || status=1; \
+	if [ $(LEVEL) = rmsc_final ]; then \
+	    $(PYTHON) checks/macro_check.py --base $(BASE_FINAL_DEF) --def $(PNR_RESULTS)/6_final.def || status=1; \
+	fi; \
+	if [ $$status -eq 0 ]; then echo "OWN CHECKS PASS ($(LEVEL))"; else echo "OWN CHECKS OR SIGN-OFF FAILED ($(LEVEL))"; fi; \
+	exit $$status
 
-CI_STEPS := model-test cases signoff-function synth place scan-shift scan-shift-bad equiv-placed early floorplan-check
+# In CI the base is placed only, and its macros are fixed from the floorplan on.
+BASE_PLACED_DEF := build/pnr/results/asap7/rmsc/base/3_place.def
+
+macro-check: place
+	$(PYTHON) checks/macro_check.py --base $(BASE_PLACED_DEF) --def $(PLACED_DEF)
+
+# The same check on a copy of the base with bank 5's macro one row (1.08 um) higher must fail.
+macro-check-bad: $(BASE_PLACED_DEF)
+	mkdir -p build/macro-check-bad
+	$(PYTHON) tests/cases/macro/move_macro.py $< build/macro-check-bad/moved.def \
+	    --name 'g_bank\[5\].u_bank.u_sram.u_macro' --dy 1080
+	status=0; $(PYTHON) checks/macro_check.py --base $< --def build/macro-check-bad/moved.def \
+	    > build/macro-check-bad/check.log 2>&1 || status=$$?; \
+	cat build/macro-check-bad/check.log; \
+	if [ $$status -eq 1 ] && grep -q "^macro_check: g_bank\[5\].*against the base's" build/macro-check-bad/check.log; then \
+	    echo "macro-check-bad: the check failed on the moved macro, as it must"; \
+	else echo "macro-check-bad: the check did not catch the moved macro (exit $$status)"; exit 1; fi
+
+# CI: each step in order, stopping at the first that fails or runs over its time. A step
+# written TARGET@LEVEL runs at that level, the others at the base's.
+
+CI_STEPS := model-test cases signoff-function synth place scan-shift scan-shift-bad equiv-placed early floorplan-check \
+	signoff-function@rmsc_final synth@rmsc_final place@rmsc_final equiv-placed@rmsc_final early@rmsc_final \
+	floorplan-check@rmsc_final macro-check@rmsc_final macro-check-bad
 CI_STEP_SECONDS ?= 1800
 
 ci:
 	@started=$$(date +%s); \
 	for step in $(CI_STEPS); do \
 	    echo "=== $$step"; \
+	    target=$${step%@*}; level=rmsc; \
+	    if [ "$$step" != "$$target" ]; then level=$${step#*@}; fi; \
 	    begun=$$(date +%s); status=0; \
-	    timeout $(CI_STEP_SECONDS) $(MAKE) --no-print-directory $$step || status=$$?; \
+	    timeout $(CI_STEP_SECONDS) $(MAKE) --no-print-directory $$target LEVEL=$$level || status=$$?; \
 	    took=$$(( $$(date +%s) - begun )); \
 	    if [ $$status -eq 124 ]; then echo "CI FAIL: $$step ran over $(CI_STEP_SECONDS) s"; exit 1; fi; \
 	    if [ $$status -ne 0 ]; then echo "CI FAIL: $$step failed (exit $$status) after $$took s"; exit 1; fi; \
@@ -99,4 +174,5 @@ ci:
 	done; \
 	echo "CI PASS: $(words $(CI_STEPS)) steps ($(CI_STEPS)) in $$(( $$(date +%s) - started )) s"
 
-.PHONY: all model-test cases sim equiv-placed early floorplan-check signoff-function signoff ci picture
+.PHONY: all model-test cases sim equiv-placed early floorplan-check signoff-function signoff signoff-level ci picture \
+	final-src macro-check macro-check-bad

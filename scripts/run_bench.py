@@ -1,5 +1,8 @@
 #!/usr/bin/env python3
-"""Run every run of the testbench that design.json lists, in Verilator or in another simulator."""
+"""Run every run of the testbench that the design file lists, in Verilator or in another simulator.
+
+The design file is design.json, or the one that DESIGN_FILE names.
+"""
 import argparse
 import json
 import os
@@ -10,14 +13,15 @@ import time
 
 
 def load_design():
+    path = os.environ.get("DESIGN_FILE") or "design.json"
     try:
-        with open("design.json") as source:
+        with open(path) as source:
             design = json.load(source)
     except OSError as error:
         sys.exit(f"run_bench: {error}")
     bench = design.get("bench")
     if not bench or not bench.get("top") or not bench.get("plusargs"):
-        sys.exit("run_bench: design.json has no bench with a top and runs")
+        sys.exit(f"run_bench: {path} has no bench with a top and runs")
     missing = [name for name in design["files"] + bench["files"] if not os.path.isfile(name)]
     if missing:
         sys.exit(f"run_bench: missing {' '.join(missing)}")
