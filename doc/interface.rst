@@ -253,8 +253,8 @@ that is not in the table. Such an access reads zero and writes nothing.
    * - 0x000
      - ``ID``
      - RO
-     - 0x524D0001
-     - block identifier and revision (1 for the base revision)
+     - 0x524D0001, final revision 0x524D0002
+     - block identifier and revision (1 for the base revision, 2 for the final revision)
    * - 0x004
      - ``CTRL``
      - RW
@@ -320,18 +320,21 @@ that is not in the table. Such an access reads zero and writes nothing.
      - 4:0: one enable per status bit
    * - 0x050
      - ``FCS_THRESH``
-     - reserved
+     - reserved, final revision RW
      - 0
-     - reserved for the final revision; reads zero, writes ignored, no error
+     - base revision: reserved, reads zero, writes ignored, no error. Final revision: 7:0:
+       ``K``, threshold of the false-color suppression in steps of 1/16 (U4.4), 0 turns it off
    * - 0x054
      - ``FCS_CTRL``
-     - reserved
+     - reserved, final revision RW
      - 0
-     - reserved for the final revision; reads zero, writes ignored, no error
+     - base revision: reserved, reads zero, writes ignored, no error. Final revision: 0:
+       ``bypass``, 1 turns the false-color suppression off whatever ``K`` is
 
 ``CTRL``, ``WIDTH``, ``HEIGHT``, ``DIR_MARGIN``, ``DIR_CTRL``, ``RESTART``, ``PD_OFFSET`` and
-``PD_TILE0`` to ``PD_TILE7`` are the configuration registers. Reads return what was last
-written. The core uses them only through the committed copy.
+``PD_TILE0`` to ``PD_TILE7`` are the configuration registers, and in the final revision
+``FCS_THRESH`` and ``FCS_CTRL`` as well. Reads return what was last written. The core uses them
+only through the committed copy.
 
 The core clamps ``WIDTH`` to the range 64 to 3072 and ``HEIGHT`` to the range 4 to 16382 when
 it takes a frame copy (see the specification, section Configuration). The register still
@@ -425,3 +428,41 @@ logic takes its reset.
    * - both
      - as above
      - as above; the first frame after both resets uses the reset values
+
+Final revision
+--------------
+
+The final revision has the ports, pin timing, stream rules and resets of the base revision. It
+differs at the interface in the register map and in the output's delay.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - Access
+     - Base revision
+     - Final revision
+   * - read of ``ID`` (0x000)
+     - 0x524D0001
+     - 0x524D0002
+   * - read of ``FCS_THRESH`` (0x050) after a write
+     - zero
+     - bits 7:0 as written, other bits zero
+   * - read of ``FCS_CTRL`` (0x054) after a write
+     - zero
+     - bit 0 as written, other bits zero
+   * - effect of a write to 0x050 or 0x054
+     - none
+     - taken through ``COMMIT`` like any configuration register
+
+Neither revision answers 0x050 or 0x054 with ``apb_pslverr``. Both registers reset to 0, and with
+``FCS_THRESH`` at 0 the final revision's output equals the base revision's bit for bit. A base
+driver that leaves the two addresses alone, or writes zeros there, therefore runs the final
+revision unchanged, as long as it accepts revision 2 in ``ID``. A driver that writes other values
+to the reserved addresses turns the suppression on. Software can tell the revisions apart by
+``ID``, or by a write of a non-zero value to ``FCS_THRESH`` and a read back.
+
+The suppression adds pipeline stages in front of the output stage, so each output beat leaves
+later than in the base revision by those stages. The throughput, the stream rules and the
+phase-detect tap are unchanged. The function and the timing of the registers' copies are in the
+specification, section Final revision.

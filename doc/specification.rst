@@ -558,6 +558,266 @@ revision's changes come as patches applied to a copy. The outline is fixed with 
 the north-east, sized from the routed block's 7,549 um2 of cells at 44% of the L core less the
 macros.
 
+Final revision
+--------------
+
+The final revision (level ``rmsc_final``) adds false-color suppression behind the interpolator
+with two registers for it, and moves the assembly of the line SRAMs' write words into the banks.
+The sections above describe the base revision, and the final revision is the same in all that
+this section does not name. Its RTL is the base's with patches applied to a copy (section RTL
+freeze). It keeps the base's outline, pins and macro placement, and its utilization on the L less
+the macros is planned at about 48%, with the middle at about 59% (section Floorplan).
+
+False-color suppression
+~~~~~~~~~~~~~~~~~~~~~~~
+
+A rebuilt red or blue pixel takes its value from a color difference along its final direction.
+Where the direction is wrong across fine detail, the estimate can show a color that the nearest
+quad of that color does not have. The suppression compares how far the estimate lies from the
+local green with the spread of that quad. Where the distance is large against the spread, it
+pulls the pixel halfway towards the quad's average.
+
+Only a rebuilt chroma pixel is suppressed, that is a pixel whose ``T`` is red or blue and differs
+from ``Q``. Every other pixel (``T`` equal to ``Q``, or ``T`` green) leaves as in the base
+revision. For a suppressed pixel, ``V`` is the value that the interpolator gives it and ``P`` its
+own corrected value, as in section Interpolation.
+
+- The guided green ``G`` is ``P`` when ``Q`` is green. Otherwise ``Q`` is the other chroma, and
+  ``G`` is the first pixel of the final direction's sector whose raw color is green, in the sector
+  order of section Interpolation. This is the rule that gives ``S`` for a green target.
+- The reference quad is the 2x2 raw quad of color ``T`` whose centre is nearest to the pixel.
+  Its spread ``D`` is the largest of its four values less the smallest, and its average is
+  ``A = (sum of the four + 2) >> 2``, rounded half up.
+- The pixel is pulled when ``K`` (``FCS_THRESH`` bits 7:0) is not zero, ``FCS_CTRL.bypass`` is
+  low and ``16 * |V - G| > K * D``.
+- A pulled pixel leaves as ``V' = (V + A + 1) >> 1``, halfway towards the average and rounded
+  half up. Any other pixel leaves as ``V``.
+
+``K`` is an unsigned multiple in steps of 1/16 (format U4.4, 0 to 15.9375), so the test reads
+``|V - G| > (K / 16) * D``. It is made exactly in integers, and equality does not pull. With a
+flat quad (``D`` = 0) every ``V`` other than ``G`` is pulled. ``V`` and ``A`` lie in 0 to 1023,
+so ``V'`` does too and needs no saturation.
+
+``G`` and the four quad values are window values, taken from the pair's window as the
+interpolator takes ``S`` and ``H``, with raw sites replaced and border copies as in the window.
+The reference quad is unique for every phase and depends on ``(r mod 4, c mod 4)`` alone. It lies
+at most two rows and two columns from the pixel, so it is inside the window for both pixels of
+the pair. An offset (dr, dc) is window row ``4 + dr``, and window column ``4 + dc`` for pixel 0 and
+``5 + dc`` for pixel 1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 8 8 14 16 16 20
+
+   * - ``(r mod 4, c mod 4)``
+     - ``Q``
+     - ``T``
+     - Suppressed
+     - Quad rows (dr)
+     - Quad columns (dc)
+     - ``G``
+   * - (0, 0)
+     - G
+     - G
+     - no
+     - 
+     - 
+     - 
+   * - (0, 1)
+     - G
+     - R
+     - yes
+     - 0, 1
+     - 1, 2
+     - ``P``
+   * - (0, 2)
+     - R
+     - G
+     - no
+     - 
+     - 
+     - 
+   * - (0, 3)
+     - R
+     - R
+     - no
+     - 
+     - 
+     - 
+   * - (1, 0)
+     - G
+     - B
+     - yes
+     - 1, 2
+     - 0, 1
+     - ``P``
+   * - (1, 1)
+     - G
+     - G
+     - no
+     - 
+     - 
+     - 
+   * - (1, 2)
+     - R
+     - B
+     - yes
+     - 1, 2
+     - -2, -1
+     - first green of the sector
+   * - (1, 3)
+     - R
+     - G
+     - no
+     - 
+     - 
+     - 
+   * - (2, 0)
+     - B
+     - G
+     - no
+     - 
+     - 
+     - 
+   * - (2, 1)
+     - B
+     - R
+     - yes
+     - -2, -1
+     - 1, 2
+     - first green of the sector
+   * - (2, 2)
+     - G
+     - G
+     - no
+     - 
+     - 
+     - 
+   * - (2, 3)
+     - G
+     - R
+     - yes
+     - -2, -1
+     - -1, 0
+     - ``P``
+   * - (3, 0)
+     - B
+     - B
+     - no
+     - 
+     - 
+     - 
+   * - (3, 1)
+     - B
+     - G
+     - no
+     - 
+     - 
+     - 
+   * - (3, 2)
+     - G
+     - B
+     - yes
+     - -1, 0
+     - -2, -1
+     - ``P``
+   * - (3, 3)
+     - G
+     - G
+     - no
+     - 
+     - 
+     - 
+
+Six of the ten rebuilt positions are suppressed. Pixel 0 of a pair (even ``c``) can be suppressed
+only on odd rows and pixel 1 (odd ``c``) only on even rows, so at most one pixel of a pair is.
+
+As an example, take pixel (4, 9) with the final direction east and ``K`` = 0x50 (5.0). Its phase
+is (0, 1), a red pixel rebuilt from a green quad, and it is pixel 1 of its pair. The interpolator
+takes ``S`` = 700 at (4, 10) and ``H`` = 100 at (3, 10), and with ``P`` = 100 it gives
+``V = 700 + ((100 - 100) >>> 1)`` = 700. ``Q`` is green, so ``G`` = ``P`` = 100. The reference
+quad covers rows 4 and 5 and columns 10 and 11 and holds 700, 600, 600 and 600, so ``D`` = 100
+and ``A = (2500 + 2) >> 2`` = 625. Because ``16 * 600`` = 9600 is more than ``80 * 100`` = 8000,
+the pixel leaves as ``(700 + 625 + 1) >> 1`` = 663. With ``K`` = 0x60 (6.0) both sides are 9600,
+and the pixel leaves as 700.
+
+Line buffer write words
+~~~~~~~~~~~~~~~~~~~~~~~
+
+In the base revision the line controller assembles every 120-bit write word of the line SRAMs
+itself, stages it, and sends it with its address on one bus to all eight banks. In the final
+revision the line controller sends pairs instead, and each bank assembles its own words beside
+its macro.
+
+The line controller drives one narrow stream per bank. A step that takes an input pair of row
+``n`` sends it on the stream of bank ``n mod 8``, and each corrected pair of row ``n - 1`` goes on
+the stream of bank ``(n - 1) mod 8``, each with a valid bit and the position of the pair in its
+word. The bank collects six pairs into a 120-bit word with the layout of section Line buffer, and
+the line end closes a short last word. The finished word waits in the bank's two-entry staging
+and goes to the macro in the first cycle in which that macro is not read. A bank's read capture,
+pair selection, write assembly and staging all lie in its pin channel, and every macro input
+still comes straight from a flip-flop there.
+
+The change is made for the macro wall. With the base's bus, a 120-bit word and its controls
+cross the wall to every bank. When the bank logic was fenced into the pin channels, about 2,260
+nets had to cross the first macro column and its channel against 1,852 tracks (run
+``pnr_freeze2`` in the run records), so the base revision leaves the banks unfenced. In the final
+revision only eight narrow streams cross the wall towards the banks, as eight 20-bit streams come
+back from them, and the banks can be fenced into their channels.
+
+Every macro holds the same words at every read as in the base revision, so the change does not
+show at the ports. The order rule of section Line buffer, Narrow stripes, counts ``D`` to the
+latest write of a line. In the final revision that can be a line word in its bank's staging, and
+``D + A`` must stay at 27 cycles or less there as well.
+
+Registers and reset values
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 16 14 60
+
+   * - Address
+     - Register
+     - Reset
+     - Fields in the final revision
+   * - 0x000
+     - ``ID``
+     - 0x524D0002
+     - block identifier and revision 2
+   * - 0x050
+     - ``FCS_THRESH``
+     - 0
+     - 7:0: ``K``, U4.4, 0 turns the suppression off
+   * - 0x054
+     - ``FCS_CTRL``
+     - 0
+     - 0: ``bypass``, 1 turns the suppression off whatever ``K`` is
+
+Both are configuration registers. They read back what was written (their field bits only), and
+they travel in the committed copy and the frame copy like the others. The suppression stage
+takes its own copy of them from the frame copy at the frame's first output pair, as the direction
+unit takes ``DIR_MARGIN``, ``DIR_CTRL`` and ``RESTART`` at ``win_sof``. So a commit in mid-frame
+takes effect from the next frame whose first beat is accepted after the fetch, and every frame is
+suppressed with its own copy, also with frames back to back.
+
+In the base revision both addresses are reserved, read zero and ignore writes. Both registers
+reset to 0, and with ``K`` = 0 the final revision gives the base image bit for bit. A base driver
+that leaves them alone or writes zeros there therefore gets the base image on the final
+revision. Such a driver sees ``ID`` read 0x524D0002, and one that writes other values to the
+reserved addresses turns the suppression on.
+
+Latency and output buffer
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The suppression adds pipeline stages between the interpolator and the output stage, on the
+``out_*`` path of section Internal interfaces, and carries the flags with the pair. The output
+buffer's credits grow by the same number of pairs, so the buffer still holds every pair in flight
+and the window former never waits for ``m_axis_tready`` while a credit is free (section Output).
+The stages never stall, so the throughput is that of the base revision, and each output pair
+leaves later by the added stages. The phase-detect tap comes from the corrector and keeps its
+timing.
+
 Internal interfaces
 -------------------
 

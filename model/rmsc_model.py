@@ -45,12 +45,15 @@ class Config:
     pd_row_off: int = 0
     pd_col_off: int = 0
     pd_tile: list[int] = field(default_factory=lambda: [0] * 16)
+    fcs_thresh: int = 0
+    fcs_bypass: int = 0
 
-    def registers(self) -> list[tuple[int, int]]:
+    def registers(self, final: bool = False) -> list[tuple[int, int]]:
         """(APB byte address, value) of every configuration register, in address order.
 
         Each value holds the fields at their bit positions, so it is also what the
-        register reads back after the write.
+        register reads back after the write. The base revision has no FCS_THRESH and
+        FCS_CTRL, so they are listed only with final set.
         """
         if len(self.pd_tile) != 16:
             raise ValueError("pd_tile must hold 16 rows")
@@ -67,6 +70,9 @@ class Config:
             low = self.pd_tile[2 * index] & 0xFFFF
             high = self.pd_tile[2 * index + 1] & 0xFFFF
             values.append((0x020 + 4 * index, low | high << 16))
+        if final:
+            values.append((0x050, self.fcs_thresh & 0xFF))
+            values.append((0x054, self.fcs_bypass & 0x1))
         return values
 
     def effective(self) -> "Config":
@@ -89,6 +95,8 @@ class Config:
             pd_row_off=self.pd_row_off & 0xF,
             pd_col_off=self.pd_col_off & 0xF,
             pd_tile=[row & 0xFFFF for row in self.pd_tile],
+            fcs_thresh=self.fcs_thresh & 0xFF,
+            fcs_bypass=self.fcs_bypass & 0x1,
         )
 
 
@@ -186,6 +194,65 @@ def _match_tables():
 
 
 SAME_OFFSETS, OWN_OFFSETS = _match_tables()
+
+
+# False-color suppression
+
+def suppressed(r: int, c: int) -> bool:
+    """Whether pixel (r, c) is a rebuilt chroma pixel, the only kind that is suppressed."""
+    target = bayer_color(r, c)
+    return target != GREEN and target != quad_color(r, c)
+
+
+def reference_quad(r: int, c: int) -> list[tuple[int, int]]:
+    """Offsets of the raw quad of color T(r, c) whose centre is nearest to the pixel."""
+    target = bayer_color(r, c)
+
+    # Quads start at even rows and columns. Distances are taken in half pixels to stay
+    # in integers.
+    candidates = []
+    for top in range(r - r % 2 - 4, r + 5, 2):
+        for left in range(c - c % 2 - 4, c + 5, 2):
+            if quad_color(top, left) != target:
+                continue
+            distance = (2 * top + 1 - 2 * r) ** 2 + (2 * left + 1 - 2 * c) ** 2
+            candidates.append((distance, top, left))
+    candidates.sort()
+    if len(candidates) > 1 and candidates[0][0] == candidates[1][0]:
+        raise AssertionError(f"two quads of color {target} are nearest to ({r}, {c})")
+    _, top, left = candidates[0]
+    return [(top + dr - r, left + dc - c) for dr in range(2) for dc in range(2)]
+
+
+def _suppression_tables():
+    # suppressed phases, reference quads and first greens by phase and direction
+    mask = np.zeros((4, 4), dtype=bool)
+    quads = np.zeros((4, 4, 4, 2), dtype=np.int64)
+    greens = np.zeros((4, 4, 8, 2), dtype=np.int64)
+    for row_phase in range(4):
+        for column_phase in range(4):
+            for k in range(8):
+                greens[row_phase, column_phase, k] = _first_of_color(
+                    k, row_phase, column_phase, GREEN)
+            if suppressed(row_phase, column_phase):
+                mask[row_phase, column_phase] = True
+                quads[row_phase, column_phase] = reference_quad(row_phase, column_phase)
+    return mask, quads, greens
+
+
+SUPPRESSED, QUAD_OFFSETS, GREEN_OFFSETS = _suppression_tables()
+
+
+def suppress_false_color(value, green, quad, thresh: int):
+    """Interpolated values after suppression, with the guided green and the reference
+    quad's four values (last axis) of each pixel, for FCS_THRESH = thresh."""
+    value = np.asarray(value, dtype=np.int64)
+    green = np.asarray(green, dtype=np.int64)
+    quad = np.asarray(quad, dtype=np.int64)
+    spread = quad.max(axis=-1) - quad.min(axis=-1)
+    average = (quad.sum(axis=-1) + 2) >> 2
+    pull = (thresh != 0) & (16 * np.abs(value - green) > thresh * spread)
+    return np.where(pull, (value + average + 1) >> 1, value)
 
 
 # Borders
@@ -445,7 +512,21 @@ def remosaic_frame(raw, cfg: Config, grad_terms: int = GRAD_TERMS_DEFAULT,
         source_color = np.array([quad_color(row, column) for column in range(4)])[column_phase]
         guided = np.clip(same_value + ((centre - own_value) >> 1), 0, PIXEL_MAX)
         estimate = np.where(target == GREEN, same_value, guided)
-        output[row] = np.where(target == source_color, centre, estimate).reshape(width)
+        value = np.where(target == source_color, centre, estimate)
+
+        # false-color suppression
+        if frame.fcs_thresh != 0 and not frame.fcs_bypass:
+            green_offset = GREEN_OFFSETS[row_phase, column_phase, final]
+            green_index = ((4 + green_offset[..., 0]) * WINDOW_COLUMNS
+                           + 4 + pixel_offset + green_offset[..., 1])
+            green = np.where(source_color == GREEN, centre, flat[pair_index, green_index])
+            quad_offset = QUAD_OFFSETS[row_phase, column_phase]
+            quad_index = ((4 + quad_offset[..., 0]) * WINDOW_COLUMNS
+                          + 4 + pixel_offset[..., None] + quad_offset[..., 1])
+            quad = flat[pair_index[..., None], quad_index]
+            pulled = suppress_false_color(value, green, quad, frame.fcs_thresh)
+            value = np.where(SUPPRESSED[row_phase, column_phase], pulled, value)
+        output[row] = value.reshape(width)
 
     return output.tolist(), taps
 

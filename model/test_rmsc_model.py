@@ -596,8 +596,27 @@ def scalar_frame(raw, cfg, grad_terms=8, restarts=()):
                 guide_value = window(m, c0, 4 + guide[0], 4 + q + guide[1])
                 if target == GREEN:
                     output[m][c] = same_value
-                else:
-                    output[m][c] = min(max(same_value + ((pixel_value - guide_value) >> 1), 0), 1023)
+                    continue
+                value = min(max(same_value + ((pixel_value - guide_value) >> 1), 0), 1023)
+
+                # false-color suppression, nearest quad of color T found by search
+                if frame.fcs_thresh and not frame.fcs_bypass:
+                    quads = [((top + 0.5 - m) ** 2 + (left + 0.5 - c) ** 2, top, left)
+                             for top in range(m - 4, m + 5) for left in range(c - 4, c + 5)
+                             if top % 2 == 0 and left % 2 == 0
+                             and model.quad_color(top, left) == target]
+                    _, top, left = min(quads)
+                    quad = [window(m, c0, 4 + top + i - m, 4 + q + left + j - c)
+                            for i in range(2) for j in range(2)]
+                    if own == GREEN:
+                        green = pixel_value
+                    else:
+                        green_offset = next(o for o in offsets
+                                            if model.quad_color(m + o[0], c + o[1]) == GREEN)
+                        green = window(m, c0, 4 + green_offset[0], 4 + q + green_offset[1])
+                    if 16 * abs(value - green) > frame.fcs_thresh * (max(quad) - min(quad)):
+                        value = (value + (sum(quad) + 2) // 4 + 1) // 2
+                output[m][c] = value
         up = row_state
     return output
 
@@ -622,6 +641,30 @@ def test_matches_pixel_by_pixel(seed):
     assert output == scalar_frame(raw.tolist(), cfg, grad_terms, restarts=[12])
 
 
+@pytest.mark.parametrize("seed", range(6))
+def test_suppression_matches_pixel_by_pixel(seed):
+    rng = np.random.default_rng(200 + seed)
+    height = [8, 6, 10, 12, 4, 16][seed]
+    width = [64, 66, 70, 64, 68, 72][seed]
+    raw = rng.integers(0, 1024, (height, width))
+    if seed % 2:
+        ramp = np.add.outer(np.arange(height) * 29, np.arange(width) * 13)
+        raw = (ramp + rng.integers(0, 24, raw.shape)) % 1024
+    tile = [int(rng.integers(0, 1 << 16)) & int(rng.integers(0, 1 << 16)) for _ in range(16)]
+    cfg = Config(pd_enable=1, width=width, height=height, pd_tile=tile,
+                 pd_row_off=int(rng.integers(16)), pd_col_off=int(rng.integers(16)),
+                 dir_margin=[64, 300, 0, 4095, 100, 30][seed], vbias=int(rng.integers(256)),
+                 conf_shift=int(rng.integers(8)), fcs_thresh=[1, 16, 40, 7, 255, 100][seed])
+    grad_terms = 6 + seed % 5
+    output, _ = model.remosaic_frame(raw, cfg, grad_terms=grad_terms)
+    assert output == scalar_frame(raw.tolist(), cfg, grad_terms)
+
+    # some pixels must be pulled
+    cfg.fcs_thresh = 0
+    base, _ = model.remosaic_frame(raw, cfg, grad_terms=grad_terms)
+    assert output != base
+
+
 def test_stripe_seam_with_aligned_sites():
     # The right stripe's tile offset follows its start column, so sites at the seam agree.
     rng = np.random.default_rng(17)
@@ -633,6 +676,192 @@ def test_stripe_seam_with_aligned_sites():
     assert not np.array_equal(stitched, whole)
 
 
+# False-color suppression
+
+SUPPRESSED_PHASES = {(0, 1), (1, 0), (1, 2), (2, 1), (2, 3), (3, 2)}
+
+# top-left corner of each phase's reference quad, relative to the pixel
+QUAD_CORNERS = {(0, 1): (0, 1), (1, 0): (1, 0), (1, 2): (1, -2),
+                (2, 1): (-2, 1), (2, 3): (-2, -1), (3, 2): (-1, -2)}
+
+
+def test_final_registers():
+    cfg = Config(fcs_thresh=0x1AB, fcs_bypass=3)
+    assert cfg.registers() == Config().registers()
+    assert [address for address, _ in cfg.registers()] == [0x004 + 4 * i for i in range(15)]
+    assert cfg.registers(final=True) == Config().registers() + [(0x050, 0xAB), (0x054, 1)]
+    assert Config().registers(final=True)[-2:] == [(0x050, 0), (0x054, 0)]
+    frame = cfg.effective()
+    assert (frame.fcs_thresh, frame.fcs_bypass) == (0xAB, 1)
+    assert (Config().effective().fcs_thresh, Config().effective().fcs_bypass) == (0, 0)
+
+
+def test_suppressed_phases():
+    phases = {(r, c) for r in range(4) for c in range(4) if model.suppressed(r, c)}
+    assert phases == SUPPRESSED_PHASES
+    assert {(r, c) for r in range(4) for c in range(4) if model.SUPPRESSED[r, c]} == phases
+    for r, c in phases:
+        assert model.bayer_color(r, c) in (RED, BLUE)
+        assert model.bayer_color(r, c) != model.quad_color(r, c)
+
+
+def test_reference_quads_by_phase():
+    for (r, c), (top, left) in QUAD_CORNERS.items():
+        target = model.bayer_color(r, c)
+        offsets = model.QUAD_OFFSETS[r, c].tolist()
+        assert sorted(map(tuple, offsets)) == [(top, left), (top, left + 1),
+                                               (top + 1, left), (top + 1, left + 1)]
+        assert offsets == [list(offset) for offset in model.reference_quad(r, c)]
+        assert (r + top) % 2 == 0 and (c + left) % 2 == 0
+        for dr, dc in offsets:
+            assert model.quad_color(r + dr, c + dc) == target
+            assert abs(dr) <= 3 and abs(dc) <= 3
+
+        # inside the window for pixel 0 (column 4) and pixel 1 (column 5)
+        for column in (4, 5):
+            for dr, dc in offsets:
+                assert 0 <= 4 + dr < model.WINDOW_ROWS
+                assert 0 <= column + dc < model.WINDOW_COLUMNS
+
+    # the phase alone decides
+    for r, c in SUPPRESSED_PHASES:
+        assert model.reference_quad(r + 8, c + 12) == model.reference_quad(r, c)
+
+
+def test_guided_green_is_a_green_pixel():
+    for r in range(4):
+        for c in range(4):
+            for k in range(8):
+                dr, dc = model.GREEN_OFFSETS[r, c, k].tolist()
+                assert model.quad_color(r + dr, c + dc) == GREEN
+                colors = [model.quad_color(r + sr, c + sc) for sr, sc in model.sector(k)]
+                assert model.sector(k).index((dr, dc)) == colors.index(GREEN)
+
+
+def test_suppression_arithmetic():
+    pull = model.suppress_false_color
+
+    # flat quad: D = 0, so any V != G is pulled and V == G is not
+    assert pull(600, 100, [500] * 4, 1) == 550
+    assert pull(300, 300, [500] * 4, 1) == 300
+    assert pull(301, 300, [500] * 4, 255) == 401
+
+    # 16 |V - G| against K D: equal keeps, one more pulls
+    assert pull(101, 100, [10, 11, 11, 11], 16) == 101
+    assert pull(101, 100, [10, 11, 11, 11], 15) == 56
+    assert pull(260, 100, [300, 364, 320, 310], 40) == 260
+    assert pull(261, 100, [300, 364, 320, 310], 40) == (261 + 324 + 1) >> 1
+    assert pull(261, 100, [300, 364, 320, 310], 40) == 293
+
+    # saturated values need no clamp
+    assert pull(1023, 0, [1023] * 4, 255) == 1023
+    assert pull(1023, 0, [1023, 1023, 1023, 1022], 255) == 1023
+    assert pull(0, 1023, [0] * 4, 200) == 0
+    assert pull(0, 1023, [1023] * 4, 200) == 512
+
+    # A = (sum + 2) >> 2 and V' = (V + A + 1) >> 1, both half up
+    assert pull(20, 0, [10, 10, 10, 10], 1) == 15
+    assert pull(20, 0, [10, 10, 10, 11], 1) == 15
+    assert pull(20, 0, [10, 10, 11, 11], 1) == 16
+    assert pull(20, 0, [10, 11, 11, 11], 1) == 16
+    assert pull(21, 0, [10, 10, 11, 11], 1) == 16
+
+    # K = 0 is off, also for a flat quad
+    assert pull(600, 100, [500] * 4, 0) == 600
+
+    values = pull([[600, 300], [101, 101]], [[100, 300], [100, 100]],
+                  [[[500] * 4, [500] * 4], [[10, 11, 11, 11], [10, 11, 11, 11]]], 15)
+    assert values.tolist() == [[550, 300], [56, 56]]
+
+
+def hand_frame():
+    frame = np.array(color_frame(12, 64))
+
+    # quad of (4, 9) and of (6, 9); (4, 10) is also S of (4, 9)
+    frame[4, 10] = 700
+
+    # quad of (5, 8); (6, 9) is also S of (5, 8) and P of (6, 9)
+    frame[6, 8] = 900
+    frame[6, 9] = 1023
+    frame[7, 8] = 1023
+    frame[7, 9] = 1023
+    return frame
+
+
+def test_suppression_by_hand(monkeypatch):
+    def east_scores(windows, grad_terms=8):
+        scores = np.full((windows.shape[0], 2, 8), 1000, dtype=np.int64)
+        scores[:, :, 0] = 0
+        return scores
+
+    monkeypatch.setattr(model, "gradient_scores", east_scores)
+    frame = hand_frame()
+
+    def run(thresh, bypass=0):
+        cfg = Config(width=64, height=12, fcs_thresh=thresh, fcs_bypass=bypass)
+        return np.array(model.remosaic_frame(frame, cfg)[0])
+
+    base = run(0)
+
+    # (4, 9), pixel 1, red from green: S = (4, 10), H = (3, 10), P = G = 100,
+    # quad 700, 600, 600, 600 at rows 4-5, columns 10-11, D = 100, A = 625
+    assert base[4, 9] == 700
+    assert run(96)[4, 9] == 700
+    assert run(95)[4, 9] == (700 + 625 + 1) >> 1 == 663
+    assert run(0x50)[4, 9] == 663
+
+    # (5, 8), pixel 0, blue from green: S = (6, 9), H = (5, 9), P = G = 100,
+    # quad 900, 1023, 1023, 1023 at rows 6-7, columns 8-9, D = 123, A = 992
+    assert base[5, 8] == 1023
+    assert run(95)[5, 8] == run(96)[5, 8] == (1023 + 992 + 1) >> 1 == 1008
+    assert run(120)[5, 8] == 1008
+    assert run(121)[5, 8] == 1023
+
+    # (6, 9), pixel 1, red from blue: S = (5, 10), H = (6, 12), P = 1023, so
+    # V = 600 + (123 >> 1) = 661; G = (6, 10) = 100, the first green east, and the quad
+    # is that of (4, 9); 16 * 561 = 8976 lies between 89 * 100 and 90 * 100
+    assert base[6, 9] == 661
+    assert run(90)[6, 9] == 661
+    assert run(89)[6, 9] == (661 + 625 + 1) >> 1 == 643
+
+    # bypass and the other phases
+    assert np.array_equal(run(89, bypass=1), base)
+    changed = np.argwhere(run(89) != base)
+    assert all((r % 4, c % 4) in SUPPRESSED_PHASES for r, c in changed.tolist())
+
+
+def test_zero_thresh_and_bypass_give_the_base_image():
+    rng = np.random.default_rng(31)
+    raw = rng.integers(0, 1024, (16, 64))
+    tile = [int(row) for row in rng.integers(0, 1 << 16, 16)]
+    common = dict(pd_enable=1, width=64, height=16, pd_tile=tile)
+    base, base_taps = model.remosaic_frame(raw, Config(**common))
+    assert model.remosaic_frame(raw, Config(fcs_thresh=0, fcs_bypass=0, **common)) == (base, base_taps)
+    assert model.remosaic_frame(raw, Config(fcs_thresh=0, fcs_bypass=1, **common)) == (base, base_taps)
+    for thresh in (1, 16, 255, 0x1FF):
+        cfg = Config(fcs_thresh=thresh, fcs_bypass=1, **common)
+        assert model.remosaic_frame(raw, cfg) == (base, base_taps)
+
+    # a threshold of 256 is 0 in the register
+    assert model.remosaic_frame(raw, Config(fcs_thresh=0x100, **common))[0] == base
+
+    on, taps = model.remosaic_frame(raw, Config(fcs_thresh=4, **common))
+    assert taps == base_taps
+    changed = np.argwhere(np.array(on) != np.array(base))
+    assert len(changed) > 0
+    assert {(r % 4, c % 4) for r, c in changed.tolist()} == SUPPRESSED_PHASES
+
+
+def test_suppression_follows_the_frame_copy():
+    frames = [random_frame(seed, 8, 64) for seed in (41, 42)]
+    cfgs = [Config(width=64, height=8, fcs_thresh=8), Config(width=64, height=8)]
+    result = model.run_stream(stream_beats(frames[0]) + stream_beats(frames[1]), cfgs)
+    expected = stream_beats(model.remosaic_frame(frames[0], cfgs[0])[0])
+    expected += stream_beats(model.remosaic_frame(frames[1], cfgs[1])[0])
+    assert result["out"] == expected
+    assert expected[:256] != stream_beats(model.remosaic_frame(frames[0], cfgs[1])[0])
+
+
 # Speed
 
 def test_speed():
@@ -641,4 +870,7 @@ def test_speed():
     assert time.perf_counter() - start < 1.0
     start = time.perf_counter()
     model.remosaic_frame(random_frame(16, 8, 3072), Config(width=3072, height=8))
+    assert time.perf_counter() - start < 10.0
+    start = time.perf_counter()
+    model.remosaic_frame(random_frame(16, 8, 3072), Config(width=3072, height=8, fcs_thresh=16))
     assert time.perf_counter() - start < 10.0
