@@ -101,6 +101,24 @@ picture: $(PNR_RESULTS)/6_final.def
 	    $(ASAP7_LEF)/fakeram_256x128.lef $(ASAP7_LEF)/fakeram_256x64.lef" QT_QPA_PLATFORM=offscreen \
 	    openroad -no_init -exit scripts/layout_picture.tcl > build/picture.log 2>&1 || { tail -20 build/picture.log; exit 1; }
 
+# Floorplan picture by unit, with the density regions and their densities from the floorplan check
+# The final revision gives its own picture, settings and budgets (make units-picture LEVEL=rmsc_final).
+UNITS_DEF ?= $(PNR_ROUTED_DEF)
+UNITS_PARAMS ?= flow/floorplan_params.tcl
+ifeq ($(LEVEL),rmsc_final)
+UNITS_BUDGETS ?= flow/final/floorplan_budgets.tcl
+UNITS_PICTURE ?= doc/units_rmsc_final.png
+else
+UNITS_BUDGETS ?=
+UNITS_PICTURE ?= doc/units_rmsc.png
+endif
+units-picture: $(UNITS_DEF)
+	$(PYTHON) scripts/unit_picture.py --def $< --stage final --run $(PNR_RUN) --params $(UNITS_PARAMS) \
+	    --settings $(PNR_CONFIG) $(if $(UNITS_BUDGETS),--budgets $(UNITS_BUDGETS)) \
+	    $(addprefix --lef ,$(ASAP7_LEF)/asap7_tech_1x_201209.lef $(ASAP7_LEF)/asap7sc7p5t_28_L_1x_220121a.lef \
+	    $(ASAP7_LEF)/asap7sc7p5t_28_SL_1x_220121a.lef $(ASAP7_LEF)/fakeram_256x128.lef \
+	    $(ASAP7_LEF)/fakeram_256x64.lef) --out $(UNITS_PICTURE)
+
 # Sign-off: the function checks in CI, the whole run outside it
 
 signoff-function: $(DESIGN_FILE) $(RTL_FILES) $(BENCH_FILES)
@@ -175,4 +193,4 @@ ci:
 	echo "CI PASS: $(words $(CI_STEPS)) steps ($(CI_STEPS)) in $$(( $$(date +%s) - started )) s"
 
 .PHONY: all model-test cases sim equiv-placed early floorplan-check signoff-function signoff signoff-level ci picture \
-	final-src macro-check macro-check-bad
+	final-src macro-check macro-check-bad units-picture
