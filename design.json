@@ -44,8 +44,9 @@
       "+test=config +seed=7",
       "+test=reset_core +seed=8",
       "+test=reset_apb +seed=9",
-      "+test=reset_both +seed=10",
-      "+test=narrow +seed=11"
+      "+test=reset_both,reset_sweep +seed=10",
+      "+test=narrow +seed=11",
+      "+test=reset_both,reset_sweep,reset_core,reset_apb,config,framing +pclk_ns=13 +seed=12"
     ]
   },
   "spec": "doc/specification.rst",

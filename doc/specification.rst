@@ -398,6 +398,10 @@ SRAMs, which have a typical view only, and hold is checked at FF as well.
      - ``BUFx4_ASAP7_75t_L``, 5 fF
      - same
 
+In function ``pclk`` may run at any period from 5 ns, the target above, to 13 ns, with ``clk``
+at 943 ps. The upper end is set by the core's wait after its reset, which covers a late
+acknowledge only up to 13 ns (section Events).
+
 Port delays count from the mean clock arrival at the registers, so the tree's insertion delay
 does not enter them, and the registers at the ports must stay within the sign-off window of
 that mean.

@@ -637,6 +637,23 @@ def reset_both():
     return case
 
 
+def reset_sweep():
+    case = Case("reset_sweep", 112)
+
+    # Both resets return the working registers to their reset values, so each set is
+    # written whole.
+    frame_a = config(width=64, height=4, pd_tile=tile_from_sites([(0, 2), (1, 9), (3, 3)]))
+    frame_b = config(width=64, height=4, pd_tile=random_tile(case.rng, 0.15), pd_row_off=5,
+                     pd_col_off=3, dir_margin=24, vbias=40)
+    case.clean_segment(scene(case.rng, 4, 64), frame_a, case.register_set(frame_a))
+
+    # one beat of no frame, offered at the first edge after the core reset
+    stray = [(data, 0, 0) for data, _, _ in frame_beats(scene(case.rng, 4, 64))[5:6]]
+    case.segment(stray, frame_a, events={"sof_missing"}, frames=0, trailing=True)
+    case.clean_segment(scene(case.rng, 4, 64), frame_b, case.register_set(frame_b))
+    return case
+
+
 def narrow():
     case = Case("narrow", 111)
     previous = None
@@ -654,7 +671,7 @@ def narrow():
 
 def main():
     makers = [workload, gaps, framing, pdsites, borders, start_stripes, config_run,
-              reset_core, reset_apb, reset_both, narrow]
+              reset_core, reset_apb, reset_both, narrow, reset_sweep]
     cases = [maker() for maker in makers]
     for case in cases:
         case.validate()
