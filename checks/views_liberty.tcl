@@ -1,7 +1,8 @@
-# Reads both timing models of rmsc as a top would, one corner each, and reports their port arcs
+# Reads the timing models of rmsc as a top would, one corner each, and reports their port arcs
 
-define_corners ss ff
+define_corners ss tt ff
 read_liberty -corner ss $::env(VIEWS_SS_LIB)
+read_liberty -corner tt $::env(VIEWS_TT_LIB)
 read_liberty -corner ff $::env(VIEWS_FF_LIB)
 
 # A top around the block with the ports under test
@@ -49,7 +50,7 @@ proc slack_of {scene delay point port} {
 set report [open [file join $::env(VIEWS_DIR) views_liberty.rpt] w]
 set figures {}
 set summary {}
-foreach scene {ss ff} {
+foreach scene {ss tt ff} {
     foreach {label delay point port period} {
         "clk to m_axis_tdata[0], latest" max -to m_axis_tdata[0] 943
         "clk to m_axis_tdata[0], earliest" min -to m_axis_tdata[0] 0
@@ -77,7 +78,7 @@ foreach scene {ss ff} {
     }
 }
 puts $report ""
-foreach scene {ss ff} {
+foreach scene {ss tt ff} {
     foreach {point port} {-to m_axis_tdata[0] -from s_axis_tdata[0]} {
         foreach delay {max min} {
             sta::redirect_string_begin
@@ -89,7 +90,7 @@ foreach scene {ss ff} {
 close $report
 
 # Least period of clk in each model
-foreach scene {ss ff} {
+foreach scene {ss tt ff} {
     sta::redirect_string_begin
     report_check_types -min_period -verbose -scenes $scene
     set text [sta::redirect_string_end]
@@ -117,4 +118,17 @@ if {!($fast_period < $slow_period)} {
     puts "LIBERTY CHECK FAILED: the fast model's least period of clk ($fast_period ps) is not below the slow model's ($slow_period ps)"
     exit 1
 }
-puts [format "LIBERTY CHECK PASSED: both models read, fast clk to m_axis_tdata\[0\] %.1f ps against %.1f ps slow, least period %.1f ps against %.1f ps" $fast $slow $fast_period $slow_period]
+
+# The typical model lies between the two, on the latest output and on the least period.
+set typical [dict get $figures tt "clk to m_axis_tdata\[0\], latest"]
+set slow_latest [dict get $figures ss "clk to m_axis_tdata\[0\], latest"]
+if {!($fast < $typical && $typical < $slow_latest)} {
+    puts "LIBERTY CHECK FAILED: the typical model's latest clk to m_axis_tdata\[0\] ($typical ps) is not between the fast model's ($fast ps) and the slow model's ($slow_latest ps)"
+    exit 1
+}
+set typical_period [dict get $figures tt "clk least period"]
+if {!($fast_period < $typical_period && $typical_period < $slow_period)} {
+    puts "LIBERTY CHECK FAILED: the typical model's least period of clk ($typical_period ps) is not between the fast model's ($fast_period ps) and the slow model's ($slow_period ps)"
+    exit 1
+}
+puts [format "LIBERTY CHECK PASSED: three models read, latest clk to m_axis_tdata\[0\] %.1f, %.1f and %.1f ps at FF, TT and SS, fast latest below slow earliest (%.1f ps), least period %.1f, %.1f and %.1f ps" $fast $typical $slow_latest $slow $fast_period $typical_period $slow_period]

@@ -10,4 +10,4 @@ foreach lib $::env(VIEWS_FAST_LIBS) {
 read_db $::env(VIEWS_ODB)
 read_sdc $::env(VIEWS_SDC)
 read_spef $::env(VIEWS_SPEF)
-write_timing_model -corner fast -library_name rmsc_ff -cell_name rmsc $::env(VIEWS_MIXED_LIB)
+write_timing_model -corner fast -library_name $::env(VIEWS_NAME)_ff -cell_name rmsc $::env(VIEWS_MIXED_LIB)

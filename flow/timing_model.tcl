@@ -1,15 +1,36 @@
-# Liberty timing model of the routed block at one corner, and the block's own port paths beside it
+# Timing views of the routed block: the constraints of one mode, or the Liberty model of one corner
+
+# Constraints of a mode
+# The mode's SDC is read after the tree on the routed parasitics, so that its port budgets count
+# from the register nearest the mean clock arrival, and written out resolved. Both corners are
+# loaded as in the flow, since that register is chosen over both.
+if {[info exists ::env(VIEWS_MODE_SDC)]} {
+    define_corners slow fast
+    foreach lib $::env(VIEWS_SLOW_LIBS) {
+        read_liberty -corner slow $lib
+    }
+    foreach lib $::env(VIEWS_FAST_LIBS) {
+        read_liberty -corner fast $lib
+    }
+    read_db $::env(VIEWS_ODB)
+    read_spef -corner slow $::env(VIEWS_SPEF)
+    read_spef -corner fast $::env(VIEWS_SPEF)
+    set ::clock_tree_built 1
+    read_sdc $::env(VIEWS_MODE_SDC)
+    write_sdc $::env(VIEWS_MODE_OUT)
+    exit
+}
 
 # One corner a session
-# With both corners loaded the fast model takes the slow corner's clock-to-output, which would hide
-# hold misses at the top. VIEWS_LIBS holds the libraries of this corner alone.
+# With both corners loaded the fast model kept the slow corner's least period of each clock.
+# VIEWS_LIBS holds the libraries of this corner alone.
 foreach lib $::env(VIEWS_LIBS) {
     read_liberty $lib
 }
 read_db $::env(VIEWS_ODB)
 
 # The integration SDC has no set_driving_cell. A driver on the clock ports would be counted into
-# every arc of the model, and the flow's own SDC names the slow library in those lines.
+# every arc of the model, and the constraints name the slow library in those lines.
 read_sdc $::env(VIEWS_SDC)
 read_spef $::env(VIEWS_SPEF)
 
@@ -39,4 +60,5 @@ foreach point $ports {
 }
 sta::redirect_file_end
 
+# The cell keeps the design's name in every revision, since the top instantiates rmsc.
 write_timing_model -library_name $name -cell_name rmsc $::env(VIEWS_DIR)/$name.lib
