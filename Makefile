@@ -126,14 +126,17 @@ signoff-function: $(DESIGN_FILE) $(RTL_FILES) $(BENCH_FILES)
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(LEVEL_BUILD)/signoff-function -j $(CORES)
 
 # The sign-off command, then the project's own checks on the final layout: the SLVT share and
-# cell kinds, the scan shift through every chain, the floorplan check and, for the final
-# revision, the macro placement against the base's.
+# cell kinds, the scan shift through every chain, the floorplan check, for the final revision the
+# macro placement against the base's, and the hand-off views with their checks. After both levels
+# the two revisions' views are compared.
 BASE_FINAL_DEF := build/pnr/results/asap7/rmsc/base/6_final.def
 
 signoff:
 	status=0; \
 	$(MAKE) --no-print-directory signoff-level LEVEL=rmsc || status=1; \
 	$(MAKE) --no-print-directory signoff-level LEVEL=rmsc_final || status=1; \
+	$(MAKE) --no-print-directory views-compare || status=1; \
+	$(MAKE) --no-print-directory views-compare-bad || status=1; \
 	if [ $$status -eq 0 ]; then echo "BOTH LEVELS PASS"; else echo "A LEVEL FAILED"; fi; \
 	exit $$status
 
@@ -148,6 +151,8 @@ signoff-level: synth eco
 	if [ $(LEVEL) = rmsc_final ]; then \
 	    $(PYTHON) checks/macro_check.py --base $(BASE_FINAL_DEF) --def $(PNR_RESULTS)/6_final.def || status=1; \
 	fi; \
+	$(MAKE) --no-print-directory views-files || status=1; \
+	$(MAKE) --no-print-directory views-check-bad || status=1; \
 	if [ $$status -eq 0 ]; then echo "OWN CHECKS PASS ($(LEVEL))"; else echo "OWN CHECKS OR SIGN-OFF FAILED ($(LEVEL))"; fi; \
 	exit $$status
 
