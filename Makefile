@@ -54,7 +54,7 @@ need = @for tool in $(1); do command -v $$tool >/dev/null || { echo "$@: $$tool 
 
 CELL_MIX_ARGS := --max-slvt-pct 25 --refuse 'DFFHQx4*' --refuse 'DFFLQx4*' --refuse 'DFFASRHQN*' --refuse 'DHL*' --refuse 'DLL*'
 
-include tools/synth.mk tools/pnr.mk tools/scan.mk tools/views.mk
+include tools/synth.mk tools/pnr.mk tools/scan.mk tools/views.mk tools/fourstate.mk
 
 # Files that the layout flow leaves; the sign-off configuration names the final ones
 PLACED_DEF ?= $(PNR_RESULTS)/3_place.def

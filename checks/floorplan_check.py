@@ -73,14 +73,50 @@ def read_params(path):
     return params
 
 
-def read_settings(path):
-    settings = {}
+# A settings file names its own folder with this make idiom.
+OWN_FOLDER = "$(patsubst %/,%,$(dir $(lastword $(MAKEFILE_LIST))))"
+
+
+def expand(value, settings):
+    """A value with its $(NAME) references to earlier plain settings replaced."""
+    def replace(match):
+        if match.group(1) not in settings:
+            raise Unreadable(f"the settings use $({match.group(1)}) before it is set")
+        return settings[match.group(1)]
+    return re.sub(r"\$\((\w+)\)", replace, value)
+
+
+def read_settings(path, settings=None):
+    """Settings of a make file, with the files that it includes read in their place."""
+    settings = {} if settings is None else settings
     with open(path) as source:
         for line in source:
+            include = re.match(r"^\s*include\s+(\S+)\s*$", line)
+            if include:
+                read_settings(os.path.normpath(expand(include.group(1), settings)), settings)
+                continue
             match = re.match(r"^\s*(?:override\s+)?(?:export\s+)?(\w+)\s*[:?]?=\s*(.*?)\s*$", line)
             if match:
-                settings[match.group(1)] = match.group(2)
+                value = match.group(2)
+                settings[match.group(1)] = (os.path.dirname(path) or ".") if value == OWN_FOLDER else value
     return settings
+
+
+def read_budgets(path, params):
+    """A revision's own budgets over the base's parameters: plain values, and region_budgets, a
+    list of region name, density budget and cap in global placement."""
+    overrides = read_params(path)
+    for name, value in overrides.items():
+        if name == "region_budgets":
+            regions = {tcl_split(region)[0] for region in tcl_split(params["regions"])}
+            for entry in map(tcl_split, tcl_split(value)):
+                if len(entry) != 3 or entry[0] not in regions:
+                    raise Unreadable(f"{path}: region_budgets entry {' '.join(entry)} names no region"
+                                     f" of {sorted(regions)} with a budget and a cap")
+                float(entry[1]), float(entry[2])
+        elif name not in params:
+            raise Unreadable(f"{path}: sets floorplan({name}), which the parameters do not have")
+        params[name] = value
 
 
 # LEF and DEF
@@ -241,6 +277,7 @@ def main():
     parser.add_argument("--stage", choices=["placed", "final"], default="final",
                         help="placed: before the clock tree, so without the repair growth")
     parser.add_argument("--settings", default="flow/config.mk")
+    parser.add_argument("--budgets", help="budgets read over --params (default: FLOORPLAN_BUDGETS of the settings)")
     parser.add_argument("--lef", action="append", default=[],
                         help="LEF files of the cells and macros (default: the kit's in $FLOW_HOME)")
     options = parser.parse_args()
@@ -249,6 +286,11 @@ def main():
         params = read_params(options.params)
         params["stage"] = options.stage
         settings = read_settings(options.settings)
+        budgets = options.budgets or (expand(settings["FLOORPLAN_BUDGETS"], settings)
+                                      if "FLOORPLAN_BUDGETS" in settings else None)
+        if budgets:
+            read_budgets(budgets, params)
+            print(f"note: budgets of {budgets} over {options.params}")
         lefs = options.lef or glob.glob(os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"),
                                                      "platforms", "asap7", "lef", "*.lef"))
         if not lefs:
@@ -390,8 +432,9 @@ def run_checks(check, params, settings, masters, design):
     # Region densities
     footprints = [m["box"] for m in macros]
     keep_boxes = [box for _, box in keep_outs]
+    own_budgets = {entry[0]: float(entry[1]) for entry in map(tcl_split, tcl_split(params.get("region_budgets", "")))}
     for region in map(tcl_split, tcl_split(params["regions"])):
-        name, budget = region[0], float(region[1])
+        name, budget = region[0], own_budgets.get(region[0], float(region[1]))
         boxes = [numbers(tcl_split(b)) for b in tcl_split(region[3])]
         free = sum((b[2] - b[0]) * (b[3] - b[1]) for b in boxes)
         free -= sum(overlap(b, f) for b in boxes for f in footprints + keep_boxes)

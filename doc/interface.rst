@@ -458,11 +458,15 @@ differs at the interface in the register map and in the output's delay.
 Neither revision answers 0x050 or 0x054 with ``apb_pslverr``. Both registers reset to 0, and with
 ``FCS_THRESH`` at 0 the final revision's output equals the base revision's bit for bit. A base
 driver that leaves the two addresses alone, or writes zeros there, therefore runs the final
-revision unchanged, as long as it accepts revision 2 in ``ID``. A driver that writes other values
-to the reserved addresses turns the suppression on. Software can tell the revisions apart by
-``ID``, or by a write of a non-zero value to ``FCS_THRESH`` and a read back.
+revision unchanged from reset, as long as it accepts revision 2 in ``ID``. The suppression is on
+only where a commit carries ``FCS_THRESH`` bits 7:0 other than zero with ``FCS_CTRL`` bit 0
+clear, so 0x100 at 0x050 or any value with bit 0 set at 0x054 leaves it off. Values that a
+driver of the final revision committed stay until they are written again or the block is reset,
+so a base driver loaded later without a reset can get suppressed images. Software tells the
+revisions apart by ``ID``.
 
-The suppression adds pipeline stages in front of the output stage, so each output beat leaves
-later than in the base revision by those stages. The throughput, the stream rules and the
+The suppression adds two pipeline stages in front of the output stage, so each output beat leaves
+two ``clk`` cycles later than in the base revision, and the output buffer grows with its credits
+from 32 to 34 pairs. The throughput, the stream rules and the
 phase-detect tap are unchanged. The function and the timing of the registers' copies are in the
 specification, section Final revision.

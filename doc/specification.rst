@@ -772,7 +772,19 @@ back from them, and the banks can be fenced into their channels.
 Every macro holds the same words at every read as in the base revision, so the change does not
 show at the ports. The order rule of section Line buffer, Narrow stripes, counts ``D`` to the
 latest write of a line. In the final revision that can be a line word in its bank's staging, and
-``D + A`` must stay at 27 cycles or less there as well.
+``D + A`` must stay at 27 cycles or less there as well. A word now reaches its macro one cycle
+later than in the base revision, and the ``narrow`` run at width 64 checks the order on the final
+revision. At a line end the short last word can follow the word before it by two cycles (width
+64: words 4 and 5), so a macro can take two writes within three cycles there. The macro is
+single-ported and takes a write in any cycle without a read, so this is allowed, and reads still
+win. Positions past a line's last pair in the short word hold other values than in the base
+revision, and no step selects them.
+
+In the layout each bank's cells are fenced into 55 of the 74 sites of its half of the pin
+channel, over the whole height of its macro, and the channel's centre stays free for the clock
+tree, hold and repair buffers. The write-word registers, about 3,400 flip-flops and their logic,
+move so from the middle into the channels. The channels' density budget rises from 50% to 70%
+in the final revision (the middle's falls in use), and the floorplan check holds both.
 
 Registers and reset values
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -808,15 +820,17 @@ suppressed with its own copy, also with frames back to back.
 In the base revision both addresses are reserved, read zero and ignore writes. Both registers
 reset to 0, and with ``K`` = 0 the final revision gives the base image bit for bit. A base driver
 that leaves them alone or writes zeros there therefore gets the base image on the final
-revision. Such a driver sees ``ID`` read 0x524D0002, and one that writes other values to the
-reserved addresses turns the suppression on.
+revision from reset. Such a driver sees ``ID`` read 0x524D0002. The suppression is on only for
+a frame whose copy holds ``K`` other than zero with ``bypass`` low.
 
 Latency and output buffer
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The suppression adds pipeline stages between the interpolator and the output stage, on the
-``out_*`` path of section Internal interfaces, and carries the flags with the pair. The output
-buffer's credits grow by the same number of pairs, so the buffer still holds every pair in flight
+The suppression adds two pipeline stages between the interpolator and the output stage, on the
+``out_*`` path of section Internal interfaces, and carries the flags with the pair. The quad's
+spread and average, ``K * D`` and the green candidates are formed from the window while the
+direction choice runs, so the two stages after the interpolator hold only the comparison and the
+pull. The output buffer and its credits grow by the same two pairs, from 32 to 34, so the buffer still holds every pair in flight
 and the window former never waits for ``m_axis_tready`` while a credit is free (section Output).
 The stages never stall, so the throughput is that of the base revision, and each output pair
 leaves later by the added stages. The phase-detect tap comes from the corrector and keeps its

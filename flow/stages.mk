@@ -19,3 +19,15 @@ $(RESULTS_DIR)/5_1_grt.odb: $(FLOW_SETTINGS)/route.tcl $(FLOW_SETTINGS)/timing.t
 $(RESULTS_DIR)/5_2_route.odb: $(FLOW_SETTINGS)/route_done.tcl $(SHARED)
 $(LOG_DIR)/6_report.log: $(FLOW_SETTINGS)/final.tcl $(FLOW_SETTINGS)/final_done.tcl $(FLOW_SETTINGS)/clocks.tcl \
     $(FLOW_SETTINGS)/timing.tcl $(SHARED)
+
+# The final revision's own hooks, where its settings are in use
+ifdef FINAL_SETTINGS
+FINAL_SHARED = $(FINAL_SETTINGS)/banks.tcl $(SHARED)
+$(RESULTS_DIR)/3_3_place_gp.odb: $(FINAL_SETTINGS)/config.mk $(FINAL_SETTINGS)/budgets.tcl \
+    $(FINAL_SETTINGS)/floorplan_budgets.tcl $(FINAL_SHARED)
+$(RESULTS_DIR)/3_5_place_dp.odb: $(FINAL_SETTINGS)/spare_cells.tcl $(FINAL_SHARED)
+$(RESULTS_DIR)/4_1_cts.odb: $(FINAL_SETTINGS)/cts.tcl $(FINAL_SETTINGS)/cts_done.tcl $(FINAL_SETTINGS)/scan_order.tcl \
+    $(FINAL_SETTINGS)/clock_arrival.tcl $(FINAL_SETTINGS)/chains.tcl $(FINAL_SETTINGS)/reports.tcl $(FINAL_SHARED)
+$(RESULTS_DIR)/5_1_grt.odb: $(FINAL_SETTINGS)/route_start.tcl $(FINAL_SETTINGS)/route.tcl \
+    $(FINAL_SETTINGS)/chains.tcl $(FINAL_SETTINGS)/reports.tcl $(FINAL_SHARED)
+endif

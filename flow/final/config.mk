@@ -6,6 +6,34 @@ FINAL_SETTINGS := $(patsubst %/,%,$(dir $(lastword $(MAKEFILE_LIST))))
 include $(FINAL_SETTINGS)/../config.mk
 export FINAL_SETTINGS
 
+# Floorplan budgets over the base's parameters, for the placement hook and the floorplan check
+FLOORPLAN_BUDGETS = $(FINAL_SETTINGS)/floorplan_budgets.tcl
+
+# Placement
+# Each bank's cells are fenced into a strip of 55 sites (2.97 um) of its half of the pin channel,
+# along its SRAM, over every row. The channel's centre, 1.0 um on each side, stays free for the
+# tree, hold and repair buffers of other nets. The fences hold through global and detailed
+# placement and are released before the clock tree: kept through it, the tree's and repair's
+# buffers on the banks' nets did not fit the strips (DPL-0036, 27,520 sites short).
+export BANK_REGION_SITES = 55
+export BANK_REGION_ROWS = 1 0
+export BANK_REGION_CELLS = *
+export BANK_REGION_KEEP = 0
+export PRE_GLOBAL_PLACE_TCL = $(FINAL_SETTINGS)/budgets.tcl
+export SPARE_CELLS = 450
+export PRE_DETAIL_PLACE_TCL = $(FINAL_SETTINGS)/spare_cells.tcl
+
+# Clock tree
+# Mean clock arrival (ps, slow corner) of the registers at the functional ports in the base's run
+# pnr at the end of the clock tree stage. The final's tree is held at least that late by buffers
+# at the root.
+export PORT_CLOCK_ARRIVAL = clk 280.3 pclk 148.3
+export ROOT_DELAY_BUFFER = BUFx4f_ASAP7_75t_L
+export PRE_CTS_TCL = $(FINAL_SETTINGS)/cts.tcl
+export POST_CTS_TCL = $(FINAL_SETTINGS)/cts_done.tcl
+
 # Global routing
 # The platform's adjustment, a quarter of every layer, M6 included.
 export FASTROUTE_TCL = $(PLATFORM_DIR)/fastroute.tcl
+export PRE_GLOBAL_ROUTE_TCL = $(FINAL_SETTINGS)/route_start.tcl
+export POST_GLOBAL_ROUTE_TCL = $(FINAL_SETTINGS)/route.tcl
