@@ -126,7 +126,8 @@ signoff-function: $(DESIGN_FILE) $(RTL_FILES) $(BENCH_FILES)
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(LEVEL_BUILD)/signoff-function -j $(CORES)
 
 # The sign-off command, then the project's own checks on the final layout: the SLVT share and
-# cell kinds, the scan shift through every chain, the floorplan check, for the final revision the
+# cell kinds, the scan shift through every chain, the floorplan check, the four-state run of every
+# bench run on the final netlist, for the final revision the
 # macro placement against the base's, and the hand-off views with their checks. After both levels
 # the two revisions' views are compared.
 BASE_FINAL_DEF := build/pnr/results/asap7/rmsc/base/6_final.def
@@ -151,6 +152,7 @@ signoff-level: synth eco
 	if [ $(LEVEL) = rmsc_final ]; then \
 	    $(PYTHON) checks/macro_check.py --base $(BASE_FINAL_DEF) --def $(PNR_RESULTS)/6_final.def || status=1; \
 	fi; \
+	$(MAKE) --no-print-directory fourstate NETLIST=$(FINAL_NETLIST) || status=1; \
 	$(MAKE) --no-print-directory views-files || status=1; \
 	$(MAKE) --no-print-directory views-check-bad || status=1; \
 	if [ $$status -eq 0 ]; then echo "OWN CHECKS PASS ($(LEVEL))"; else echo "OWN CHECKS OR SIGN-OFF FAILED ($(LEVEL))"; fi; \

@@ -349,3 +349,202 @@ against the requirements found the cases below. The documents were fixed as the 
      - The specification states 59% for the final revision's middle.
      - the final revision's floorplan check (not built yet)
      - not built yet
+
+Findings on the signed-off base
+-------------------------------
+
+After the base revision's sign-off, its own runs and records showed the cases below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 15 12
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - S1
+     - A four-state run of the routed netlist on ``reset_both`` showed unknown pixel data after
+       both resets.
+     - serious
+     - @S1_FIX@
+     - the four-state run of every case on each revision's final netlist (``make fourstate``,
+       one of ``make signoff``'s own checks)
+     - @S1_STATUS@
+   * - S2
+     - ``reset_both`` put both resets at three random points only, while the requirements ask
+       for them together in each cycle of a transfer between clocks.
+     - minor
+     - ``reset_sweep`` asserts both resets at their minimum length at every ``clk`` offset
+       across a configuration fetch (48 offsets at ``pclk`` 5 ns) and an event transfer (51),
+       each followed by a beat and an APB access in the first cycle after the resets end and by
+       a checked frame.
+     - ``reset_sweep``
+     - passes (bench at ``27d6ad3``)
+   * - S3
+     - The bench ran ``pclk`` at 5 ns only, and the argument for the surviving event-wait mutant
+       rests on the slow end of the allowed range.
+     - minor
+     - The specification states the range, 5 ns to 13 ns. The reset, ``config`` and ``framing``
+       runs and ``reset_sweep`` also run at 13 ns with ``clk`` at 943 ps.
+     - the bench entry with ``+pclk_ns=13``
+     - passes (bench at ``27d6ad3``); the ``rmsc_cdc`` mutant still survives there
+   * - S4
+     - The requirements name Python for timing triage, and the project had no triage script.
+     - minor
+     - ``scripts/timing_triage.py`` sorts violations and near paths by class, unit and corner,
+       and fails on a report that it cannot read.
+     - the closure run records' tables (runs/triage.rst for the base)
+     - passes on the base's sign-off reports; fails on a cut report as it must
+   * - S5
+     - The README's picture shows macros and clock nets only, so the floorplan cannot be read by
+       unit from it.
+     - minor
+     - ``make units-picture`` draws the placed cells by unit with the density regions and their
+       densities for each revision.
+     - doc/units_rmsc.png and doc/units_rmsc_final.png
+     - @S5_STATUS@
+   * - S6
+     - Run ``pnr`` has 4,248 hold buffers, 2,943 of them on scan links between registers on
+       different clock nets.
+     - minor
+     - In the final revision each chain is ordered after the clock tree by leaf clock net, then
+       by place.
+     - the final revision's clock-tree record
+     - @S6_STATUS@
+   * - S7
+     - The base routes with M6 keeping a fifth of its tracks back instead of the platform's
+       quarter.
+     - minor
+     - The final revision keeps the quarter, and its per-bank write words remove the cause.
+     - the final revision's global routing
+     - @S7_STATUS@
+
+Review of the final revision's plan
+-----------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 15 12
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - F1
+     - A base driver writes 0 to the formerly reserved control address. With a bypass bit that
+       resets to 1, that write turns suppression on with a threshold of 0 and pulls nearly every
+       red and blue pixel, and the base's read-back check of those addresses fails.
+     - serious
+     - Both registers reset to zero, and a threshold of zero turns suppression off. The read-back
+       of 0x050 and 0x054 and the ID value are the stated test change (eco/tb).
+     - every base run on the final revision; ``final_base``
+     - @F1_STATUS@
+   * - F2
+     - Two commits 20 ns apart meet an open fetch; the new registers must travel with the others.
+     - minor
+     - ``FCS_THRESH`` and ``FCS_CTRL`` are configuration registers in the committed and frame
+       copies.
+     - ``final_commits`` (a burst of commits against an open fetch)
+     - @F2_STATUS@
+   * - F3
+     - Fencing each bank into its whole channel half leaves the clock, hold and repair buffers
+       and the spares no legal site near their loads.
+     - serious
+     - Each bank is fenced into 55 of the 74 sites of its channel half, leaving the channel's
+       centre free, and the fences are released before the clock tree. Kept through the tree, the
+       new buffers did not fit (DPL-0036, 27,520 sites short).
+     - the final revision's clock-tree and routing records
+     - @F3_STATUS@
+   * - F4
+     - The quarter M6 reserve or the bank fences applied to the base's broadcast RTL fail global
+       routing.
+     - serious
+     - The final revision's settings stand in flow/final/config.mk. The base keeps its signed-off
+       settings and rebuilds to the same DEF, byte for byte.
+     - ``make signoff`` of both levels from a clean clone; the base rebuilt from ``68245cc``
+     - @F4_STATUS@
+   * - F5
+     - The final's rebuilt tree moves the mean clock arrival at the port registers by about
+       17 ps, which the block's own sign-off cannot see but the ISP top's port timing can.
+     - serious
+     - The final's tree is held to the base's mean port arrival by a buffer at the root; the two
+       revisions' Liberty port arcs are compared.
+     - the final's clock-tree record; ``make views-compare``
+     - @F5_STATUS@
+
+Review of the final revision's specification
+--------------------------------------------
+
+A review of the final revision's specification and interface changes against the requirements
+found the cases below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 15 12
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - D1
+     - The 48% utilization was not recomputed for the per-bank write words: three words of
+       storage in every bank add about 1,390 flip-flops, about 50% in all.
+     - serious
+     - @D1_FIX@
+     - the final revision's floorplan check
+     - @D1_STATUS@
+   * - D2
+     - With one copy register ahead of a pipelined stage, the last pair of a frame can meet the
+       next frame's copy (two frames of 64 by 4 back to back, K from 0x50 to 0).
+     - serious
+     - @D2_FIX@
+     - @D2_COVER@
+     - @D2_STATUS@
+   * - D3
+     - A per-bank stream without a line end cannot close the short last word of a line (width
+       64: word 5 holds two pairs).
+     - minor
+     - Each bank's stream carries the pair's slot in its word and the line end, and the bank
+       counts its word addresses.
+     - ``narrow``, ``gaps`` and the base cases on the final revision
+     - @D3_STATUS@
+   * - D4
+     - At a line end two writes reach one macro within three cycles (width 64: words 4 and 5),
+       against the stated one write in six cycles, and the narrow-stripe delay is not recomputed.
+     - minor
+     - The assembly holds a second finished word while the macro's data register waits, so the
+       short last word writes in the first free cycle after the word before it. @D4_FIX@
+     - ``narrow`` at width 64 on the final revision; the line controller's ``read_write_apart``
+       assertion
+     - @D4_STATUS@
+   * - D5
+     - At HEIGHT 16382 or WIDTH 66 the reference quad lies beyond the frame and could hold the
+       wrong color.
+     - minor
+     - No change: the border copies keep the colors (section Borders), so a quad beyond the frame
+       is a copy of one of color T.
+     - ``final_borders`` (width 66)
+     - @D5_STATUS@
+   * - D6
+     - The added latency, the credit count and the buffer depth were not given.
+     - minor
+     - The suppression adds two stages, and the output buffer grows with its credits from 32 to
+       34 entries; the specification states both.
+     - ``workload`` (throughput), ``gaps`` (long output pauses)
+     - @D6_STATUS@
+   * - D7
+     - "Other values turn the suppression on" is false for 0x100 at 0x050 and for a set bypass;
+       a read-back probe cannot tell the revisions apart with 0x100; a final driver's threshold
+       stays for a later base driver until a reset.
+     - minor
+     - The interface says which values turn suppression on, tells the revisions apart by ``ID``,
+       and states that the reset values, not a base driver, give the base image.
+     - ``final_thresholds`` (0x100 masked to 0), ``final_base``
+     - @D7_STATUS@
