@@ -2,7 +2,8 @@
 # The tree builder sets its own insertion delay, and small changes of the placement move it by
 # tens of ps. The block's port timing counts from the base's arrival, so where the port registers
 # of a clock arrive earlier than the base's at the slow corner, buffers at the clock's root make up
-# the difference. A later arrival cannot be taken back here and is only reported. Root delay
+# the difference, each only where it brings the mean nearer to the base's. A later arrival cannot
+# be taken back here and is only reported. Root delay
 # moves every register of the clock alike, so only the port constraints, which count from the
 # tree, are read again.
 
@@ -22,14 +23,27 @@ foreach {clock target} $::env(PORT_CLOCK_ARRIVAL) {
     set location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
     set mean [dict get [rmsc_port_register_means] $clock slow]
     set added 0
-    set step 0.0
-    while {$target - $mean > max(3.0, $step / 2) && $added < 8} {
+    while {$target - $mean > 3.0 && $added < 8} {
         set buffer [insert_buffer -net [get_nets [[$port getNet] getName]] -buffer_cell [$delay_cell getName] \
             -buffer_name ${clock}_root_delay -net_name ${clock}_root -location $location]
-        set_dont_touch $buffer
         estimate_parasitics -placement
         set next [dict get [rmsc_port_register_means] $clock slow]
-        set step [expr {$next - $mean}]
+
+        # A buffer that leaves the mean further from the base's than before comes out again. In
+        # run pnr_final one buffer took clk from 8.6 ps early to 8.6 ps late at this stage, and
+        # 10.7 ps late on the routed block.
+        if {abs($next - $target) >= abs($mean - $target)} {
+            set name [get_full_name $buffer]
+            if {$name eq "" || [llength [get_cells -quiet $name]] != 1} {
+                rmsc_fail "clock arrival: the root buffer of $clock cannot be found to remove" {}
+            }
+            remove_buffers [get_cells $name]
+            estimate_parasitics -placement
+            puts [format "clock arrival: a root buffer on %s would move its port registers to %.1f ps, further from %.1f ps; not kept" \
+                $clock $next $target]
+            break
+        }
+        set_dont_touch $buffer
         set mean $next
         incr added
     }

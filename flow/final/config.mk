@@ -6,6 +6,12 @@ FINAL_SETTINGS := $(patsubst %/,%,$(dir $(lastword $(MAKEFILE_LIST))))
 include $(FINAL_SETTINGS)/../config.mk
 export FINAL_SETTINGS
 
+# Libraries
+# Timing-driven global placement sizes registers across Vt whatever SKIP_VT_SWAP says, and with the
+# banks fenced it made 260 scan flops SLVT, for which synthesis and the equivalence check load no
+# view. Scan flops stay LVT, as synthesis made them.
+override export DONT_USE_CELLS += SDFHx*_ASAP7_75t_SL SDFLx*_ASAP7_75t_SL
+
 # Floorplan budgets over the base's parameters, for the placement hook and the floorplan check
 FLOORPLAN_BUDGETS = $(FINAL_SETTINGS)/floorplan_budgets.tcl
 

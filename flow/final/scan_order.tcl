@@ -50,7 +50,16 @@ dict for {chain cells} $placed {
             set driver [$iterm getInst]
         }
     }
-    if {$driver ne "" && [$driver isDoNotTouch] && [rmsc_link_cell $driver]} {
+    # A kept port buffer is the exit only where it drives the port alone. Before the tree the
+    # port buffers were put on the port's whole net, so where the old last flop's output also
+    # feeds logic, the buffer drives that logic too and stays with it.
+    set alone 1
+    foreach iterm [[$port getNet] getITerms] {
+        if {![$iterm isOutputSignal]} {
+            set alone 0
+        }
+    }
+    if {$driver ne "" && [$driver isDoNotTouch] && [rmsc_link_cell $driver] && $alone} {
         set exit [list pin [$driver findITerm A]]
     }
     dict set exits $chain $exit
@@ -242,6 +251,32 @@ dict for {chain cells} $chains {
         set wire [expr {$wire + [rmsc_manhattan [rmsc_centre_of $previous] [rmsc_centre_of $next]]}]
     }
 }
+
+# Port buffers
+# A chain that leaves through the port itself gets a kept buffer of its own between its last flop
+# and the port, so that the port never shares a net with logic.
+set port_buffers 0
+set buffer_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
+dict for {chain cells} $chains {
+    lassign [dict get $exits $chain] kind exit
+    if {$kind ne "port"} {
+        continue
+    }
+    set tail_net [$exit getNet]
+    set buffer [odb::dbInst_create $block $buffer_master "scan_port_buffer_$chain"]
+    set port_net [odb::dbNet_create $block "scan_port_net_$chain"]
+    $exit disconnect
+    [$buffer findITerm A] connect $tail_net
+    [$buffer findITerm Y] connect $port_net
+    $exit connect $port_net
+    lassign [$exit getFirstPinLocation] found x y
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    $buffer setDoNotTouch 1
+    incr port_buffers
+}
+global_connect
+puts "scan: $port_buffers scan outputs given a port buffer of their own"
 
 # Every flop once, each chain in its domain, whole from port to port
 set reordered [rmsc_trace_chains]
