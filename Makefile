@@ -101,6 +101,13 @@ picture: $(PNR_RESULTS)/6_final.def
 	    $(ASAP7_LEF)/fakeram_256x128.lef $(ASAP7_LEF)/fakeram_256x64.lef" QT_QPA_PLATFORM=offscreen \
 	    openroad -no_init -exit scripts/layout_picture.tcl > build/picture.log 2>&1 || { tail -20 build/picture.log; exit 1; }
 
+# Clock arrival at the port registers, hold buffers by class and scan links across leaf clock
+# nets, on the routed block of either level (log figures_6_final.log of the run)
+figures: $(PNR_RESULTS)/6_final.odb
+	$(PNR_FLOW) run RUN_SCRIPT=$(abspath flow/final/figures.tcl) RUN_LOG_NAME_STEM=figures_6_final \
+	    FIGURES_STAGE=6_final
+	grep -h '^final:' $(PNR_LOGS)/figures_6_final.log
+
 # Floorplan picture by unit, with the density regions and their densities from the floorplan check
 # The final revision gives its own picture, settings and budgets (make units-picture LEVEL=rmsc_final).
 UNITS_DEF ?= $(PNR_ROUTED_DEF)
@@ -200,4 +207,4 @@ ci:
 	echo "CI PASS: $(words $(CI_STEPS)) steps ($(CI_STEPS)) in $$(( $$(date +%s) - started )) s"
 
 .PHONY: all model-test cases sim equiv-placed early floorplan-check signoff-function signoff signoff-level ci picture \
-	final-src macro-check macro-check-bad units-picture
+	final-src macro-check macro-check-bad units-picture figures

@@ -1,5 +1,5 @@
 Routed netlist in four states: unknown pixel data after reset
-============================================================
+=============================================================
 
 The routed netlist of the base revision runs every bench run of ``design.json`` in the
 four-state simulator, from X, with the kit's Verilog models of the ASAP7 cells and no timing.
@@ -287,7 +287,9 @@ Bench with its own X assertions
 
 Commit ``27d6ad3`` gave the bench its own X assertions, runs that chain several tests, the
 ``reset_sweep`` test and runs at a ``pclk`` of 13 ns, twelve runs in all. We ran them on the same
-netlist with ``make fourstate`` and the default random start of ``above_word``:
+netlist with ``make fourstate`` and the default random start of ``above_word``. run11 ran over
+the 30-minute limit under the slower two-state pace, so it was run again alone with the same
+settings and a two-hour limit:
 
 .. list-table::
    :header-rows: 1
@@ -307,8 +309,8 @@ netlist with ``make fourstate`` and the default random start of ``above_word``:
      - 1,366.5
    * - run11
      - ``+test=reset_both,reset_sweep,reset_core,reset_apb,config,framing +pclk_ns=13 +seed=12``
-     - FAIL, time-out
-     - 1,800.0
+     - FAIL, 5 errors
+     - 4,576.0
 
 From X throughout, all twelve fail, and the bench's own assertion on ``m_axis`` data first fires
 at 1,287.667 ns in run09, as in the trace. The RTL passes all twelve in four states.
@@ -337,9 +339,9 @@ comes with the reset's fall). A run of ``+test=narrow,reset_sweep`` with a dump 
 
 This is a race in the bench, not a fault of the netlist. The RTL run happens to order the same
 step the other way. Moving the first change of ``start_up`` a quarter period past the edge, as
-the bench does elsewhere, would remove it. run11 reported the same error at 12,209.493 ns and
-then ran over the 30-minute limit under the slower two-state pace, so its later tests were not
-judged.
+the bench does elsewhere, would remove it. run11 has five errors, all this one, each three
+edges after the previous test ended (at the starts of ``reset_sweep``, ``reset_core``,
+``reset_apb``, ``config`` and ``framing``), and none elsewhere in its 129,231 checks.
 
 Not checked
 -----------
@@ -356,5 +358,6 @@ Not checked
   random start were run for ``reset_both`` only.
 - ``LEVEL=rmsc_final`` was not run, because the build folder held no routed netlist of the final
   revision.
-- run11 of the bench at ``27d6ad3`` was not judged past its time-out (section Bench with its own
-  X assertions).
+- run09 and run11 of the bench at ``27d6ad3`` stay failing until the bench's race is mended. The
+  race was shown with a dump for the start of ``reset_sweep`` only; the four other test starts
+  of run11 fail at the same edge count and were not dumped.
