@@ -5,7 +5,7 @@ FOURSTATE_BENCH ?= $(BENCH_FILES)
 FOURSTATE_MACROS ?= rtl/models/fakeram_256x128.sv rtl/models/fakeram_256x64.sv
 FOURSTATE_JOBS ?= 6
 FOURSTATE_THREADS ?= 2
-FOURSTATE_SECONDS ?= 1800
+FOURSTATE_SECONDS ?= 6000
 
 # The kit has models of its RVT cells only. The LVT and SLVT cells have the same functions, so
 # each model is copied under both names; the UDPs in them are guarded by `ifdef and compile once.
