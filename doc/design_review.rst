@@ -369,7 +369,7 @@ After the base revision's sign-off, its own runs and records showed the cases be
      - A four-state run of the routed netlist on ``reset_both`` showed unknown pixel data after
        both resets.
      - serious
-     - @S1_FIX@
+     - No change to the design. The unknown comes from the 60 flops of the word above (``u_direction.above_word``), which nothing loads before a frame's second row. On a first row both sides of the direction select carry the same score, but the kit's AND-OR cell models give X for an unknown select (runs/fourstate.rst). The check starts those 60 flops at random values, and a run from X throughout stays a listed miss.
      - the four-state run of every case on each revision's final netlist (``make fourstate``,
        one of ``make signoff``'s own checks)
      - @S1_STATUS@
@@ -405,7 +405,7 @@ After the base revision's sign-off, its own runs and records showed the cases be
      - ``make units-picture`` draws the placed cells by unit with the density regions and their
        densities for each revision.
      - doc/units_rmsc.png and doc/units_rmsc_final.png
-     - @S5_STATUS@
+     - drawn for both revisions (runs ``pnr`` and ``pnr_final``)
    * - S6
      - Run ``pnr`` has 4,248 hold buffers, 2,943 of them on scan links between registers on
        different clock nets.
@@ -413,14 +413,14 @@ After the base revision's sign-off, its own runs and records showed the cases be
      - In the final revision each chain is ordered after the clock tree by leaf clock net, then
        by place.
      - the final revision's clock-tree record
-     - @S6_STATUS@
+     - scan-link hold buffers 2,886 in the base, 657 in the final; links across leaf clock nets 6,422 and 1,861 (runs/final_flow.rst)
    * - S7
      - The base routes with M6 keeping a fifth of its tracks back instead of the platform's
        quarter.
      - minor
      - The final revision keeps the quarter, and its per-bank write words remove the cause.
      - the final revision's global routing
-     - @S7_STATUS@
+     - the final routes with the quarter reserve and no overflow (run ``pnr_final``)
 
 Review of the final revision's plan
 -----------------------------------
@@ -443,14 +443,14 @@ Review of the final revision's plan
      - Both registers reset to zero, and a threshold of zero turns suppression off. The read-back
        of 0x050 and 0x054 and the ID value are the stated test change (eco/tb).
      - every base run on the final revision; ``final_base``
-     - @F1_STATUS@
+     - passes (final bench at ``f4938e6``)
    * - F2
      - Two commits 20 ns apart meet an open fetch; the new registers must travel with the others.
      - minor
      - ``FCS_THRESH`` and ``FCS_CTRL`` are configuration registers in the committed and frame
        copies.
      - ``final_commits`` (a burst of commits against an open fetch)
-     - @F2_STATUS@
+     - passes (final bench at ``f4938e6``)
    * - F3
      - Fencing each bank into its whole channel half leaves the clock, hold and repair buffers
        and the spares no legal site near their loads.
@@ -459,7 +459,7 @@ Review of the final revision's plan
        centre free, and the fences are released before the clock tree. Kept through the tree, the
        new buffers did not fit (DPL-0036, 27,520 sites short).
      - the final revision's clock-tree and routing records
-     - @F3_STATUS@
+     - routed with no overflow; hold met after the ECO round (run ``pnr_final``)
    * - F4
      - The quarter M6 reserve or the bank fences applied to the base's broadcast RTL fail global
        routing.
@@ -467,7 +467,7 @@ Review of the final revision's plan
      - The final revision's settings stand in flow/final/config.mk. The base keeps its signed-off
        settings and rebuilds to the same DEF, byte for byte.
      - ``make signoff`` of both levels from a clean clone; the base rebuilt from ``68245cc``
-     - @F4_STATUS@
+     - the base rebuilt to the same DEF; ``make signoff`` of both levels from a clean clone not run
    * - F5
      - The final's rebuilt tree moves the mean clock arrival at the port registers by about
        17 ps, which the block's own sign-off cannot see but the ISP top's port timing can.
@@ -475,7 +475,7 @@ Review of the final revision's plan
      - The final's tree is held to the base's mean port arrival by a buffer at the root; the two
        revisions' Liberty port arcs are compared.
      - the final's clock-tree record; ``make views-compare``
-     - @F5_STATUS@
+     - open: clk port registers 17.1 ps later at SS and 7.2 ps at FF (runs/final_flow.rst)
 
 Review of the final revision's specification
 --------------------------------------------
@@ -497,16 +497,16 @@ found the cases below.
      - The 48% utilization was not recomputed for the per-bank write words: three words of
        storage in every bank add about 1,390 flip-flops, about 50% in all.
      - serious
-     - @D1_FIX@
+     - The final came out at 48.8% (47,382 cells, 8,381 um2) by the floorplan check. The channels, which now hold the write words, read 67.9%, and the specification raises their budget to 70% for the final revision and says why.
      - the final revision's floorplan check
-     - @D1_STATUS@
+     - passes (floorplan check on run ``pnr_final``)
    * - D2
      - With one copy register ahead of a pipelined stage, the last pair of a frame can meet the
        next frame's copy (two frames of 64 by 4 back to back, K from 0x50 to 0).
      - serious
-     - @D2_FIX@
-     - @D2_COVER@
-     - @D2_STATUS@
+     - No change to the function. The unit takes its copy at ``win_sof``, at least four lines of steps after the frame before has left it (132 cycles at the closest in the ``framing`` run, against nine stages), and the assertion ``copy_after_drain`` in ``rmsc_fcs`` holds this in every run.
+     - ``copy_after_drain`` in every final run; ``final_commits`` (frames back to back)
+     - passes (final bench at ``f4938e6``)
    * - D3
      - A per-bank stream without a line end cannot close the short last word of a line (width
        64: word 5 holds two pairs).
@@ -514,16 +514,16 @@ found the cases below.
      - Each bank's stream carries the pair's slot in its word and the line end, and the bank
        counts its word addresses.
      - ``narrow``, ``gaps`` and the base cases on the final revision
-     - @D3_STATUS@
+     - passes (final bench at ``f4938e6``)
    * - D4
      - At a line end two writes reach one macro within three cycles (width 64: words 4 and 5),
        against the stated one write in six cycles, and the narrow-stripe delay is not recomputed.
      - minor
      - The assembly holds a second finished word while the macro's data register waits, so the
-       short last word writes in the first free cycle after the word before it. @D4_FIX@
+       short last word writes in the first free cycle after the word before it. The specification states the exception and the one cycle more to the macro.
      - ``narrow`` at width 64 on the final revision; the line controller's ``read_write_apart``
        assertion
-     - @D4_STATUS@
+     - passes (final bench); the second staging entry is reached only at widths that no bench run uses (open)
    * - D5
      - At HEIGHT 16382 or WIDTH 66 the reference quad lies beyond the frame and could hold the
        wrong color.
@@ -531,14 +531,14 @@ found the cases below.
      - No change: the border copies keep the colors (section Borders), so a quad beyond the frame
        is a copy of one of color T.
      - ``final_borders`` (width 66)
-     - @D5_STATUS@
+     - passes (final bench at ``f4938e6``)
    * - D6
      - The added latency, the credit count and the buffer depth were not given.
      - minor
      - The suppression adds two stages, and the output buffer grows with its credits from 32 to
        34 entries; the specification states both.
      - ``workload`` (throughput), ``gaps`` (long output pauses)
-     - @D6_STATUS@
+     - passes: workload 1.9977 on the final revision
    * - D7
      - "Other values turn the suppression on" is false for 0x100 at 0x050 and for a set bypass;
        a read-back probe cannot tell the revisions apart with 0x100; a final driver's threshold
@@ -547,4 +547,4 @@ found the cases below.
      - The interface says which values turn suppression on, tells the revisions apart by ``ID``,
        and states that the reset values, not a base driver, give the base image.
      - ``final_thresholds`` (0x100 masked to 0), ``final_base``
-     - @D7_STATUS@
+     - passes (final bench at ``f4938e6``)

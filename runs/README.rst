@@ -7,7 +7,7 @@ hold slack at the flow's fast corner. Cells are placed standard cells without ta
 decap. From the clock tree on, slack and hold are the flow's own figures on extracted
 parasitics, and the sign-off row is the sign-off's. Run folders are under ``build/`` and are not
 kept; the records (``integration.rst``, ``synthesis.rst``, ``placement.rst``, ``routing.rst``,
-``signoff.rst``, ``freeze.rst``, ``make-signoff.rst``, ``standin.rst``) give what each run
+``signoff.rst``, ``freeze.rst``, ``make-signoff.rst``, ``standin.rst``, ``final_flow.rst``, ``fourstate.rst``, ``triage.rst``, ``views.rst``) give what each run
 decided. CI (``make ci`` from a clean clone) passed at ``e4ebb5a``, ``86598c5`` and ``e72b17d``.
 
 .. list-table::
@@ -221,3 +221,66 @@ decided. CI (``make ci`` from a clean clone) passed at ``e4ebb5a``, ``86598c5`` 
      - 
      - 0
      - SIGNOFF PASS
+   * - base rebuilt
+     - clean clone of ``68245cc``
+     - GDS, ECO
+     - +52.1
+     - 0
+     - +9.3
+     - 0
+     - 
+     - 6_final.def the same as run ``pnr``'s, byte for byte
+   * - pd_fin_nofence
+     - final revision, no bank fences
+     - global route
+     - +62.0
+     - 0
+     - +9.4
+     - 8 edges
+     - 
+     - 
+   * - pd_fin_f55
+     - final, fences kept through the tree
+     - global route
+     - +50.6
+     - 0
+     - -42.4
+     - 
+     - 
+     - 
+   * - pd_fin_f55j
+     - final, fences kept, new cells joining
+     - clock tree (DPL-0036)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - pd_fin_f55p
+     - final, fences released before the tree
+     - global route
+     - +75.1
+     - 0
+     - +10.0
+     - 0
+     - 
+     - 46,841 / 8,335
+   * - pnr_final (first)
+     - final, ``ec4de8c`` settings
+     - GDS, ECO, sign-off
+     - +79.1
+     - 0
+     - +3.0
+     - 0
+     - 0
+     - SIGNOFF FAIL: equivalence (43 registers), port buffers
+   * - pnr_final
+     - final, ``5790692``
+     - GDS, ECO
+     - +69.3
+     - 0
+     - +9.2
+     - 0
+     - 
+     - 47,382 / 8,381
