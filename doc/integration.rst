@@ -8,8 +8,8 @@ the tap across the notch's inner edge. These notes give what the top needs to pl
 supply and time the block. Ports, registers and their behaviour are in the Gigue-RMSC interface,
 and the budgets are derived in the Gigue-RMSC specification, section Clocks and timing budgets.
 
-Every measured figure below comes from run ``pnr`` on the frozen outline: the routed base revision
-after its ECO round (the final DEF, GDS, netlist, parasitics and database of that run), and the
+Every measured figure below, except in section Revisions, comes from run ``pnr`` on the frozen
+outline: the routed base revision after its ECO round (the final DEF, GDS, netlist, parasitics and database of that run), and the
 views that ``make views-files`` wrote from them. Figures marked as estimates rest on the SRAMs'
 typical-only views.
 
@@ -378,15 +378,73 @@ running.
 Revisions
 ---------
 
-The base and final revisions share the outline, the pin positions and the macro placement,
-which are frozen at the base revision's sign-off. The final revision is re-implemented inside
-the base's floorplan, and ``make views`` writes its views in the same way. Its timing models,
-netlist, parasitics and GDS will differ, and the outline and pins of its LEF must not. The
-obstructions in the access strips follow each revision's own metal, so they can differ. The
-abstract check (``checks/views_check.py``) holds a LEF to a routed DEF and its GDS, pin by pin and
-edge by edge, and can hold the base's abstract to the final revision's layout. That would also
-show metal of the final revision in a part of a strip that the base's abstract leaves open. That
-use has not been run yet.
+Both revisions are delivered. The final revision adds false-color suppression behind the
+interpolator and assembles the line SRAMs' write words in each bank. It is re-implemented inside
+the base's floorplan: ``make views-compare`` finds the same outline, the same 226 pins with the
+same names, directions, layers and places, and the same obstructions outside the pins' access
+strips in both abstracts, and the same 392 arcs on 224 pins in both revisions' models. Its views
+are written by ``make views LEVEL=rmsc_final`` into ``build/final/views/`` with file names that
+begin with ``rmsc_final``; the Liberty cell, the LEF macro, the netlist module and the GDS cell are
+all ``rmsc`` in both, so the top takes either revision without an edit.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - Item
+     - Base (``rmsc``, run ``pnr``)
+     - Final (``rmsc_final``, run ``pnr_final``)
+   * - ``ID``
+     - 0x524D0001
+     - 0x524D0002
+   * - 0x050, 0x054
+     - reserved: read zero, writes ignored
+     - ``FCS_THRESH`` (7:0) and ``FCS_CTRL`` (0: bypass), reset 0, configuration registers
+   * - output latency
+     - 
+     - two ``clk`` cycles more; throughput unchanged (1.9977 pixels per cycle)
+   * - placed cells, cell area
+     - 42,992, 7,537 um2
+     - 47,382, 8,381 um2
+   * - power at SS on the workload (estimate)
+     - 75.4 mW
+     - 76.7 mW
+   * - setup slack SS, hold slack FF
+     - +57.1 ps, +8.8 ps
+     - +72.6 ps, +8.5 ps
+   * - mean ``clk`` arrival at the registers, SS / FF (sign-off)
+     - 267.7 / 163.3 ps
+     - 286.5 / 172.8 ps
+   * - mean ``pclk`` arrival, SS / FF (sign-off)
+     - 143.3 / 81.8 ps
+     - 143.0 / 82.4 ps
+   * - IR drop at SS (estimate)
+     - 2.00%
+     - 0.72%
+   * - spare cells
+     - none
+     - 432 gates with tied inputs (``spare_*``), in the middle
+
+A driver written for the base runs the final revision from reset and gets the base's image bit
+for bit, since both new registers reset to zero and a threshold of zero turns the suppression off.
+It must accept revision 2 in ``ID``. Values that a final driver committed stay until they are
+written again or the block is reset.
+
+The ``clk`` tree of the final revision is 18.8 ps later at SS and 9.5 ps later at FF than the
+base's. The block's own budgets count from that arrival, so its sign-off does not see it, but a
+top that was timed with the base's models sees every ``clk`` arc move by about that much; time the
+top again with the final's models. The largest differences between the models, per corner, are in
+``build/final/views/work/compare.rpt``. At SS they are 17.4 to 41.7 ps on the ``clk`` tree delay,
+58.5 ps on a hold constraint (``scan_in[0]``) and up to 189 ps on APB clock-to-output arcs, which
+have a budget of 2.25 ns. The scan outputs have a port buffer of their own in the final revision,
+which moves their arcs by up to 144 ps. The base's specification for the difference is 10 ps at
+SS and FF; the final misses it at SS and the miss is listed as open.
+
+The spare cells are NAND2, NOR2, inverter, buffer and AOI/OAI gates of small sizes with their
+inputs tied by a tie cell per set and their outputs open, 72 sets of six at a pitch of 12.45 um
+over the middle, for changes in metal only. The channels hold none, because the bank strips leave
+less than a micron free at their centres. There are no spare flip-flops: an unclocked one would
+be a register without a clock, and a clocked one a sink that the tree has to balance.
 
 Checks
 ------

@@ -5,70 +5,91 @@ Quad-Bayer raw stream on AXI4-Stream, two 10-bit pixels a cycle at 1.06 GHz, kee
 lines of a stripe of up to 3,072 pixels in eight SRAMs, corrects the phase-detect pixels, scores
 eight edge directions per pixel, chooses one under a one-cycle consistency rule and rebuilds each
 pixel at its Bayer color. It is one flat ASAP7 block with an L-shaped outline and nine SRAM
-macros. This repository holds the base revision, which is signed off.
+macros. This repository holds the base revision and the final revision with false-color
+suppression; both are signed off.
 
 ![Routed block: the SRAM wall on the west, the direction SRAM in the north strip, the notch in the north-east; clock nets shown](doc/layout.png)
 
 ## Targets and results
 
-Figures come from the whole sign-off run at commit `e9610b7` on the routed, ECO-mended block of
-run `pnr` with the frozen outline (recorded in `runs/signoff.csv`), unless the row names
+Both revisions are delivered: the base revision `rmsc` and the final revision `rmsc_final`, which
+adds false-color suppression and is laid out inside the base's outline, pins and macro placement.
+Figures come from the whole sign-off runs recorded in `runs/signoff.csv`: the base's at commit
+`e9610b7` on run `pnr`, the final's at commit `ba8b0af` on run `pnr_final`, unless a row names
 another source.
 
-| Target | Specification | Measured | Source |
-|---|---|---|---|
-| Core clock at SS with 5% OCV, 30 ps uncertainty | 943 ps | setup +57.1 ps | sign-off |
-| APB clock | 5 ns | met (within the setup figure) | sign-off |
-| Hold at SS and FF, 8 ps uncertainty | >= 0 | +23.4 ps SS, +8.8 ps FF | sign-off |
-| Scan shift at 100 MHz | met | setup +6.83 ns; 16 chains shift in simulation | sign-off, `make scan-shift` |
-| Port budgets (380, 470, 330 ps, 2.25 ns) | met from the mean arrival | met; port registers within 11.0 ps of the mean | sign-off |
-| Throughput, full-width workload | >= 1.99 pixels/cycle | 1.9977 | bench `workload` in the sign-off run |
-| SLVT share | <= 25% of cells | 7.8% | `scripts/cell_mix.py` on the final netlist, `make signoff` |
-| Utilization on the L less macros | 44% | 43.9% routed (40.5% at placement) | floorplan check on run `pnr`, and in `make signoff` at `e72b17d` |
-| Placed cells | about 47,000 | 42,992, `GRAD_TERMS` = 10 | sign-off |
-| Static IR drop per rail at SS | <= 3% | 2.00% | sign-off (SRAM power an estimate) |
-| Signal routing | M1 to M7 | M2 to M7, 0 router violations, 0 DRC markers | sign-off |
-| Coverage, lines and branches | >= 90% | 99.5%, 99.5% | sign-off |
-| Mutants caught | 85% and 70% | 96.7% and 95.0% | sign-off |
+| Target | Specification | Base | Final | Source |
+|---|---|---|---|---|
+| Core clock at SS with 5% OCV, 30 ps uncertainty | 943 ps | setup +57.1 ps | setup +72.6 ps | sign-off |
+| APB clock | 5 ns | met | met | sign-off |
+| Hold at SS and FF, 8 ps uncertainty | >= 0 | +23.4 ps SS, +8.8 ps FF | +19.5 ps SS, +8.5 ps FF | sign-off |
+| Scan shift at 100 MHz | met | setup +6.83 ns | setup +6.92 ns | sign-off |
+| Port budgets (380, 470, 330 ps, 2.25 ns) | met from the mean arrival | met; port skew 11.0 ps | met; port skew 17.8 ps | sign-off |
+| Throughput, full-width workload | >= 1.99 pixels/cycle | 1.9977 | 1.9977 | bench `workload` |
+| SLVT share | <= 25% of cells | 7.8% | 5.9% | `scripts/cell_mix.py`, flow report |
+| Utilization on the L less macros | 44% base, about 48% final | 43.9% | 48.8% | floorplan check |
+| Placed cells | about 47,000 and 51,000 | 42,992 | 47,382 | sign-off |
+| Static IR drop per rail at SS | <= 3% | 2.00% | 0.72% | sign-off (SRAM power an estimate) |
+| Signal routing | M1 to M7 | 0 router violations, 0 DRC markers | 0, 0 | sign-off |
+| Coverage, lines and branches | >= 90% | 99.5%, 99.5% | 99.5%, 99.6% | sign-off |
+| Mutants caught, all and control | 85% and 70% | 96.7%, 95.0% | 96.7%, 90.0% | sign-off |
+| Outline, pins and pin order as the base's | frozen | | passes | sign-off `frozen` |
+| Macro names, places and orientations as the base's | frozen | | 9 of 9 | `checks/macro_check.py` |
+| Mean `clk` arrival at the port registers against the base's | within 10 ps at SS and FF | | +18.8 ps SS, +9.5 ps FF (open) | sign-off figures |
 
 All paths through the SRAMs rest on their typical-only timing views and are estimates, as are the
 SRAMs' share of power and the IR drop.
 
+![Cells by unit with the density regions, final revision (run pnr_final)](doc/units_rmsc_final.png)
+
 ## Status
 
-Closed for the base revision: the specification and interface, the reference model, the RTL of
-every unit, the testbench (eleven runs, Verilator and the four-state simulator), constraints for
-both modes, synthesis with clock gating, scan chains, floorplan, power grid, clock trees,
-routing, fill, GDS, the ECO stage, the hand-off views, and a whole sign-off run with SIGNOFF PASS.
-The RTL is frozen as signed off: from there on an RTL change needs a reason from a report, a
-review or a failing test. The outline is fixed at 191.268 um by 176.58 um (33,774 um2 of bounding
-box) with a 63.558 um by 70.47 um notch, sized from the routed block's cell area.
+Closed: the specification and interface of both revisions, the reference model, the RTL of every
+unit, the final revision's RTL and test changes as patches in `eco/` applied to a copy of the
+frozen base, the testbench (twelve run entries, Verilator and the four-state simulator), both
+modes' constraints, synthesis with clock gating, scan, floorplan, grid, clock trees, routing, fill,
+GDS, the ECO stage and the hand-off views of both revisions, and a whole sign-off run with SIGNOFF
+PASS for each. The base is frozen as signed off and rebuilds to the same DEF from a clean clone.
+The outline is 191.268 um by 176.58 um (33,774 um2 of bounding box) with a 63.558 um by 70.47 um
+notch. `doc/units_rmsc.png` shows the base's floorplan by unit, and `doc/layout.png` the base's
+routed block.
 
 Open:
 
-- The final revision (false-color suppression) is not built yet.
-- The line controller sends each write word as one 120-bit bus to all banks, where the plan keeps
-  wide buses at the macros; it routes, but it keeps the bank logic from being fenced into its
-  channels (`runs/freeze.rst`).
-- The block has 42,992 placed cells against the planned 47,000: clock gating removed the enable
-  multiplexers, and `GRAD_TERMS` is at the top of its range.
-- Two mutants survive, each with a written argument that no port shows them (`tb/README.rst`).
-- A four-state run of the final netlist on the `reset_both` case shows unknown pixel data after
-  both resets; the sign-off's gate-level runs from random starts pass. It has not been looked
-  into further.
+- The final revision's `clk` tree is 18.8 ps later at SS than the base's, against a goal of 10 ps
+  (`runs/final_flow.rst`). Its clock skew (50.5 ps) and slew (40.0 ps) are also wider than the
+  base's; both pass the sign-off.
+- The final revision's spare cells (432) stand in the middle only: the bank strips leave the
+  channels no room for them.
+- `make signoff` of both levels from a clean clone and `signoff run --release` were not run for
+  this state; the release 1.0 of the hand-off is not cut.
+- Four-state runs: a run from X throughout fails on every case at the first output beat, through
+  the simulator's pessimism in AND-OR multiplexers with an unknown select and equal inputs
+  (`runs/fourstate.rst`). The check starts the 60 flops of the word above at random values.
+- Mutant survivors: two in the base (argued in `tb/README.rst`) and one more in the final's line
+  bank, argued from simulation, not proved.
+- The line banks' second staging entry is reached only at widths that no bench run uses.
+- The block has 42,992 placed cells against the planned 47,000 in the base (clock gating removed
+  the enable multiplexers; `GRAD_TERMS` is at its top).
 
-Runs and their records are in `runs/`. The design review's findings and what covers each are in
-`doc/design_review.rst`, and the integration notes in `doc/integration.rst`.
+Runs and their records are in `runs/`, the design review's findings and what covers each in
+`doc/design_review.rst`, and the integration notes for both revisions in `doc/integration.rst`.
 
 ## Building and testing
 
-`make ci` is the test command; `.ci/run` installs what it uses and calls it. It runs the model's
-tests, regenerates the cases, runs `signoff` on lock, design, bench, coverage and mutants,
-synthesizes, places with the scan chains stitched, shifts every chain in simulation, proves the
-placed netlist equal to the RTL, runs the sign-off's early check on the placed DEF and the
-floorplan check, in about 7 minutes. `make signoff` rebuilds the block from a clean checkout to
-GDS, the ECO stage included, and runs the whole sign-off and the project's own checks.
-`make views` writes the hand-off views, and `make picture` draws `doc/layout.png`.
+`make ci` is the test command; `.ci/run` installs what it uses and calls it. For the base it runs
+the model's tests, regenerates the cases, runs `signoff` on lock, design, bench, coverage and
+mutants, synthesizes, places with the scan chains stitched, shifts every chain in simulation,
+proves the placed netlist equal to the RTL, and runs the sign-off's early check and the floorplan
+check. For the final revision it applies the patches of `eco/`, runs the same function checks,
+synthesis, placement, equivalence, early check and floorplan check, and the macro placement check
+and its bad case. `make signoff` rebuilds both levels from a clean checkout to GDS, the ECO stage
+included, and runs the whole sign-off and the project's own checks on each (cell mix, scan shift,
+floorplan, four-state runs, macro placement for the final, the views and their checks), then
+compares the two revisions' views. `LEVEL=rmsc_final` selects the final revision for any target.
+`make views` writes the hand-off views, `make units-picture` the floorplan pictures by unit,
+`make figures` the port clock arrival and hold buffers by class, and `make picture` draws
+`doc/layout.png`. `scripts/timing_triage.py` sorts a sign-off run's paths by class and unit.
 
 The project needs the `signoff` command (the sign-off), the team's synthesis, place-and-route,
 simulation and equivalence tools (see `tools/README.rst`), the OpenROAD flow scripts with the
