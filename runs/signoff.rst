@@ -98,3 +98,30 @@ Release bars
 same layout, with nothing open::
 
     SIGNOFF PASS rmsc: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Final revision
+--------------
+
+First whole run of ``signoff/rmsc_final.toml``, on run ``pnr_final`` as first routed::
+
+    FAIL  electrical  fail port_buffers: 10 ports meet logic with no buffer or pad between: scan_out[0], ...
+    FAIL  equiv       fail registers: 43 of 12589 registers' next states differ from the synthesised netlist
+    FAIL  gatesim     12 of 24 items passed
+    ERROR mutants     run test=narrow,final_thresholds,... does not pass on the RTL: final_base case does not fit its scenario
+    SIGNOFF FAIL rmsc_final (not signed off): 22 passed; failed: mutants, gatesim, equiv, rtl, power, ir, electrical, record
+
+The equivalence and gate-level failures came from the re-ordering of the scan chains after the
+clock tree, which moved a port buffer that also drove logic (``final_flow.rst``); the mutant error
+from a bench case that was still being written. After the fix of the flow and the bench, the run
+at commit ``ba8b0af`` with ``--record``::
+
+    PASS  frozen       3 of 3 items passed
+    PASS  equiv        6 of 6 items passed
+    PASS  gatesim      24 of 24 items passed
+    PASS  mutants      2 of 2 items passed
+    SIGNOFF PASS rmsc_final: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+Figures: setup +72.6 ps at SS, hold +19.5 ps at SS and +8.5 ps at FF, shift setup +6.92 ns,
+clock skew 50.5 ps, port skew 17.8 ps, clock slew 40.0 ps, IR drop 0.72%, power 76.7 mW, 47,382
+placed cells (8,381 um2), 0 router violations and DRC markers, coverage 99.5% and 99.6%, mutants
+96.7% and 90.0%, throughput 1.9977 pixels per cycle.

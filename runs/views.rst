@@ -282,3 +282,28 @@ Not run
 - The shift mode has constraints but no timing model, as before.
 - The comparison's allowance for obstructions in the strips (0.2 um round each pin) has been seen
   on the base against itself and on the bad copies only, not on two layouts whose strips differ.
+
+Final revision and the comparison
+---------------------------------
+
+``make views-files LEVEL=rmsc_final`` on run ``pnr_final`` (3 min 43 s) passed every check::
+
+    VIEWS CHECK PASSED: 226 pins of the DEF in build/final/views/rmsc_final.lef at their places, no obstruction in the notch
+    ROUTE CHECK PASSED: every one of 224 signal pins routed from outside the outline, no violation; M9 vias onto the M8 straps: VDD 252, VSS 264
+    LIBERTY CHECK PASSED: three models read, latest clk to m_axis_tdata[0] 234.0, 297.9 and 412.4 ps at FF, TT and SS
+    MODEL CHECK PASSED: build/final/views/rmsc_final_ss.lib on 382 arcs, largest difference 10.23 ps, optimistic by 0.17 ps at most
+    MODEL CHECK PASSED: build/final/views/rmsc_final_ff.lib on 382 arcs, largest difference 6.47 ps, optimistic by 0.09 ps at most
+
+``make views-compare`` of the base's views (run ``pnr``) with the final's::
+
+    abstract: 226 pins with the same names, directions, uses, layers and places
+    abstract: obstructions on 18 layers, the same outside the access strips
+    liberty ss: rmsc_ss against rmsc_final_ss, cell rmsc, 224 pins and 392 arcs in both
+    liberty ss:   largest clock tree delay, latest     +41.68 ps (- to clk, cell_fall at (160))
+    liberty ss:   largest hold                         +58.54 ps (clk to scan_in[0], fall_constraint at (160, 160))
+    liberty ss:   largest clock to output, latest     -188.58 ps (pclk to apb_pready, cell_fall at (0, 5))
+    VIEWS COMPARE PASSED: the same outline, pins, obstructions and arcs
+
+The largest model-against-block difference of the final is 10.2 ps at SS, always on the
+pessimistic side but for 0.17 ps. ``views-check-bad`` and ``views-compare-bad`` were not run on
+the final's views.
