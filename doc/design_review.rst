@@ -372,7 +372,7 @@ After the base revision's sign-off, its own runs and records showed the cases be
      - No change to the design. The unknown comes from the 60 flops of the word above (``u_direction.above_word``), which nothing loads before a frame's second row. On a first row both sides of the direction select carry the same score, but the kit's AND-OR cell models give X for an unknown select (runs/fourstate.rst). The check starts those 60 flops at random values, and a run from X throughout stays a listed miss.
      - the four-state run of every case on each revision's final netlist (``make fourstate``,
        one of ``make signoff``'s own checks)
-     - @S1_STATUS@
+     - base: 11 of 12 runs pass, the 13 ns run list fails once (``s_axis_tready`` high during the core reset at 603,644 ns, not traced); final: 11 of 12 pass, the 13 ns list not finished at the last commit
    * - S2
      - ``reset_both`` put both resets at three random points only, while the requirements ask
        for them together in each cycle of a transfer between clocks.

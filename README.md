@@ -15,7 +15,7 @@ suppression; both are signed off.
 Both revisions are delivered: the base revision `rmsc` and the final revision `rmsc_final`, which
 adds false-color suppression and is laid out inside the base's outline, pins and macro placement.
 Figures come from the whole sign-off runs recorded in `runs/signoff.csv`: the base's at commit
-`e9610b7` on run `pnr`, the final's at commit `ba8b0af` on run `pnr_final`, unless a row names
+`e9610b7` on run `pnr` (repeated with SIGNOFF PASS and the same figures at `644f5e2`), the final's at commit `ba8b0af` on run `pnr_final`, unless a row names
 another source.
 
 | Target | Specification | Base | Final | Source |
@@ -63,6 +63,14 @@ Open:
   channels no room for them.
 - `make signoff` of both levels from a clean clone and `signoff run --release` were not run for
   this state; the release 1.0 of the hand-off is not cut.
+- CI at `5636b7b` passed every base step and the final's function checks, synthesis and placement,
+  then failed at the final's equivalence of the placed netlist: the checker gave no answer (exit 2)
+  and asks for the reset to be named in its job. The sign-off's equivalence and RTL checks pass on
+  the routed final. The steps after it (early check, floorplan and macro checks of the final) did
+  not run in that CI run.
+- Four-state check: on the base 11 of 12 run entries pass; the 13 ns run list fails once
+  (`s_axis_tready` high during the core reset at 603,644 ns), not traced. On the final 11 of 12
+  pass and the 13 ns list had not finished at the last commit.
 - Four-state runs: a run from X throughout fails on every case at the first output beat, through
   the simulator's pessimism in AND-OR multiplexers with an unknown select and equal inputs
   (`runs/fourstate.rst`). The check starts the 60 flops of the word above at random values.
