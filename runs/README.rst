@@ -284,3 +284,30 @@ decided. CI (``make ci`` from a clean clone) passed at ``e4ebb5a``, ``86598c5`` 
      - 0
      - 
      - 47,382 / 8,381
+   * - signoff rmsc_final (whole)
+     - run pnr_final, commit ``ba8b0af``
+     - sign-off
+     - +72.6
+     - 0
+     - +8.5
+     - 
+     - 0
+     - SIGNOFF PASS, recorded
+   * - signoff rmsc (whole)
+     - run pnr, commit ``644f5e2``
+     - sign-off
+     - +57.1
+     - 0
+     - +8.8
+     - 
+     - 0
+     - SIGNOFF PASS, figures as recorded
+   * - CI
+     - clean clone of ``5636b7b``, empty HOME
+     - make ci
+     - 
+     - 
+     - 
+     - 
+     - 
+     - CI FAIL at equiv-placed@rmsc_final (no answer); every base step passed
