@@ -455,9 +455,10 @@ Review of the final revision's plan
      - Fencing each bank into its whole channel half leaves the clock, hold and repair buffers
        and the spares no legal site near their loads.
      - serious
-     - Each bank is fenced into 55 of the 74 sites of its channel half, leaving the channel's
-       centre free, and the fences are released before the clock tree. Kept through the tree, the
-       new buffers did not fit (DPL-0036, 27,520 sites short).
+     - Each bank is fenced into its channel half through placement, and the fences are released
+       before the clock tree, so the tree and repair use the room left between the banks' cells.
+       Kept through the tree, the clock buffers went east of the wall, and with them joining the
+       groups the strips overflowed (DPL-0036, 27,520 sites short).
      - the final revision's clock-tree and routing records
      - routed with no overflow; hold met after the ECO round (run ``pnr_final``)
    * - F4

@@ -780,9 +780,9 @@ single-ported and takes a write in any cycle without a read, so this is allowed,
 win. Positions past a line's last pair in the short word hold other values than in the base
 revision, and no step selects them.
 
-In the layout each bank's cells are fenced into 55 of the 74 sites of its half of the pin
-channel, over the whole height of its macro, and the channel's centre stays free for the clock
-tree, hold and repair buffers. The write-word registers, about 3,400 flip-flops and their logic,
+In the layout each bank's cells are fenced into its half of the pin channel (55 sites), over the
+whole height of its macro, through placement, and the fences are released before the clock tree,
+so that the tree, hold and repair buffers take the room left between the banks' cells. The write-word registers, about 3,400 flip-flops and their logic,
 move so from the middle into the channels. The channels' density budget rises from 50% to 70%
 in the final revision (the middle's falls in use), and the floorplan check holds both.
 

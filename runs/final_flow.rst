@@ -13,7 +13,11 @@ Bank fences
 
 With per-bank write words, only eight narrow streams cross the macro wall, and the bank logic can
 stand in its channels. Each bank's cells were fenced into a strip of its channel half beside its
-SRAM; the strip's width and how long the fences hold were the two choices.
+SRAM; the strip's width and how long the fences hold were the two choices. A channel row has 110
+sites (5.94 um), so a bank's half holds 55 sites over 311 rows, 249 um2. The patched bank takes
+197 um2 at placement (908 cells, 430 of them named registers), against 126 um2 in the base.
+Figures are at the end of global routing where it ran, else at the end of the clock-tree stage
+(marked).
 
 .. list-table::
    :header-rows: 1
@@ -21,20 +25,25 @@ SRAM; the strip's width and how long the fences hold were the two choices.
    * - Run
      - Fences
      - Overflow at global route
-     - Setup SS / hold SS / hold FF (ps, global route)
+     - Setup SS / hold SS / hold FF (ps)
      - Hold buffers
    * - ``pd_fin_nofence``
      - none
      - 8 gcell edges (flow stops)
-     - +62.0 / +12.5 / +9.4
-     - 1,494
-   * - ``pd_fin_f55``
-     - 55 of 74 sites, kept through the tree and repair
+     - +54.3 / +24.6 / +10.0
+     - 2,425
+   * - ``pd_fin_f40``
+     - 40 sites, four rows in and one free, kept
+     - stopped in global placement: GPL-0301, 136 um2 of rows for 197 um2 of bank
      - 
-     - +50.6 / -60.5 / -42.4 (1,193 endpoints)
-     - 1,100
+     - 
+   * - ``pd_fin_f55``
+     - 55 sites, every row, kept through the tree and repair
+     - 58,951 tracks on 40,306 gcell edges (GRT-0116)
+     - +50.6 / -60.5 / -42.4, 1,193 endpoints (tree stage)
+     - 1,100 (tree stage)
    * - ``pd_fin_f55j``
-     - 55 sites, kept, the tree's and repair's new cells joining each bank's group
+     - 55 sites, kept, the tree's new buffers joining each bank's group
      - stopped at the clock tree: DPL-0036, 27,520 sites short
      - 
      - 
@@ -42,15 +51,23 @@ SRAM; the strip's width and how long the fences hold were the two choices.
      - 55 sites through global and detailed placement, released before the tree
      - 0
      - +75.1 / +22.2 / +10.0
-     - 1,897
+     - 2,551
 
-Without fences the placer pulled bank logic out of the channels, and global routing ran short at
-the wall. Kept through the clock tree, the strips left the SRAM hold buffers no room near their
-pins, and hold repair gave up with 1,193 endpoints failing at FF; letting the new cells join the
-groups overfilled the strips. Released before the tree, the fences place the capture, assembly and
-staging registers in the channels (``doc/units_rmsc_final.png``), and the tree and repair put their
-cells where they are needed. The settings keep that last form, with M6 at the platform's quarter
-reserve. The free 19 sites in the middle of each channel take the buffers.
+Without fences the placer pulled bank logic out of the channels (banks 6 and 7 kept only 36 and 60
+of their 422 named cells there), and global routing ran one track short at seven gcell edges of six
+tracks along both sides of the fourth column's north SRAM, where bank 7's wires cross it, and at
+one of 19 tracks at its north-east corner. A strip narrower than the half, or with free rows, does
+not hold the bank. Kept through the clock tree, full strips left the tree builder no room beside
+the banks' registers: it put their clock buffers east of the wall, the tree's wire grew from 24,665
+um to 169,738 um and its latency from 252 to 278 ps to 374 to 405 ps, and 2,010 of the 3,489 nets
+at overfull gcell edges were clock nets, nearly all of them over the macros. Hold repair then gave
+up with 1,193 endpoints failing at FF. Letting those buffers join the groups overfilled the strips.
+Released before the tree, the fences place the capture, assembly and staging registers in the
+channels (every named cell of every bank stays there through global routing,
+``doc/units_rmsc_final.png``), and the tree and repair put their cells in the room left between
+them. The settings keep that last form, with M6 at the platform's quarter reserve. No row of a
+channel is left free of bank cells, so the spare cells all go to the middle, and the channels'
+density (67.9% routed) is over the base's budget of 50%; the final's budget for them is 70%.
 
 Run ``pnr_final``
 -----------------

@@ -16,11 +16,13 @@ override export DONT_USE_CELLS += SDFHx*_ASAP7_75t_SL SDFLx*_ASAP7_75t_SL
 FLOORPLAN_BUDGETS = $(FINAL_SETTINGS)/floorplan_budgets.tcl
 
 # Placement
-# Each bank's cells are fenced into a strip of 55 sites (2.97 um) of its half of the pin channel,
-# along its SRAM, over every row. The channel's centre, 1.0 um on each side, stays free for the
-# tree, hold and repair buffers of other nets. The fences hold through global and detailed
-# placement and are released before the clock tree: kept through it, the tree's and repair's
-# buffers on the banks' nets did not fit the strips (DPL-0036, 27,520 sites short).
+# Each bank's cells are fenced into the whole of its half of the pin channel (55 of the row's 110
+# sites, 2.97 um), along its SRAM, over every row; a bank takes about 200 um2 of the half's 249.
+# The fences hold through global and detailed placement and are released before the clock tree,
+# so that the tree and repair use the room left between the banks' cells. Kept through the tree,
+# full strips made the tree builder put the banks' clock buffers east of the wall (seven times the
+# clock wire, global routing far over capacity), and with those buffers joining the groups the
+# strips overflowed (DPL-0036, 27,520 sites short).
 export BANK_REGION_SITES = 55
 export BANK_REGION_ROWS = 1 0
 export BANK_REGION_CELLS = *
