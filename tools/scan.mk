@@ -2,7 +2,15 @@
 
 SCAN_DIR ?= $(LEVEL_BUILD)/scan
 SCAN_NETLIST ?= $(SCAN_DIR)/placed/rmsc.v
-SCAN_CHAINS ?= $(PNR_RESULTS)/scan_chains.tsv
+
+# Chain order
+# The final revision orders its chains again after the clock tree and keeps the order traced at
+# placement in scan_chains_placed.tsv. The placed netlist takes that file where it is newer than
+# the placed DEF, every other netlist the order that the flow left in scan_chains.tsv.
+SCAN_PLACED_ORDER = $(shell test $(PNR_RESULTS)/scan_chains_placed.tsv -nt $(PNR_PLACED_DEF) && \
+	echo $(PNR_RESULTS)/scan_chains_placed.tsv)
+SCAN_CHAINS ?= $(or $(if $(filter $(SCAN_DIR)/placed/rmsc.v,$(SCAN_NETLIST)),$(SCAN_PLACED_ORDER)),\
+	$(PNR_RESULTS)/scan_chains.tsv)
 SCAN_THREADS ?= 4
 SCAN_LIBERTY = $(foreach group,SEQ INVBUF SIMPLE AO OA,$(foreach vt,LVT SLVT,\
 	$(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_$(group)_$(vt)_SS_nldm_2*.lib*)))
@@ -32,10 +40,12 @@ scan-shift: $(SCAN_DIR)/cells.v $(SCAN_NETLIST)
 	$(PYTHON) scripts/scan_shift.py --netlist $(SCAN_NETLIST) --chains $(SCAN_CHAINS) --models $(SCAN_MODELS) \
 	    --out $(SCAN_DIR)/shift --command "$(SCAN_SIM)"
 
-# The same simulation on a copy with two scan inputs of one chain swapped must fail on that chain.
+# Bad cases: the same simulation must fail on a copy of the netlist with two scan inputs of one chain
+# swapped, and on a copy of the chain order with two neighbouring flops of that chain swapped. The
+# second fails on the flop states alone, because the chain still shifts as long and as inverted.
 scan-shift-bad: $(SCAN_DIR)/cells.v $(SCAN_NETLIST)
 	$(call need,poppy)
-	mkdir -p $(SCAN_DIR)/broken
+	mkdir -p $(SCAN_DIR)/broken $(SCAN_DIR)/swapped
 	$(PYTHON) tests/cases/scan/break_chain.py $(SCAN_NETLIST) $(SCAN_CHAINS) $(SCAN_DIR)/broken/rmsc.v \
 	    --chain $(SCAN_BROKEN_CHAIN) --how swap
 	status=0; \
@@ -48,5 +58,20 @@ scan-shift-bad: $(SCAN_DIR)/cells.v $(SCAN_NETLIST)
 	    echo "scan-shift-bad: the simulation failed on the broken chain $(SCAN_BROKEN_CHAIN), as it must"; \
 	else \
 	    echo "scan-shift-bad: the simulation did not catch the broken chain $(SCAN_BROKEN_CHAIN) (exit $$status)"; \
+	    exit 1; \
+	fi
+	$(PYTHON) tests/cases/scan/swap_order.py $(SCAN_CHAINS) $(SCAN_DIR)/swapped/scan_chains.tsv \
+	    --chain $(SCAN_BROKEN_CHAIN)
+	status=0; \
+	$(PYTHON) scripts/scan_shift.py --netlist $(SCAN_NETLIST) --chains $(SCAN_DIR)/swapped/scan_chains.tsv \
+	    --models $(SCAN_MODELS) --out $(SCAN_DIR)/swapped/shift --command "$(SCAN_SIM)" \
+	    > $(SCAN_DIR)/swapped/shift.log 2>&1 || status=$$?; \
+	cat $(SCAN_DIR)/swapped/shift.log; \
+	if [ $$status -eq 1 ] && grep -q "^SCAN SHIFT FAIL: .*chain $(SCAN_BROKEN_CHAIN) has 2 flops out of place" \
+	        $(SCAN_DIR)/swapped/shift.log && \
+	    ! grep -q "^SCAN SHIFT FAIL: .*chain $(SCAN_BROKEN_CHAIN) has [0-9]* mismatches" $(SCAN_DIR)/swapped/shift.log; then \
+	    echo "scan-shift-bad: the simulation found the two swapped flops of chain $(SCAN_BROKEN_CHAIN) out of place, as it must"; \
+	else \
+	    echo "scan-shift-bad: the simulation did not find the swapped flops of chain $(SCAN_BROKEN_CHAIN) (exit $$status)"; \
 	    exit 1; \
 	fi
