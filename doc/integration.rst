@@ -375,6 +375,46 @@ their own clock inside the block (Gigue-RMSC interface, section Resets).
 Each reset needs its clock running while it is held. A reset of one domain leaves the other
 running.
 
+Scan
+----
+
+The block has 16 scan chains of SDFH flops. These have only an inverting output, so every flop
+inverts the bit that it passes on. Chains 0 to 13 shift on ``clk`` and chains 14 and 15 on
+``pclk``, while ``scan_en`` is high. The layout flow stitches the chains and lists their order in
+``scan_chains.tsv`` in the flow's results folder, one line per flop with its chain, clock,
+position and instance name. Position 0 is the flop that ``scan_in`` drives, and the last position
+drives ``scan_out``. A bit leaves a chain as many shift edges after it entered as the chain has
+flops, inverted where that number is odd. The listing goes to the tester together with the
+netlist of the same run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 25 25 30
+
+   * - Revision
+     - ``clk`` chains
+     - ``pclk`` chains
+     - Scan flops
+   * - base (run ``pnr``)
+     - 14 of 738 to 739 flops
+     - 2 of 352 flops
+     - 11,049
+   * - final (run ``pnr_final``)
+     - 14 of 847 to 848 flops
+     - 2 of 361 flops
+     - 12,589
+
+The final revision orders its chains again after the clock tree, by leaf clock net, so its
+routed netlist and its listing differ from those of its placement. The order at placement is kept
+in ``scan_chains_placed.tsv``. A listing must always be taken from the run whose netlist it goes
+with.
+
+``make scan-shift`` checks a listing against a netlist in simulation. It shifts a random pattern
+through every chain and compares ``scan_out``, and at 64 shift edges it compares the output of
+every flop, read by its instance name, with the bit that the flop's listed position holds. A
+listing with two neighbouring flops swapped fails it, although such a chain still shifts as long
+and as inverted as the listing says (``make scan-shift-bad``).
+
 Revisions
 ---------
 

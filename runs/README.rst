@@ -7,7 +7,7 @@ hold slack at the flow's fast corner. Cells are placed standard cells without ta
 decap. From the clock tree on, slack and hold are the flow's own figures on extracted
 parasitics, and the sign-off row is the sign-off's. Run folders are under ``build/`` and are not
 kept; the records (``integration.rst``, ``synthesis.rst``, ``placement.rst``, ``routing.rst``,
-``signoff.rst``, ``freeze.rst``, ``make-signoff.rst``, ``standin.rst``, ``final_flow.rst``, ``fourstate.rst``, ``triage.rst``, ``views.rst``) give what each run
+``signoff.rst``, ``freeze.rst``, ``make-signoff.rst``, ``standin.rst``, ``final_flow.rst``, ``fourstate.rst``, ``triage.rst``, ``views.rst``, ``scan_order.rst``) give what each run
 decided. CI (``make ci`` from a clean clone) passed at ``e4ebb5a``, ``86598c5`` and ``e72b17d``.
 
 .. list-table::
@@ -311,3 +311,12 @@ decided. CI (``make ci`` from a clean clone) passed at ``e4ebb5a``, ``86598c5`` 
      - 
      - 
      - CI FAIL at equiv-placed@rmsc_final (no answer); every base step passed
+   * - scan order
+     - runs ``pnr`` and ``pnr_final`` rebuilt at ``523682f``, check at ``b4e5d1e``
+     - scan shift
+     - 
+     - 
+     - 
+     - 
+     - 
+     - SCAN SHIFT PASS placed and routed at both levels; swapped listing fails (``scan_order.rst``)

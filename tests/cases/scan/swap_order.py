@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
-"""Copy a chain order of rmsc with two neighbouring flops of one chain swapped, as a bad input for the scan shift simulation."""
+"""Copy a chain order of rmsc with two neighbouring flops of one chain swapped, as a bad input for the scan
+shift simulation."""
 import argparse
 import sys
 

@@ -87,17 +87,18 @@ Runs and their records are in `runs/`, the design review's findings and what cov
 
 `make ci` is the test command; `.ci/run` installs what it uses and calls it. For the base it runs
 the model's tests, regenerates the cases, runs `signoff` on lock, design, bench, coverage and
-mutants, synthesizes, places with the scan chains stitched, shifts every chain in simulation,
-proves the placed netlist equal to the RTL, and runs the sign-off's early check and the floorplan
-check. For the final revision it applies the patches of `eco/`, runs the same function checks,
-synthesis, placement, equivalence, early check and floorplan check, and the macro placement check
-and its bad case. `make signoff` rebuilds both levels from a clean checkout to GDS, the ECO stage
-included, and runs the whole sign-off and the project's own checks on each (cell mix, scan shift,
-floorplan, four-state runs, macro placement for the final, the views and their checks), then
-compares the two revisions' views. `LEVEL=rmsc_final` selects the final revision for any target.
-`make views` writes the hand-off views, `make units-picture` the floorplan pictures by unit,
-`make figures` the port clock arrival and hold buffers by class, and `make picture` draws
-`doc/layout.png`. `scripts/timing_triage.py` sorts a sign-off run's paths by class and unit.
+mutants, synthesizes, places with the scan chains stitched, shifts every chain in simulation and
+checks every flop against the chain order, proves the placed netlist equal to the RTL, and runs the
+sign-off's early check and the floorplan check. For the final revision it applies the patches of
+`eco/`, runs the same function checks, synthesis, placement, equivalence, early check and floorplan
+check, and the macro placement check and its bad case. `make signoff` rebuilds both levels from a
+clean checkout to GDS, the ECO stage included, and runs the whole sign-off and the project's own
+checks on each (cell mix, scan shift, floorplan, four-state runs, macro placement for the final,
+the views and their checks), then compares the two revisions' views. `LEVEL=rmsc_final` selects the
+final revision for any target. `make views` writes the hand-off views, `make units-picture` the
+floorplan pictures by unit, `make figures` the port clock arrival and hold buffers by class, and
+`make picture` draws `doc/layout.png`. `scripts/timing_triage.py` sorts a sign-off run's paths by
+class and unit.
 
 The project needs the `signoff` command (the sign-off), the team's synthesis, place-and-route,
 simulation and equivalence tools (see `tools/README.rst`), the OpenROAD flow scripts with the
