@@ -28,7 +28,9 @@ export BANK_REGION_ROWS = 1 0
 export BANK_REGION_CELLS = *
 export BANK_REGION_KEEP = 0
 export PRE_GLOBAL_PLACE_TCL = $(FINAL_SETTINGS)/budgets.tcl
+# Spare cells, about 1% of the cells: two sets in each bank strip, the rest over the middle
 export SPARE_CELLS = 450
+export SPARE_BANK_SETS = 2
 export PRE_DETAIL_PLACE_TCL = $(FINAL_SETTINGS)/spare_cells.tcl
 
 # Clock tree

@@ -11,17 +11,18 @@ if {[$block findGroup bank_0] ne "NULL"} {
 }
 
 # Spare cells
-# Sets of small LVT gates on a square grid over the middle and down the centre of each pin
-# channel, between the bank regions. Each set has one tie cell on all its inputs, and its outputs
-# stay open. There are no spare flops: an unclocked flop is one more register without a clock,
-# and a clocked one is a sink that the tree has to balance, so a fix that needs a register takes
-# a functional ECO instead.
+# Sets of small LVT gates on a square grid over the middle, and SPARE_BANK_SETS sets inside each
+# bank's strip in the pin channel, spread along its SRAM. Each set has one tie cell on all its
+# inputs, and its outputs stay open. There are no spare flops: an unclocked flop is one more
+# register without a clock, and a clocked one is a sink that the tree has to balance, so a fix
+# that needs a register takes a functional ECO instead.
 set sets {
     {NAND2x1 nand2 NOR2x1 nor2 INVx1 inv BUFx2 buf AOI21x1 aoi21 OAI21x1 oai21}
     {NAND2x1 nand2 NOR2x1 nor2 INVx1 inv BUFx2 buf AOI22x1 aoi22 OAI22x1 oai22}
 }
 set per_set [expr {[llength [lindex $sets 0]] / 2}]
-set wanted [expr {max(1, round($::env(SPARE_CELLS) / double($per_set)))}]
+set bank_sets $::env(SPARE_BANK_SETS)
+set wanted [expr {max(1, round($::env(SPARE_CELLS) / double($per_set)) - 8 * $bank_sets)}]
 
 # A channel takes spare cells only where the bank strips leave a centre of a micron or more.
 set halo $::floorplan(macro_halo)
@@ -40,7 +41,7 @@ foreach region $::floorplan(regions) {
     }
 }
 if {![llength $channels]} {
-    puts "spare: the bank strips fill the channels, so the middle takes every spare cell"
+    puts "spare: the bank strips leave the channels no centre, so their sets stand in the strips"
 }
 
 proc rmsc_kept_out {x y} {
@@ -91,6 +92,31 @@ for {set pitch 4.0} {$pitch < 40.0} {set pitch [expr {$pitch + 0.05}]} {
 set pitch [lindex $best 0]
 set points [rmsc_spare_points $pitch $middle $channels]
 
+# Bank strips
+# The strips are fenced until the clock tree, so a set there joins its bank's group to be legal.
+set dbu [ord::microns_to_dbu 1]
+foreach group [$block getGroups] {
+    if {![regexp {^bank_[0-9]+$} [$group getName]]} {
+        continue
+    }
+    set boxes [[$group getRegion] getBoundaries]
+    set y0 [tcl::mathfunc::min {*}[lmap box $boxes {$box yMin}]]
+    set y1 [tcl::mathfunc::max {*}[lmap box $boxes {$box yMax}]]
+    for {set k 0} {$k < $bank_sets} {incr k} {
+        set y [expr {$y0 + ($k + 0.5) * ($y1 - $y0) / $bank_sets}]
+        foreach box $boxes {
+            if {$y >= [$box yMin] && $y < [$box yMax]} {
+                lappend points [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] \
+                    [expr {$y / double($dbu)}] $group]
+                break
+            }
+        }
+    }
+}
+if {[llength $points] != [llength [rmsc_spare_points $pitch $middle $channels]] + 8 * $bank_sets} {
+    rmsc_fail "spare: not every bank strip took its $bank_sets sets" {}
+}
+
 set tie_master [$db findMaster TIELOx1_ASAP7_75t_L]
 set row_height [ord::microns_to_dbu 0.27]
 set core_y [ord::microns_to_dbu [lindex $::floorplan(core) 1]]
@@ -117,8 +143,13 @@ foreach point $points {
         }
         lappend members $inst
         incr cells
-        if {$where eq "channel"} {
+        if {$where ne "middle"} {
             incr in_channels
+        }
+    }
+    if {$where ni {middle channel}} {
+        foreach inst $members {
+            $where addInst $inst
         }
     }
 
@@ -140,6 +171,5 @@ foreach point $points {
 }
 global_connect
 
-set dbu [ord::microns_to_dbu 1]
 puts [format "spare: %d cells in %d sets at a pitch of %.2f um, %d of them in the channels, with %d tie cells, %.1f um2" \
     $cells $index $pitch $in_channels $index [expr {$area / $dbu / $dbu}]]
