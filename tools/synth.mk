@@ -48,6 +48,44 @@ equiv: $(SYNTH_DIR)/rmsc.v
 	    { grep -h 'Verdict' eqcheck.out || tail -20 eqcheck.out; } && \
 	    test $$status -eq 0 || { echo "eqcheck: $(NETLIST) is not proved equal to the RTL (exit $$status)"; exit 1; }
 
+# Equivalence of a netlist with the synthesized netlist (NETLIST=..., REFERENCE=...). Both sides
+# are gates, so the word cells of the RTL reference are off. The final revision's RTL reference
+# ends without an answer (no relation for the registers that synthesis dropped or merged), so its
+# placed netlist is compared with its synthesized one here, and with the RTL only by the sign-off.
+
+REFERENCE ?= $(SYNTH_DIR)/rmsc.v
+EQUIV_GATES_DIR ?= $(LEVEL_BUILD)/equiv-gates
+
+equiv-gates: $(SYNTH_DIR)/rmsc.v
+	$(call need,eqcheck)
+	@test -f "$(NETLIST)" || { echo "equiv-gates: no netlist $(NETLIST)"; exit 1; }
+	rm -rf $(EQUIV_GATES_DIR)
+	mkdir -p $(EQUIV_GATES_DIR)/in
+	$(PYTHON) scripts/strip_ports.py $(REFERENCE) $(EQUIV_GATES_DIR)/in/ref.v --top rmsc --port scan_out \
+	    --drop-cell 'TAPCELL*' --drop-cell 'FILLER*' --drop-cell 'DECAP*'
+	$(PYTHON) scripts/strip_ports.py $(NETLIST) $(EQUIV_GATES_DIR)/in/net.v --top rmsc --port scan_out \
+	    --drop-cell 'TAPCELL*' --drop-cell 'FILLER*' --drop-cell 'DECAP*'
+	grep -m1 'generated-by' $(SYNTH_DIR)/rmsc.v > $(EQUIV_GATES_DIR)/in/ref.v.boxes
+	cp -r $(SYNTH_DIR)/stages $(EQUIV_GATES_DIR)/in/stages
+	sed -e "s|@LIBERTY@|$(shell sed "s/.*/'&'/" $(SYNTH_DIR)/liberty.txt | paste -sd,)|" \
+	    -e 's/^coarse_cells: true/coarse_cells: false/' tools/eqcheck/job.yaml > $(EQUIV_GATES_DIR)/job.yaml
+	cd "$$(realpath $(EQUIV_GATES_DIR))" && status=0 && { timeout 1500 eqcheck --config job.yaml > eqcheck.out 2>&1 || status=$$?; } && \
+	    { grep -h 'Verdict' eqcheck.out || tail -20 eqcheck.out; } && \
+	    echo "exit $$status" > status.txt && \
+	    test $$status -eq 0 || { echo "eqcheck: $(NETLIST) is not proved equal to $(REFERENCE) (exit $$status)"; exit 1; }
+
+# The same on a copy whose buffer on m_axis_tvalid inverts must end in a found difference (exit 1).
+equiv-gates-bad: $(SYNTH_DIR)/rmsc.v
+	@test -f "$(NETLIST)" || { echo "equiv-gates-bad: no netlist $(NETLIST)"; exit 1; }
+	mkdir -p $(LEVEL_BUILD)/equiv-gates-bad
+	$(PYTHON) tests/cases/equiv/invert_port.py $(NETLIST) $(LEVEL_BUILD)/equiv-gates-bad/rmsc.v --port m_axis_tvalid
+	status=0; $(MAKE) --no-print-directory equiv-gates NETLIST=$(LEVEL_BUILD)/equiv-gates-bad/rmsc.v \
+	    EQUIV_GATES_DIR=$(LEVEL_BUILD)/equiv-gates-bad/run > $(LEVEL_BUILD)/equiv-gates-bad/check.log 2>&1 || status=$$?; \
+	grep -h 'Verdict\|^eqcheck:' $(LEVEL_BUILD)/equiv-gates-bad/check.log || true; \
+	if [ $$status -ne 0 ] && grep -q '^exit 1$$' $(LEVEL_BUILD)/equiv-gates-bad/run/status.txt 2>/dev/null; then \
+	    echo "equiv-gates-bad: the inverted port buffer was found, as it must be"; \
+	else echo "equiv-gates-bad: the inverted port buffer was not found (make exit $$status)"; exit 1; fi
+
 # The testbench's runs in the simulator, each compiled and run at once
 
 sim-poppy: $(DESIGN_FILE)
@@ -55,4 +93,4 @@ sim-poppy: $(DESIGN_FILE)
 	$(PYTHON) scripts/run_bench.py --out $(LEVEL_BUILD)/sim-poppy --models $(MODELS) \
 	    --command "poppy sim -f {filelist} --top {top} --seed 1 {plusargs}"
 
-.PHONY: synth equiv sim-poppy FORCE
+.PHONY: synth equiv equiv-gates equiv-gates-bad sim-poppy FORCE
