@@ -85,6 +85,15 @@ equiv-placed: place
 	    > $(PLACED_NETLIST).log 2>&1 || { tail -20 $(PLACED_NETLIST).log; exit 1; }
 	$(MAKE) --no-print-directory equiv NETLIST=$(PLACED_NETLIST) EQUIV_DIR=$(LEVEL_BUILD)/equiv-placed
 
+# The placed netlist against the synthesized one, and the bad case with an inverted port buffer
+equiv-placed-gates: place
+	$(call need,openroad)
+	mkdir -p $(dir $(PLACED_NETLIST))
+	DEF=$(PLACED_DEF) VERILOG=$(PLACED_NETLIST) openroad -no_init -exit scripts/def_to_verilog.tcl \
+	    > $(PLACED_NETLIST).log 2>&1 || { tail -20 $(PLACED_NETLIST).log; exit 1; }
+	$(MAKE) --no-print-directory equiv-gates NETLIST=$(PLACED_NETLIST)
+	$(MAKE) --no-print-directory equiv-gates-bad NETLIST=$(PLACED_NETLIST)
+
 early: place
 	$(call need,signoff)
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) --out $(LEVEL_BUILD)/signoff-early -j $(CORES)
@@ -187,7 +196,7 @@ macro-check-bad: $(BASE_PLACED_DEF)
 # written TARGET@LEVEL runs at that level, the others at the base's.
 
 CI_STEPS := model-test cases signoff-function synth place scan-shift scan-shift-bad equiv-placed early floorplan-check \
-	signoff-function@rmsc_final synth@rmsc_final place@rmsc_final equiv-placed@rmsc_final early@rmsc_final \
+	signoff-function@rmsc_final synth@rmsc_final place@rmsc_final equiv-placed-gates@rmsc_final early@rmsc_final \
 	floorplan-check@rmsc_final macro-check@rmsc_final macro-check-bad
 CI_STEP_SECONDS ?= 1800
 
@@ -206,5 +215,5 @@ ci:
 	done; \
 	echo "CI PASS: $(words $(CI_STEPS)) steps ($(CI_STEPS)) in $$(( $$(date +%s) - started )) s"
 
-.PHONY: all model-test cases sim equiv-placed early floorplan-check signoff-function signoff signoff-level ci picture \
+.PHONY: all model-test cases sim equiv-placed equiv-placed-gates early floorplan-check signoff-function signoff signoff-level ci picture \
 	final-src macro-check macro-check-bad units-picture figures
