@@ -148,10 +148,18 @@ signoff-function: $(DESIGN_FILE) $(RTL_FILES) $(BENCH_FILES)
 # the two revisions' views are compared.
 BASE_FINAL_DEF := build/pnr/results/asap7/rmsc/base/6_final.def
 
+# The base is laid out first, because the final's frozen and macro checks compare with its routed
+# block. The two levels' own runs then go side by side, each into its own log, so that the long
+# four-state runs of both overlap.
 signoff:
+	$(MAKE) --no-print-directory synth eco LEVEL=rmsc
 	status=0; \
-	$(MAKE) --no-print-directory signoff-level LEVEL=rmsc || status=1; \
-	$(MAKE) --no-print-directory signoff-level LEVEL=rmsc_final || status=1; \
+	$(MAKE) --no-print-directory signoff-level LEVEL=rmsc > build/signoff-rmsc.log 2>&1 & base=$$!; \
+	$(MAKE) --no-print-directory signoff-level LEVEL=rmsc_final > build/signoff-rmsc_final.log 2>&1 & final=$$!; \
+	wait $$base || status=1; \
+	wait $$final || status=1; \
+	for level in rmsc rmsc_final; do echo "=== $$level (build/signoff-$$level.log)"; \
+	    grep -E '^(PASS|FAIL|ERROR|N/A|OPEN) |^SIGNOFF |PASS:|FAIL:|^OWN CHECKS|^FOURSTATE|^fourstate:' build/signoff-$$level.log || true; done; \
 	$(MAKE) --no-print-directory views-compare || status=1; \
 	$(MAKE) --no-print-directory views-compare-bad || status=1; \
 	if [ $$status -eq 0 ]; then echo "BOTH LEVELS PASS"; else echo "A LEVEL FAILED"; fi; \
