@@ -602,6 +602,32 @@ def final_directions():
     return case
 
 
+def final_short_words():
+    case = FinalCase("final_short_words", 208)
+    rng = case.rng
+    previous = None
+
+    # Widths whose last word holds one pair, so that it is finished in the step after the
+    # full word before it. Sites in the last columns make the write-back of that short word
+    # differ from the new row's. The bench sends the first two frames without gaps or
+    # backpressure and the others with both.
+    frames = [(74, 8, 0.3), (86, 8, 0.3), (98, 12, 0.3), (74, 12, 0.5)]
+    case.parameters[0] = 2
+    for width, height, density in frames:
+        require(width // 2 % 6 == 1, f"{case.name}: width {width} has no one-pair last word")
+        tile = base.random_tile(rng, density)
+        cfg = config(width=width, height=height, pd_enable=1, pd_tile=tile,
+                     pd_row_off=rng.randrange(16), pd_col_off=rng.randrange(16))
+        raw = base.scene(rng, height, width)
+        thresh = threshold_for(Probe(raw, cfg), 0x10, 0xF0)
+        cfg = dataclasses.replace(cfg, fcs_thresh=thresh)
+        previous = case.register_set(cfg, previous)
+        case.frame(raw, cfg, previous)
+        sites = model.site_mask(cfg.effective(), height, width)
+        require(sites[:, -2:].any(), f"{case.name}: {width} by {height} has no site in its last pair")
+    return case
+
+
 def final_base():
     case = FinalCase("final_base", 206)
     rng = case.rng
@@ -638,7 +664,7 @@ def final_base():
 
 def main():
     makers = [final_thresholds, final_bypass, final_commits, final_borders, final_regions,
-              final_directions, final_base]
+              final_directions, final_base, final_short_words]
     cases = [maker() for maker in makers]
     for case in cases:
         case.validate()
