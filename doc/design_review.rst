@@ -522,9 +522,9 @@ found the cases below.
      - minor
      - The assembly holds a second finished word while the macro's data register waits, so the
        short last word writes in the first free cycle after the word before it. The specification states the exception and the one cycle more to the macro.
-     - ``narrow`` at width 64 on the final revision; the line controller's ``read_write_apart``
-       assertion
-     - passes (final bench); the second staging entry is reached only at widths that no bench run uses (open)
+     - ``narrow`` at width 64 and ``final_short_words`` on the final revision; the bank's
+       ``read_write_apart`` assertion
+     - passes (final bench); the second staging entry is reached by ``final_short_words`` at widths 74, 86 and 98 since ``b55bd04``, on the write-back stream only
    * - D5
      - At HEIGHT 16382 or WIDTH 66 the reference quad lies beyond the frame and could hold the
        wrong color.

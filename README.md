@@ -74,9 +74,10 @@ Open:
 - Four-state runs: a run from X throughout fails on every case at the first output beat, through
   the simulator's pessimism in AND-OR multiplexers with an unknown select and equal inputs
   (`runs/fourstate.rst`). The check starts the 60 flops of the word above at random values.
-- Mutant survivors: two in the base (argued in `tb/README.rst`) and one more in the final's line
-  bank, argued from simulation, not proved.
-- The line banks' second staging entry is reached only at widths that no bench run uses.
+- Mutant survivors: two in the base and the same two in the final (argued in `tb/README.rst`).
+  The final's third survivor, in the line bank, is caught by the bench run `final_short_words`
+  since `b55bd04`, whose lines of 74, 86 and 98 pixels reach the banks' second staging entry.
+  That run was not run in four states or on a netlist.
 - The block has 42,992 placed cells against the planned 47,000 in the base (clock gating removed
   the enable multiplexers; `GRAD_TERMS` is at its top).
 
