@@ -77,7 +77,7 @@ Open:
 - Mutant survivors: two in the base and the same two in the final (argued in `tb/README.rst`).
   The final's third survivor, in the line bank, is caught by the bench run `final_short_words`
   since `b55bd04`, whose lines of 74, 86 and 98 pixels reach the banks' second staging entry.
-  That run was not run in four states or on a netlist.
+  That run passed in the four-state simulator on the RTL and was not run on a netlist.
 - The block has 42,992 placed cells against the planned 47,000 in the base (clock gating removed
   the enable multiplexers; `GRAD_TERMS` is at its top).
 
