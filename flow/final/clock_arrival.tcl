@@ -1,19 +1,55 @@
 # Port registers' clock arrival held to the base's
-# The tree builder sets its own insertion delay, and small changes of the placement move it by
-# tens of ps. The block's port timing counts from the base's arrival, so where the port registers
-# of a clock arrive earlier than the base's at the slow corner, buffers at the clock's root make up
-# the difference, each only where it brings the mean nearer to the base's. A later arrival cannot
-# be taken back here and is only reported. Root delay
-# moves every register of the clock alike, so only the port constraints, which count from the
-# tree, are read again.
+# The tree builder sets its own insertion delay, and the final's tree came out one level shallower
+# than the base's. The block's port timing counts from the base's arrival, so each clock gets the
+# chain of root buffers (none, one or two, of the sizes in ROOT_DELAY_BUFFERS) that brings the
+# mean arrival of its port registers nearest the base's at both corners. Root delay moves every
+# register of the clock alike, so only the port constraints, which count from the tree, are read
+# again.
+#
+# Both revisions are judged on global-route estimates at this stage. Placement estimates price
+# the trunks of the two trees differently: they put the final 10.4 ps later than the base at the
+# slow corner where routing put it 17.1 ps later (runs pnr and f5_ref), while global-route
+# estimates put it 16.1 ps later.
 
 source [file join [file dirname [info script]] reports.tcl]
 
 set block [ord::get_db_block]
-set delay_cell [[ord::get_db] findMaster $::env(ROOT_DELAY_BUFFER)]
-estimate_parasitics -placement
 
-foreach {clock target} $::env(PORT_CLOCK_ARRIVAL) {
+# The flow clears the routing layers from the tree stage, and the global routing setup reads them.
+foreach name {MIN_ROUTING_LAYER MIN_CLK_ROUTING_LAYER MAX_ROUTING_LAYER} layer $::env(ARRIVAL_ROUTING_LAYERS) {
+    set ::env($name) $layer
+}
+source $::env(FASTROUTE_TCL)
+
+proc rmsc_routed_means {pins} {
+    global_route -allow_congestion
+    estimate_parasitics -global_routing
+    return [rmsc_port_register_means $pins]
+}
+
+proc rmsc_arrival_error {means clock slow fast} {
+    expr {max(abs([dict get $means $clock slow] - $slow), abs([dict get $means $clock fast] - $fast))}
+}
+
+# A buffer at a port is a port buffer to remove_buffers, which keeps it, so a trial buffer is
+# taken out in the database. The mean must then come back to within 2 ps of the reading without
+# it, since global routing does not come out exactly the same twice.
+proc rmsc_remove_root_buffer {inst} {
+    set input [[$inst findITerm A] getNet]
+    set output [[$inst findITerm Y] getNet]
+    foreach iterm [$output getITerms] {
+        if {[$iterm getInst] ne $inst} {
+            $iterm disconnect
+            $iterm connect $input
+        }
+    }
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $output
+}
+
+set register_pins [rmsc_port_register_pins]
+set changed 0
+foreach {clock slow fast} $::env(PORT_CLOCK_ARRIVAL) {
     set port [$block findBTerm $clock]
     lassign [$port getFirstPinLocation] found x y
     set die [$block getDieArea]
@@ -21,38 +57,56 @@ foreach {clock target} $::env(PORT_CLOCK_ARRIVAL) {
     set x [expr {$x <= [$die xMin] ? $x + $inward : ($x >= [$die xMax] ? $x - $inward : $x)}]
     set y [expr {$y <= [$die yMin] ? $y + $inward : ($y >= [$die yMax] ? $y - $inward : $y)}]
     set location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
-    set mean [dict get [rmsc_port_register_means] $clock slow]
-    set added 0
-    while {$target - $mean > 3.0 && $added < 8} {
-        set buffer [insert_buffer -net [get_nets [[$port getNet] getName]] -buffer_cell [$delay_cell getName] \
-            -buffer_name ${clock}_root_delay -net_name ${clock}_root -location $location]
-        estimate_parasitics -placement
-        set next [dict get [rmsc_port_register_means] $clock slow]
+    set pins [dict create $clock [dict get $register_pins $clock]]
 
-        # A buffer that leaves the mean further from the base's than before comes out again. In
-        # run pnr_final one buffer took clk from 8.6 ps early to 8.6 ps late at this stage, and
-        # 10.7 ps late on the routed block.
-        if {abs($next - $target) >= abs($mean - $target)} {
-            set name [get_full_name $buffer]
-            if {$name eq "" || [llength [get_cells -quiet $name]] != 1} {
-                rmsc_fail "clock arrival: the root buffer of $clock cannot be found to remove" {}
+    set means [rmsc_routed_means $pins]
+    set error [rmsc_arrival_error $means $clock $slow $fast]
+    puts [format "clock arrival: %s port registers at %.1f ps (slow), %.1f ps (fast) without root delay, against the base's %.1f, %.1f" \
+        $clock [dict get $means $clock slow] [dict get $means $clock fast] $slow $fast]
+
+    # Root buffers, one stage at a time
+    set chain {}
+    for {set stage 1} {$stage <= $::env(ROOT_DELAY_STAGES)} {incr stage} {
+        set cells $::env(ROOT_DELAY_BUFFERS)
+        set buffer [insert_buffer -net [get_nets [[$port getNet] getName]] -buffer_cell [lindex $cells 0] \
+            -buffer_name ${clock}_root_delay -net_name ${clock}_root -location $location]
+        set name [get_full_name $buffer]
+        set best ""
+        foreach cell $cells {
+            replace_cell $name $cell
+            set trial [rmsc_routed_means $pins]
+            set trial_error [rmsc_arrival_error $trial $clock $slow $fast]
+            puts [format "clock arrival: %s with %s at root stage %d, %.1f ps (slow), %.1f ps (fast)" \
+                $clock $cell $stage [dict get $trial $clock slow] [dict get $trial $clock fast]]
+            if {$trial_error < $error} {
+                set best $cell
+                set error $trial_error
+                set kept $trial
             }
-            remove_buffers [get_cells $name]
-            estimate_parasitics -placement
-            puts [format "clock arrival: a root buffer on %s would move its port registers to %.1f ps, further from %.1f ps; not kept" \
-                $clock $next $target]
+        }
+        if {$best eq ""} {
+            rmsc_remove_root_buffer [$block findInst $name]
+            set check [rmsc_routed_means $pins]
+            if {abs([dict get $check $clock slow] - [dict get $means $clock slow]) > 2.0} {
+                rmsc_fail "clock arrival: $clock reads [dict get $check $clock slow] ps once the trial root buffer is out, not [dict get $means $clock slow] ps" {}
+            }
             break
         }
-        set_dont_touch $buffer
-        set mean $next
-        incr added
+        replace_cell $name $best
+        lappend chain $name $best
+        set means $kept
+        set changed 1
     }
-    if {$added} {
-        detailed_placement
-        read_sdc $::env(RMSC_SDC)
-        estimate_parasitics -placement
+    foreach {name cell} $chain {
+        set_dont_touch [get_cells $name]
     }
-    set fast [dict get [rmsc_port_register_means] $clock fast]
-    puts [format "clock arrival: %s port registers at %.1f ps (slow), %.1f ps (fast), against the base's %.1f ps (slow), %d root buffers added" \
-        $clock $mean $fast $target $added]
+    puts [format "clock arrival: %s port registers at %.1f ps (slow), %.1f ps (fast) on global-route estimates, against the base's %.1f, %.1f; root delay %s" \
+        $clock [dict get $means $clock slow] [dict get $means $clock fast] $slow $fast \
+        [expr {[llength $chain] ? [join [dict values $chain] ", "] : "none"}]]
 }
+
+if {$changed} {
+    detailed_placement
+    read_sdc $::env(RMSC_SDC)
+}
+estimate_parasitics -placement

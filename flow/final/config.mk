@@ -34,11 +34,15 @@ export SPARE_BANK_SETS = 2
 export PRE_DETAIL_PLACE_TCL = $(FINAL_SETTINGS)/spare_cells.tcl
 
 # Clock tree
-# Mean clock arrival (ps, slow corner) of the registers at the functional ports in the base's run
-# pnr at the end of the clock tree stage. The final's tree is held at least that late by buffers
-# at the root.
-export PORT_CLOCK_ARRIVAL = clk 280.3 pclk 148.3
-export ROOT_DELAY_BUFFER = BUFx4f_ASAP7_75t_L
+# Mean clock arrival (ps, slow and fast corner) of the registers at the functional ports in the
+# base's run pnr at the end of the tree stage, on global-route estimates; routed, that run reads
+# clk 262.9 and 159.6 ps. The final's tree gets the chain of up to two root buffers of these
+# sizes that comes nearest at both corners.
+export PORT_CLOCK_ARRIVAL = clk 279.5 171.6 pclk 146.7 84.3
+export ROOT_DELAY_BUFFERS = BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L \
+                            BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
+export ROOT_DELAY_STAGES = 2
+export ARRIVAL_ROUTING_LAYERS = $(MIN_ROUTING_LAYER) $(MIN_CLK_ROUTING_LAYER) $(MAX_ROUTING_LAYER)
 export PRE_CTS_TCL = $(FINAL_SETTINGS)/cts.tcl
 export POST_CTS_TCL = $(FINAL_SETTINGS)/cts_done.tcl
 

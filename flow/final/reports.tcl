@@ -5,9 +5,9 @@ source [file join [file dirname [info script]] .. timing.tcl]
 source [file join [file dirname [info script]] banks.tcl]
 source [file join [file dirname [info script]] chains.tcl]
 
-# Mean clock arrival of the registers at the functional ports: clock to corner to ps
+# Clock pins of the registers at the functional ports: clock to pins
 # The scan ports are left out: their registers are the chains' ends, which the chain order moves.
-proc rmsc_port_register_means {} {
+proc rmsc_port_register_pins {} {
     set block [ord::get_db_block]
     set inputs [lmap port [all_inputs] {expr {[regexp {^(clk|pclk|scan_)} [get_name $port]] ? [continue] : $port}}]
     set outputs [lmap port [all_outputs] {expr {[string match scan_* [get_name $port]] ? [continue] : $port}}]
@@ -18,7 +18,7 @@ proc rmsc_port_register_means {} {
     foreach pin [get_fanin -to $outputs -startpoints_only] {
         dict set registers [get_name [get_cells -of_objects $pin]] 1
     }
-    set means {}
+    set by_clock {}
     foreach clock {clk pclk} {
         set pins {}
         foreach pin [all_registers -rise_clock $clock -edge_triggered -clock_pins] {
@@ -27,6 +27,18 @@ proc rmsc_port_register_means {} {
                 lappend pins $pin
             }
         }
+        dict set by_clock $clock $pins
+    }
+    return $by_clock
+}
+
+# Mean clock arrival of those registers: clock to corner to ps, and the count
+proc rmsc_port_register_means {{by_clock {}}} {
+    if {![llength $by_clock]} {
+        set by_clock [rmsc_port_register_pins]
+    }
+    set means {}
+    dict for {clock pins} $by_clock {
         foreach scene {slow fast} {
             set sum 0.0
             foreach pin $pins {
