@@ -43,6 +43,10 @@ export ROOT_DELAY_BUFFERS = BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4f_ASAP7_75t
                             BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
 export ROOT_DELAY_STAGES = 2
 export ARRIVAL_ROUTING_LAYERS = $(MIN_ROUTING_LAYER) $(MIN_CLK_ROUTING_LAYER) $(MAX_ROUTING_LAYER)
+# Clock gates that drive their registers straight are sized up to hold their clock-pin slew (ps,
+# slow corner) to the base's worst.
+export CLOCK_GATE_SLEW = 40
+export CLOCK_GATE_CELLS = ICGx2_ASAP7_75t_L ICGx3_ASAP7_75t_L ICGx4_ASAP7_75t_L ICGx5_ASAP7_75t_L
 export PRE_CTS_TCL = $(FINAL_SETTINGS)/cts.tcl
 export POST_CTS_TCL = $(FINAL_SETTINGS)/cts_done.tcl
 
