@@ -320,3 +320,75 @@ decided. CI (``make ci`` from a clean clone) passed at ``e4ebb5a``, ``86598c5`` 
      - 
      - 
      - SCAN SHIFT PASS placed and routed at both levels; swapped listing fails (``scan_order.rst``)
+   * - f5_ref
+     - final, ``523682f`` settings (rebuild of pnr_final)
+     - GDS, ECO
+     - +69.3
+     - 0
+     - +9.2
+     - 0
+     - 
+     - clk port registers 280.0 / 166.8 ps, two root BUFx4f
+   * - f5_a
+     - final, root delay judged on global-route estimates
+     - clock tree (routing layers cleared)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - f5_b
+     - final, ``cf2f0ab``
+     - GDS, ECO
+     - +68.9
+     - 0
+     - +9.0
+     - 0
+     - 
+     - clk port registers 261.9 / 157.0 ps, root BUFx12f
+   * - signoff rmsc_final (slack, clocks, electrical)
+     - run f5_b
+     - sign-off
+     - +72.5
+     - 0
+     - +9.0
+     - 
+     - 
+     - PARTIAL, 3 passed; clk arrival +1.1 / 0.0 ps against the base
+   * - f5_c, f5_d
+     - final, clock gates sized before hold repair
+     - GDS, ECO
+     - +68.9
+     - 0
+     - +9.0
+     - 0
+     - 
+     - no gate sized, DEF as f5_b
+   * - f5_e
+     - final, ``46b6553`` (placement of f5_d)
+     - GDS, ECO
+     - +69.0
+     - 0
+     - +1.3
+     - 0
+     - 
+     - 47,364 / 8,384; three gates ICGx2
+   * - signoff rmsc_final (slack, clocks, electrical)
+     - run f5_e
+     - sign-off
+     - +72.6
+     - 0
+     - +2.0
+     - 
+     - 
+     - PARTIAL, 3 passed; clk arrival +1.1 / -0.1 ps, clock slew 29.7 ps
+   * - signoff rmsc (clocks)
+     - run pnr, rebuilt at ``523682f``
+     - sign-off
+     - 
+     - 
+     - 
+     - 
+     - 
+     - PARTIAL, 1 passed; clk arrival 267.7 / 163.3 ps

@@ -136,16 +136,141 @@ Re-ordering the chains by leaf clock net cut the links across clock nets by 73%,
 buffers on scan links from 2,886 to 657. The SRAM hold buffers rose from 572 to 1,528: the banks'
 input registers now stand in the channels, next to the macro pins, with less wire to give delay.
 
+Port clock arrival against the base
+-----------------------------------
+
+The design review's finding F5 holds the mean ``clk`` arrival at the 81 registers on the
+functional ports within 10 ps of the base's at SS and at FF, so that the ISP top's port timing
+does not move between revisions. Run ``f5_ref`` rebuilt ``pnr_final`` from the same settings and
+came out with the same figures (280.0 / 166.8 ps, 3,074 hold buffers, the same slacks), so the
+trees were read on it and on the base's run ``pnr``.
+
+Three things put the final late:
+
+- Its tree is one level shallower than the base's (seven stages of buffers and gates from its
+  first buffer to the deepest register, against eight), so without root delay its port
+  registers arrive 18.3 ps (SS) and 11.7 ps (FF) before the base's, on global-route estimates at
+  the tree stage. The port registers' own branches are alike
+  in both trees: 17 and 21 leaf nets of 3 to 19 sinks, none of them in the channels.
+- The root-buffer hook judged on placement estimates, which price the trunks of the two trees
+  differently. From the tree stage to the routed block the base's port registers fell by 17.4 ps
+  at SS and the final's by 10.7 ps, nearly all of it on the trunk wires above the leaves.
+  Global-route estimates taken at the tree stage put the final 16.1 ps (SS) and 8.0 ps (FF) after
+  the base, where routing put it 17.1 and 7.2 ps after.
+- The hook kept a buffer that it meant to take out. A second BUFx4f took the final from 273.9 to
+  290.3 ps, and the resizer refused to remove it because it sits on the clock port (RSZ-0097 in
+  the tree stage's log). The hook did not look again, so ``pnr_final`` (as rebuilt in ``f5_ref``)
+  carries two BUFx4f at the root where its log reports one.
+
+The hook now routes the block globally at the tree stage (about a second a route, a minute for
+all the trials) and judges on those estimates, against the base's figures taken the same way on
+run ``pnr`` (clk 279.5 ps at SS and 171.6 ps at FF, pclk 146.7 and 84.3 ps). It tries six buffer sizes for each of up to two root
+stages and keeps the chain whose larger error of the two corners is smallest. A trial buffer is
+taken out in the database, and the stage stops if the mean does not come back. From run ``f5_b``::
+
+    clock arrival: clk port registers at 261.2 ps (slow), 159.9 ps (fast) without root delay, against the base's 279.5, 171.6
+    clock arrival: clk port registers at 279.5 ps (slow), 171.4 ps (fast) on global-route estimates, against the base's 279.5, 171.6; root delay BUFx12f_ASAP7_75t_L
+
+``pclk`` took no root delay (144.8 / 84.1 ps against 146.7 / 84.3 ps). Run ``f5_a`` stopped at
+the tree stage, because the flow clears the routing layers there that the global routing setup
+reads; the settings now pass them to the hook.
+
+The latest registers and the widest clock-pin slew of the final are all in the channels, none at
+the ports. At SS 341 registers arrive more than 20 ps after the mean, every one a bank register
+behind one of the banks' clock gates (ICGx1 and then a BUFx4f). The latest,
+``g_bank[3].u_bank.capture[43]``, stands 70 um from the six other registers of its gate, behind
+76 um of wire. The worst slew is on an ICGx1 that drives bank 2's ``word[4]`` to ``word[7]``
+straight, with the registers on both sides of the wall gap: 35 ps before hold repair, 63.2 ps
+routed in ``f5_ref`` and 71.9 ps in ``f5_b``. Hold repair and the legalization after it push the
+registers apart in the full channels. The tree stage now sizes a gate that drives its registers
+straight up until their clock pins are within 40 ps at SS (the base's worst is 38.7 ps). In run
+``f5_e`` three gates became ICGx2 (63.8, 44.7 and 40.1 ps down to 34.6, 25.0 and 22.7 ps at the
+tree stage). Runs ``f5_c`` and ``f5_d`` sized the gates before hold repair, found none over the
+limit, and routed to the same DEF as ``f5_b``. The late gated groups and the stray register were
+left as they are.
+
+Figures of the routed blocks, from ``make figures`` and the flow's clock report (after the ECO
+stage for slack and hold buffers), and from ``signoff run ... --only slack,clocks,electrical``
+(``--only clocks`` for the base). The sign-off's slack and hold of the base, and every sign-off
+figure of ``pnr_final``, are those of their whole runs; ``f5_ref`` was not run through the
+sign-off.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Base (``pnr``)
+     - ``pnr_final`` / ``f5_ref``
+     - ``f5_b``
+     - ``f5_e``
+   * - root delay of clk
+     - none
+     - two BUFx4f
+     - BUFx12f
+     - BUFx12f
+   * - clk port registers' mean arrival, SS / FF, flow
+     - 262.9 / 159.6 ps
+     - 280.0 / 166.8 ps
+     - 261.9 / 157.0 ps
+     - 261.6 / 156.8 ps
+   * - the same, sign-off
+     - 267.7 / 163.3 ps
+     - +18.8 / +9.5 ps against the base
+     - 268.8 / 163.3 ps (+1.1 / 0.0)
+     - 268.8 / 163.2 ps (+1.1 / -0.1)
+   * - clk skew at SS, flow / sign-off
+     - 28.8 / 29.2 ps
+     - 49.8 / 50.5 ps
+     - 42.7 / 43.0 ps
+     - 45.5 / 48.6 ps
+   * - clock-pin slew, flow at SS / sign-off at TT
+     - 38.7 / 26.1 ps
+     - 63.2 / 40.0 ps
+     - 71.9 / 45.4 ps
+     - 46.4 / 29.7 ps
+   * - port skew, sign-off
+     - 11.0 ps
+     - 17.8 ps
+     - 18.5 ps
+     - 18.6 ps
+   * - setup at SS, flow / sign-off
+     - +52.1 / +57.1 ps
+     - +69.3 / +72.6 ps
+     - +68.9 / +72.5 ps
+     - +69.0 / +72.6 ps
+   * - hold at SS and FF, flow
+     - +23.3, +9.3 ps
+     - +20.4, +9.2 ps
+     - +20.1, +9.0 ps
+     - +9.5, +1.3 ps
+   * - hold at SS and FF, sign-off
+     - +23.4, +8.8 ps
+     - +19.5, +8.5 ps
+     - +19.6, +9.0 ps
+     - +10.1, +2.0 ps
+   * - hold buffers
+     - 4,049
+     - 3,074
+     - 3,079
+     - 3,056
+
+Both candidates meet the 10 ps goal at SS and FF, and pass the slack, clocks and electrical
+checks. The worst hold of ``f5_e`` at both corners is the input path from ``s_axis_tdata[19]`` to
+``u_axis_in.port_pair[13]``. Routing took about 9 ps from such paths in these runs, after global
+routing had repaired them to its 10 ps margin. In ``f5_b`` and ``pnr_final`` one of them then
+missed and the ECO round mended them all, while in ``f5_e`` the worst ended at +1.3 ps and the
+round, which acts on misses only, left the files alone.
+
 What is open
 ------------
 
-- The clk port registers arrive 17.1 ps later than the base's at SS and 7.2 ps at FF, against a
-  goal of 10 ps. The root-buffer hook compares at the clock-tree stage on placement estimates,
-  where the final was 8.6 ps early and took no buffer; from the tree to the routed block the
-  base's arrival fell by 17 ps and the final's rose by 8 ps. A hook that can also take insertion
-  delay out was not written. The two Liberty models show the shift (``make views-compare``).
-- The final's tree is wider in skew (49.8 ps) and slew (63.2 ps) than the base's at SS; both are
-  inside the sign-off's limits in the run below, but the cause was not looked into.
+- The settings now hold the clk port registers within 1.1 ps of the base's at SS and FF (runs
+  ``f5_b`` and ``f5_e``, sign-off slack, clocks and electrical only). No whole sign-off was run on
+  them, and the README, the integration notes and the pending list still give ``pnr_final``.
+- With the gates sized, hold at FF ends at +2.0 ps by the sign-off (``f5_e``), against +8.5 ps in
+  ``pnr_final``, on a port input path that the ECO round leaves alone unless it misses.
+- The final's skew (48.6 ps by the sign-off in ``f5_e``) stays wider than the base's 29.2 ps,
+  from the bank registers behind the banks' clock gates in the channels.
 - The line banks' second staging entry is reached only by widths whose pair count is one more than
   a multiple of six, which no bench run uses (runs of the RTL author's own harness at widths 74 to
   110 pass).
