@@ -164,9 +164,10 @@ Three things put the final late:
 
 The hook now routes the block globally at the tree stage (about a second a route, a minute for
 all the trials) and judges on those estimates, against the base's figures taken the same way on
-run ``pnr`` (clk 279.5 ps at SS and 171.6 ps at FF, pclk 146.7 and 84.3 ps). It tries six buffer sizes for each of up to two root
-stages and keeps the chain whose larger error of the two corners is smallest. A trial buffer is
-taken out in the database, and the stage stops if the mean does not come back. From run ``f5_b``::
+run ``pnr`` (clk 279.5 ps at SS and 171.6 ps at FF, pclk 146.7 and 84.3 ps). It tries six
+buffer sizes for each of up to two root stages and keeps the chain whose larger error of the two
+corners is smallest. A trial buffer is taken out in the database, and the stage stops if the
+mean does not come back. From run ``f5_b``::
 
     clock arrival: clk port registers at 261.2 ps (slow), 159.9 ps (fast) without root delay, against the base's 279.5, 171.6
     clock arrival: clk port registers at 279.5 ps (slow), 171.4 ps (fast) on global-route estimates, against the base's 279.5, 171.6; root delay BUFx12f_ASAP7_75t_L
