@@ -36,8 +36,12 @@ def reports_unknown(message):
     return False
 
 
-def load_runs(path):
-    """Each bench run as its log's name, its plusargs and the tests it runs in order."""
+def load_runs(path, split=False):
+    """Each bench run as its log's name, its plusargs and the tests it runs in order.
+
+    With split, a run that lists several tests becomes one run per test, named after the run
+    and the test's place in its list, so that the long lists simulate side by side.
+    """
     try:
         with open(path) as source:
             design = json.load(source)
@@ -52,7 +56,13 @@ def load_runs(path):
         tests = [word.split("=", 1)[1] for word in shlex.split(words) if word.startswith("+test=")]
         if len(tests) != 1 or not re.fullmatch(r"\w+(,\w+)*", tests[0]):
             raise Unusable(f"{path}: the run '{words}' does not name its tests")
-        runs.append((f"run{index:02d}", f"{words} +period_ns={period}", tests[0].split(",")))
+        names = tests[0].split(",")
+        if not split or len(names) == 1:
+            runs.append((f"run{index:02d}", f"{words} +period_ns={period}", names))
+            continue
+        for place, test in enumerate(names):
+            single = re.sub(r"\+test=\S+", f"+test={test}", words)
+            runs.append((f"run{index:02d}-{place}", f"{single} +period_ns={period}", [test]))
     return runs
 
 
@@ -171,10 +181,11 @@ def main():
     parser.add_argument("--other-line", action="append", default=[],
                         help="pattern of a harmless simulator line (warnings, notes, the place of a report)")
     parser.add_argument("--list", action="store_true", help="print each run's name and plusargs, tab between")
+    parser.add_argument("--split", action="store_true", help="one run per test of each run's list")
     args = parser.parse_args()
 
     try:
-        runs = load_runs(args.design)
+        runs = load_runs(args.design, args.split)
         if args.list:
             for name, plusargs, _ in runs:
                 print(f"{name}\t{plusargs}")
