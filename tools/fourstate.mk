@@ -1,4 +1,7 @@
 # Every bench run of the level on a gate netlist in Poppy, four states from X
+# Each test of a run's list simulates on its own from power-up (--split), so that the 13 ns
+# pclk list, which ran past 6,000 s as one simulation, runs side by side. The list starts from
+# its end, where the long 13 ns runs stand.
 
 FOURSTATE_OUT = $(or $(OUT),$(LEVEL_BUILD)/fourstate)
 FOURSTATE_BENCH ?= $(BENCH_FILES)
@@ -30,7 +33,7 @@ FOURSTATE_SIM = poppy sim -f $(FOURSTATE_OUT)/files.f --top $(FOURSTATE_TOP) --t
 FOURSTATE_LINES = --error-line '^(?:ERROR|FATAL): \S+:\d+: (.*)$$' --error-line '^poppy: (?:error|fatal): (.*)$$' \
 	--other-line '^(?:WARNING|INFO): \S+:\d+: ' --other-line '^\s+Time: \d+\s+Scope: \S+$$' \
 	--other-line '^\S+:\d+: warning: ' --other-line '^poppy: note: '
-FOURSTATE_CHECK = $(PYTHON) checks/fourstate_check.py --design $(DESIGN_FILE) --out $(FOURSTATE_OUT) \
+FOURSTATE_CHECK = $(PYTHON) checks/fourstate_check.py --design $(DESIGN_FILE) --split --out $(FOURSTATE_OUT) \
 	--bench $(FOURSTATE_BENCH) $(FOURSTATE_LINES) | tee $(FOURSTATE_OUT)/verdict.txt
 
 .PHONY: fourstate fourstate-check
@@ -46,7 +49,7 @@ fourstate: $(DESIGN_FILE) $(FOURSTATE_BENCH)
 	sed -E 's/_ASAP7_75t_R\b/_ASAP7_75t_L/g' $(FOURSTATE_KIT_FILES) > $(FOURSTATE_OUT)/cells/asap7_L.v
 	sed -E 's/_ASAP7_75t_R\b/_ASAP7_75t_SL/g' $(FOURSTATE_KIT_FILES) > $(FOURSTATE_OUT)/cells/asap7_SL.v
 	printf '%s\n' $(FOURSTATE_CELLS) $(FOURSTATE_MACROS) $(NETLIST) $(FOURSTATE_BENCH) > $(FOURSTATE_OUT)/files.f
-	$(PYTHON) checks/fourstate_check.py --design $(DESIGN_FILE) --list > $(FOURSTATE_OUT)/runs.tsv
+	$(PYTHON) checks/fourstate_check.py --design $(DESIGN_FILE) --split --list > $(FOURSTATE_OUT)/runs.tsv
 	@echo "fourstate: $$(wc -l < $(FOURSTATE_OUT)/runs.tsv) runs of $(NETLIST), $(FOURSTATE_JOBS) at a time"
 	@random_start=(); \
 	if [ -n "$(FOURSTATE_RANDOM_START)" ]; then \
@@ -66,7 +69,7 @@ fourstate: $(DESIGN_FILE) $(FOURSTATE_BENCH)
 	          > $(FOURSTATE_OUT)/$$name.log 2>&1 || status=$$?; \
 	      echo "exit $$status milliseconds $$(( ($$(date +%s%N) - started) / 1000000 ))" > $(FOURSTATE_OUT)/$$name.status; \
 	    } & \
-	done < $(FOURSTATE_OUT)/runs.tsv; \
+	done < <(tac $(FOURSTATE_OUT)/runs.tsv); \
 	wait; \
 	echo "fourstate: logs and times in $(FOURSTATE_OUT)"
 	$(FOURSTATE_CHECK)
