@@ -460,7 +460,9 @@ Review of the final revision's plan
        Kept through the tree, the clock buffers went east of the wall, and with them joining the
        groups the strips overflowed (DPL-0036, 27,520 sites short).
      - the final revision's clock-tree and routing records
-     - routed with no overflow; hold met after the ECO round (run ``pnr_final``)
+     - routed with no overflow; hold met after the ECO round (run ``pnr_final``); two spare sets
+       in each bank strip join its group while the strips are fenced (96 of 432 spare cells in
+       the channels)
    * - F4
      - The quarter M6 reserve or the bank fences applied to the base's broadcast RTL fail global
        routing.
@@ -473,10 +475,12 @@ Review of the final revision's plan
      - The final's rebuilt tree moves the mean clock arrival at the port registers by about
        17 ps, which the block's own sign-off cannot see but the ISP top's port timing can.
      - serious
-     - The final's tree is held to the base's mean port arrival by a buffer at the root; the two
-       revisions' Liberty port arcs are compared.
+     - The final's tree is held to the base's mean port arrival by a chain of root buffers chosen
+       on global-route estimates at both corners, and clock gates that drive their registers
+       straight are sized for slew; the two revisions' Liberty port arcs are compared.
      - the final's clock-tree record; ``make views-compare``
-     - open: clk port registers 17.1 ps later at SS and 7.2 ps at FF (runs/final_flow.rst)
+     - met: clk port registers 2.2 ps before the base's at SS and 2.4 ps at FF by the sign-off
+       (run ``pnr_final`` on the settings of ``b6b7bc3``, runs/final_flow.rst)
 
 Review of the final revision's specification
 --------------------------------------------

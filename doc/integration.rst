@@ -445,25 +445,25 @@ all ``rmsc`` in both, so the top takes either revision without an edit.
      - two ``clk`` cycles more; throughput unchanged (1.9977 pixels per cycle)
    * - placed cells, cell area
      - 42,992, 7,537 um2
-     - 47,382, 8,381 um2
+     - 47,037, 8,349 um2
    * - power at SS on the workload (estimate)
      - 75.4 mW
-     - 76.7 mW
+     - 76.6 mW
    * - setup slack SS, hold slack FF
      - +57.1 ps, +8.8 ps
-     - +72.6 ps, +8.5 ps
+     - +53.7 ps, +8.8 ps
    * - mean ``clk`` arrival at the registers, SS / FF (sign-off)
      - 267.7 / 163.3 ps
-     - 286.5 / 172.8 ps
+     - 265.5 / 160.9 ps
    * - mean ``pclk`` arrival, SS / FF (sign-off)
      - 143.3 / 81.8 ps
-     - 143.0 / 82.4 ps
+     - 142.4 / 80.8 ps
    * - IR drop at SS (estimate)
      - 2.00%
-     - 0.72%
+     - 1.16%
    * - spare cells
      - none
-     - 432 gates with tied inputs (``spare_*``), in the middle
+     - 432 gates with tied inputs (``spare_*``), 96 of them in the channels
 
 A driver written for the base runs the final revision from reset and gets the base's image bit
 for bit, since both new registers reset to zero and a threshold of zero turns the suppression off.
@@ -481,10 +481,10 @@ which moves their arcs by up to 144 ps. The base's specification for the differe
 SS and FF; the final misses it at SS and the miss is listed as open.
 
 The spare cells are NAND2, NOR2, inverter, buffer and AOI/OAI gates of small sizes with their
-inputs tied by a tie cell per set and their outputs open, 72 sets of six at a pitch of 12.45 um
-over the middle, for changes in metal only. The channels hold none, because the bank strips leave
-less than a micron free at their centres. There are no spare flip-flops: an unclocked one would
-be a register without a clock, and a clocked one a sink that the tree has to balance.
+inputs tied by a tie cell per set and their outputs open, for changes in metal only. There are 72
+sets of six: 56 on a grid of 14.1 um over the middle, and two in each bank's strip in the pin
+channels, spread along its SRAM. There are no spare flip-flops: an unclocked one would be a
+register without a clock, and a clocked one a sink that the tree has to balance.
 
 Checks
 ------

@@ -8,7 +8,7 @@ decap. From the clock tree on, slack and hold are the flow's own figures on extr
 parasitics, and the sign-off row is the sign-off's. Run folders are under ``build/`` and are not
 kept; the records (``integration.rst``, ``synthesis.rst``, ``placement.rst``, ``routing.rst``,
 ``signoff.rst``, ``freeze.rst``, ``make-signoff.rst``, ``standin.rst``, ``final_flow.rst``, ``fourstate.rst``, ``triage.rst``, ``views.rst``, ``scan_order.rst``) give what each run
-decided. CI (``make ci`` from a clean clone) passed at ``e4ebb5a``, ``86598c5`` and ``e72b17d``.
+decided. CI (``make ci`` from a clean clone) passed at ``e4ebb5a``, ``86598c5``, ``e72b17d``, ``537d09f``, ``c197dbf`` and ``7dd7a7e``.
 
 .. list-table::
    :header-rows: 1
@@ -392,3 +392,57 @@ decided. CI (``make ci`` from a clean clone) passed at ``e4ebb5a``, ``86598c5`` 
      - 
      - 
      - PARTIAL, 1 passed; clk arrival 267.7 / 163.3 ps
+   * - CI
+     - clean clone of ``537d09f``, empty HOME
+     - make ci
+     - 
+     - 
+     - 
+     - 
+     - 
+     - CI PASS, 18 steps in 1,016 s; the final's placed netlist proved equal to its synthesized one
+   * - pnr_final_sp
+     - final, spares in the bank strips (``63575a7``), tree hook as at ``523682f``
+     - GDS, ECO
+     - +49.5
+     - 0
+     - +8.8
+     - 0
+     - 0
+     - 47,037 / 8,349; 96 of 432 spare cells in the channels, channels 67.4%
+   * - pnr_final
+     - final, settings of ``b6b7bc3`` (spares in the strips, root delay and gate sizing)
+     - GDS, ECO
+     - +49.5
+     - 0
+     - +8.8
+     - 0
+     - 0
+     - 47,037 / 8,349; no root buffer, one gate ICGx2; clk port registers 258.1 / 156.8 ps (flow)
+   * - signoff rmsc_final (whole)
+     - run pnr_final above, recorded at ``7dd7a7e``
+     - sign-off
+     - +53.7
+     - 0
+     - +8.8
+     - 
+     - 0
+     - SIGNOFF PASS, recorded; clk arrival -2.2 / -2.4 ps against the base
+   * - CI
+     - clean clone of ``c197dbf``, empty HOME
+     - make ci
+     - 
+     - 
+     - 
+     - 
+     - 
+     - CI PASS, 18 steps in 1,456 s (beside a layout run)
+   * - CI
+     - clean clone of ``7dd7a7e`` (release 1.0), empty HOME
+     - make ci
+     - 
+     - 
+     - 
+     - 
+     - 
+     - CI PASS, 18 steps in 1,428 s (beside the release's make signoff)

@@ -343,6 +343,27 @@ the bench does elsewhere, would remove it. run11 has five errors, all this one, 
 edges after the previous test ended (at the starts of ``reset_sweep``, ``reset_core``,
 ``reset_apb``, ``config`` and ``framing``), and none elsewhere in its 129,231 checks.
 
+The config case's reset, and one simulation per test
+----------------------------------------------------
+
+After ``start_up`` was mended, the 13 ns list (run11) still failed once on both levels, at the
+start of the ``config`` case: ``s_axis_tready high during the core reset`` at 603,644.005 ns on
+the base and at 603,956.138 ns on the final, two to three ``clk`` edges after ``reset_apb`` ended.
+``reset_apb`` ends on a ``pclk`` edge, and ``config`` lowered both resets at once, without the
+quarter period after a ``clk`` edge that ``start_up`` keeps, so at 13 ns the fall could meet a
+``clk`` edge: the race of the section above, in another task. ``config`` alone passes at seeds 7
+and 12 on the base netlist, and the Verilator runs pass. The bench now lowers the resets of
+``config`` a quarter period after a ``clk`` edge (``116669b``). A scratch copy of the bench with
+probes at that edge shifted the run's timing (``reset_both`` ended at cycle 13,055 instead of
+12,945), so the race was not dumped at the failing edge itself.
+
+The same run ended at the 6,000 s limit on the base in ``framing``, its last test, so run11 as one
+simulation cannot finish inside the check's limit while other runs share the machine. The check
+now simulates every test of a run's list on its own from power-up (``--split``; run11 becomes
+``run11-0`` to ``run11-5``), and starts from the end of the list, where the long 13 ns tests stand.
+A test then no longer follows the previous one in the same simulation; the Verilator runs of the
+sign-off still run each list in one simulation.
+
 Not checked
 -----------
 
@@ -356,8 +377,5 @@ Not checked
 - The fan-in walk and the cone evaluation are scripts of the build folder and are not kept.
 - Each run was made with one simulator seed and one random start (seed 1). Seeds 2 and 3 of the
   random start were run for ``reset_both`` only.
-- ``LEVEL=rmsc_final`` was not run, because the build folder held no routed netlist of the final
-  revision.
-- run09 and run11 of the bench at ``27d6ad3`` stay failing until the bench's race is mended. The
-  race was shown with a dump for the start of ``reset_sweep`` only; the four other test starts
-  of run11 fail at the same edge count and were not dumped.
+- The race was shown with a dump for the start of ``reset_sweep`` only; the starts of the other
+  tests were mended by the same rule without a dump of their own.
