@@ -14,7 +14,7 @@ SCAN_CHAINS ?= $(or $(if $(filter $(SCAN_DIR)/placed/rmsc.v,$(SCAN_NETLIST)),$(S
 SCAN_THREADS ?= 4
 SCAN_LIBERTY = $(foreach group,SEQ INVBUF SIMPLE AO OA,$(foreach vt,LVT SLVT,\
 	$(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_$(group)_$(vt)_SS_nldm_2*.lib*)))
-SCAN_MODELS = $(SCAN_DIR)/cells.v rtl/models/ICGx1_ASAP7_75t_L.sv rtl/models/fakeram_256x128.sv \
+SCAN_MODELS = $(SCAN_DIR)/cells.v rtl/models/ICGx1_ASAP7_75t_L.sv tb/scan/clock_gates.sv rtl/models/fakeram_256x128.sv \
 	rtl/models/fakeram_256x64.sv
 SCAN_SIM = poppy sim -f {filelist} --top {top} --timescale 1ns/1ps -nospecify \
 	--threads $(SCAN_THREADS) --build-threads $(SCAN_THREADS) {plusargs}
