@@ -353,7 +353,10 @@ the base and at 603,956.138 ns on the final, two to three ``clk`` edges after ``
 quarter period after a ``clk`` edge that ``start_up`` keeps, so at 13 ns the fall could meet a
 ``clk`` edge: the race of the section above, in another task. ``config`` alone passes at seeds 7
 and 12 on the base netlist, and the Verilator runs pass. The bench now lowers the resets of
-``config`` a quarter period after a ``clk`` edge (``116669b``). A scratch copy of the bench with
+``config`` a quarter period after a ``clk`` edge (``116669b``). With that bench, the 13 ns list
+as one simulation on the base's routed netlist ran ``reset_both``, ``reset_sweep``,
+``reset_core``, ``reset_apb`` and ``config`` with no error (``config`` ended at cycle 654,164);
+that run was stopped in ``framing``. A scratch copy of the bench with
 probes at that edge shifted the run's timing (``reset_both`` ended at cycle 13,055 instead of
 12,945), so the race was not dumped at the failing edge itself.
 

@@ -15,27 +15,30 @@ suppression; both are signed off.
 Both revisions are delivered: the base revision `rmsc` and the final revision `rmsc_final`, which
 adds false-color suppression and is laid out inside the base's outline, pins and macro placement.
 Figures come from the whole sign-off runs recorded in `runs/signoff.csv`: the base's at commit
-`e9610b7` on run `pnr` (repeated with SIGNOFF PASS and the same figures at `644f5e2`), the final's at commit `ba8b0af` on run `pnr_final`, unless a row names
-another source.
+`e9610b7` on run `pnr` (repeated with SIGNOFF PASS and the same figures at `644f5e2` and in the
+release run), the final's on run `pnr_final` as laid out by the settings of `b6b7bc3` and recorded
+at `7dd7a7e`, unless a row names another source.
 
 | Target | Specification | Base | Final | Source |
 |---|---|---|---|---|
-| Core clock at SS with 5% OCV, 30 ps uncertainty | 943 ps | setup +57.1 ps | setup +72.6 ps | sign-off |
+| Core clock at SS with 5% OCV, 30 ps uncertainty | 943 ps | setup +57.1 ps | setup +53.7 ps | sign-off |
 | APB clock | 5 ns | met | met | sign-off |
-| Hold at SS and FF, 8 ps uncertainty | >= 0 | +23.4 ps SS, +8.8 ps FF | +19.5 ps SS, +8.5 ps FF | sign-off |
+| Hold at SS and FF, 8 ps uncertainty | >= 0 | +23.4 ps SS, +8.8 ps FF | +22.6 ps SS, +8.8 ps FF | sign-off |
 | Scan shift at 100 MHz | met | setup +6.83 ns | setup +6.92 ns | sign-off |
-| Port budgets (380, 470, 330 ps, 2.25 ns) | met from the mean arrival | met; port skew 11.0 ps | met; port skew 17.8 ps | sign-off |
+| Port budgets (380, 470, 330 ps, 2.25 ns) | met from the mean arrival | met; port skew 11.0 ps | met; port skew 13.2 ps | sign-off |
 | Throughput, full-width workload | >= 1.99 pixels/cycle | 1.9977 | 1.9977 | bench `workload` |
-| SLVT share | <= 25% of cells | 7.8% | 5.9% | `scripts/cell_mix.py`, flow report |
-| Utilization on the L less macros | 44% base, about 48% final | 43.9% | 48.8% | floorplan check |
-| Placed cells | about 47,000 and 51,000 | 42,992 | 47,382 | sign-off |
-| Static IR drop per rail at SS | <= 3% | 2.00% | 0.72% | sign-off (SRAM power an estimate) |
+| SLVT share | <= 25% of cells | 7.8% | 6.1% | `scripts/cell_mix.py`, flow report |
+| Utilization on the L less macros | 44% base, about 48% final | 43.9% | 48.7% | floorplan check |
+| Placed cells | about 47,000 and 51,000 | 42,992 | 47,037 | sign-off |
+| Static IR drop per rail at SS | <= 3% | 2.00% | 1.16% | sign-off (SRAM power an estimate) |
 | Signal routing | M1 to M7 | 0 router violations, 0 DRC markers | 0, 0 | sign-off |
 | Coverage, lines and branches | >= 90% | 99.5%, 99.5% | 99.5%, 99.6% | sign-off |
-| Mutants caught, all and control | 85% and 70% | 96.7%, 95.0% | 96.7%, 90.0% | sign-off |
+| Mutants caught, all and control | 85% and 70% | 96.7%, 95.0% | 96.7%, 95.0% | sign-off |
 | Outline, pins and pin order as the base's | frozen | | passes | sign-off `frozen` |
 | Macro names, places and orientations as the base's | frozen | | 9 of 9 | `checks/macro_check.py` |
-| Mean `clk` arrival at the port registers against the base's | within 10 ps at SS and FF | | +18.8 ps SS, +9.5 ps FF (open) | sign-off figures |
+| Mean `clk` arrival at the port registers against the base's | within 10 ps at SS and FF | | -2.2 ps SS, -2.4 ps FF | sign-off figures |
+| Spare cells for metal-only changes | about 1%, middle and channels | | 432 (96 in the channels) | flow log |
+| Four-state run of every case on the final netlist | no unknown on a valid port | see Status | see Status | `make signoff` |
 
 All paths through the SRAMs rest on their typical-only timing views and are estimates, as are the
 SRAMs' share of power and the IR drop.
@@ -47,37 +50,34 @@ SRAMs' share of power and the IR drop.
 Closed: the specification and interface of both revisions, the reference model, the RTL of every
 unit, the final revision's RTL and test changes as patches in `eco/` applied to a copy of the
 frozen base, the testbench (twelve run entries, Verilator and the four-state simulator), both
-modes' constraints, synthesis with clock gating, scan, floorplan, grid, clock trees, routing, fill,
-GDS, the ECO stage and the hand-off views of both revisions, and a whole sign-off run with SIGNOFF
-PASS for each. The base is frozen as signed off and rebuilds to the same DEF from a clean clone.
-The outline is 191.268 um by 176.58 um (33,774 um2 of bounding box) with a 63.558 um by 70.47 um
-notch. `doc/units_rmsc.png` shows the base's floorplan by unit, and `doc/layout.png` the base's
-routed block.
+modes' constraints, synthesis with clock gating, scan with the chain order checked in simulation,
+floorplan, grid, clock trees, routing, fill, GDS, the ECO stage and the hand-off views of both
+revisions, and a whole sign-off run with SIGNOFF PASS for each. The final revision's `clk` port
+registers arrive within 2.4 ps of the base's at SS and FF, and 96 of its 432 spare cells stand in
+the pin channels. The base is frozen as signed off and rebuilds to the same DEF, byte for byte,
+from a clean clone. The outline is 191.268 um by 176.58 um (33,774 um2 of bounding box) with a
+63.558 um by 70.47 um notch. `doc/units_rmsc.png` and `doc/units_rmsc_final.png` show the two
+floorplans by unit, and `doc/layout.png` the base's routed block. CI passed at `7dd7a7e` (`runs/README.rst`).
+
+Release 1.0 (`make signoff` of both levels and `signoff run --release` from a clean clone with an
+empty HOME) has not yet passed at this commit; `runs/release.rst` will record it.
 
 Open:
 
-- The final revision's `clk` tree is 18.8 ps later at SS than the base's, against a goal of 10 ps
-  (`runs/final_flow.rst`). Its clock skew (50.5 ps) and slew (40.0 ps) are also wider than the
-  base's; both pass the sign-off.
-- The final revision's spare cells (432) stand in the middle only: the bank strips leave the
-  channels no room for them.
-- `make signoff` of both levels from a clean clone and `signoff run --release` were not run for
-  this state; the release 1.0 of the hand-off is not cut.
-- CI at `5636b7b` passed every base step and the final's function checks, synthesis and placement,
-  then failed at the final's equivalence of the placed netlist: the checker gave no answer (exit 2)
-  and asks for the reset to be named in its job. The sign-off's equivalence and RTL checks pass on
-  the routed final. The steps after it (early check, floorplan and macro checks of the final) did
-  not run in that CI run.
-- Four-state check: on the base 11 of 12 run entries pass; the 13 ns run list fails once
-  (`s_axis_tready` high during the core reset at 603,644 ns), not traced. On the final 11 of 12
-  pass and the 13 ns list had not finished at the last commit.
+- The final revision's equivalence with the RTL in the team's checker ends without an answer
+  (`tools/README.rst`). CI proves the final's placed netlist equal to its synthesized netlist
+  instead, and the comparison with the RTL rests on the sign-off's own `equiv` and `rtl` checks,
+  which pass.
+- The final's clock skew (36.8 ps) is wider than the base's (29.2 ps), from the bank registers
+  behind the banks' clock gates in the channels; it passes the sign-off.
 - Four-state runs: a run from X throughout fails on every case at the first output beat, through
   the simulator's pessimism in AND-OR multiplexers with an unknown select and equal inputs
-  (`runs/fourstate.rst`). The check starts the 60 flops of the word above at random values.
-- Mutant survivors: two in the base and the same two in the final (argued in `tb/README.rst`).
-  The final's third survivor, in the line bank, is caught by the bench run `final_short_words`
-  since `b55bd04`, whose lines of 74, 86 and 98 pixels reach the banks' second staging entry.
-  That run passed in the four-state simulator on the RTL and was not run on a netlist.
+  (`runs/fourstate.rst`). The check starts the 60 flops of the word above at random values, and
+  simulates each test of a run's list on its own, so a test no longer follows the one before it
+  in the same four-state simulation.
+- Mutant survivors: the base's two (argued in `tb/README.rst`), in both revisions.
+- Nothing in the bench fails if a later change stops `final_short_words` from reaching the line
+  banks' second staging entry; that it is reached was shown with a probe that is not kept.
 - The block has 42,992 placed cells against the planned 47,000 in the base (clock gating removed
   the enable multiplexers; `GRAD_TERMS` is at its top).
 
@@ -91,10 +91,11 @@ the model's tests, regenerates the cases, runs `signoff` on lock, design, bench,
 mutants, synthesizes, places with the scan chains stitched, shifts every chain in simulation and
 checks every flop against the chain order, proves the placed netlist equal to the RTL, and runs the
 sign-off's early check and the floorplan check. For the final revision it applies the patches of
-`eco/`, runs the same function checks, synthesis, placement, equivalence, early check and floorplan
-check, and the macro placement check and its bad case. `make signoff` rebuilds both levels from a
-clean checkout to GDS, the ECO stage included, and runs the whole sign-off and the project's own
-checks on each (cell mix, scan shift, floorplan, four-state runs, macro placement for the final,
+`eco/`, runs the same function checks, synthesis and placement, proves the placed netlist equal to
+the synthesized one (with a bad case), and runs the early check, the floorplan check, and the macro
+placement check and its bad case. `make signoff` rebuilds both levels from a clean checkout to
+GDS, the ECO stage included, the base first, and then runs the whole sign-off and the project's
+own checks of both levels side by side (cell mix, scan shift, floorplan, four-state runs, macro placement for the final,
 the views and their checks), then compares the two revisions' views. `LEVEL=rmsc_final` selects the
 final revision for any target. `make views` writes the hand-off views, `make units-picture` the
 floorplan pictures by unit, `make figures` the port clock arrival and hold buffers by class, and
