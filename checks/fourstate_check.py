@@ -9,6 +9,7 @@ import sys
 
 STATUS = re.compile(r"^exit (\d+) milliseconds (\d+)$")
 DISPLAY = re.compile(r'\$display\(\s*"((?:[^"\\]|\\.)*)"')
+INCLUDE = re.compile(r'^\s*`include\s+"([^"]+)"', re.M)
 FORMAT = re.compile(r"%(?:\d*\.\d+|\d+)?([a-zA-Z%])")
 FIELDS = {"d": r"-?\d+", "h": r"[0-9a-fA-FxXzZ]+", "x": r"[0-9a-fA-FxXzZ]+", "b": r"[01xXzZ]+",
           "f": r"-?[\d.]+(?:e[-+]?\d+)?", "t": r"\d+", "s": r".*", "%": "%"}
@@ -66,15 +67,36 @@ def load_runs(path, split=False):
     return runs
 
 
-def bench_lines(paths):
-    """Each $display format of the bench as a pattern, so that every other line stands out."""
-    patterns = []
-    for path in paths:
+def bench_texts(paths):
+    """The text of each bench file and of every file that it includes, each once.
+
+    An included file is looked for beside the file that includes it, as the simulator's file list
+    gives no include folders for the bench. One that cannot be read makes the runs unjudgeable.
+    """
+    texts = []
+    seen = set()
+    pending = list(paths)
+    while pending:
+        path = pending.pop(0)
+        key = os.path.realpath(path)
+        if key in seen:
+            continue
+        seen.add(key)
         try:
             with open(path) as source:
                 text = source.read()
         except OSError as error:
             raise Unusable(f"cannot read the bench: {error}")
+        texts.append(text)
+        for name in INCLUDE.findall(text):
+            pending.append(os.path.join(os.path.dirname(path), name))
+    return texts
+
+
+def bench_lines(paths):
+    """Each $display format of the bench as a pattern, so that every other line stands out."""
+    patterns = []
+    for text in bench_texts(paths):
         for literal in DISPLAY.findall(text):
             literal = literal.encode().decode("unicode_escape")
             parts = FORMAT.split(literal)

@@ -367,6 +367,32 @@ now simulates every test of a run's list on its own from power-up (``--split``; 
 A test then no longer follows the previous one in the same simulation; the Verilator runs of the
 sign-off still run each list in one simulation.
 
+Lines of the included test file
+-------------------------------
+
+In the release run of both levels from a clean clone of ``edb1b2b`` (``make signoff CORES=6``),
+all 18 runs of the base passed (``FOURSTATE PASS: 18 of 18 runs pass (13397 s of runs)``), and
+on the final 25 of 26::
+
+    FAIL  run10-3   170.2 s  +test=final_commits +seed=11  4 unparsed lines, first at line 3: 'commit at 10% of segment 0: fetched after 0 of 256 output beats'
+    FOURSTATE FAIL: 25 of 26 runs pass (14688 s of runs, build/final/fourstate)
+
+The run itself ended ``2744 checks, 0 errors`` and ``BENCH PASS``. The four lines that the check
+did not know (three commit lines and ``FCS commit burst: 11 wait cycles on COMMIT``) are printed
+by the final revision's test file, which the bench includes (`` `include "rmsc_fcs_tests.svh"``);
+the check read the formats of the files that the design file lists only. Before the split the
+final's run10 had not finished inside a whole make signoff, so this was not seen. The check now
+reads every file that a bench file includes, looked for beside it, each once, and an include that
+it cannot read makes the runs unjudgeable. Judged again on the same logs with the changed check:
+
+    FOURSTATE PASS: 26 of 26 runs pass (14688 s of runs, build/final/fourstate)
+    FOURSTATE PASS: 18 of 18 runs pass (13397 s of runs, build/fourstate)
+
+On the same final logs, a copy of the bench whose include names a missing file ended
+``cannot read the bench: [Errno 2] No such file or directory`` and ``FOURSTATE FAIL: the runs
+cannot be judged`` (exit 1), and a log copy with a line added to run10-3 ended ``FAIL  run10-3 ...
+1 unparsed lines, first at line 4`` and ``FOURSTATE FAIL: 25 of 26 runs pass``.
+
 Not checked
 -----------
 
