@@ -383,7 +383,7 @@ by the final revision's test file, which the bench includes (`` `include "rmsc_f
 the check read the formats of the files that the design file lists only. Before the split the
 final's run10 had not finished inside a whole make signoff, so this was not seen. The check now
 reads every file that a bench file includes, looked for beside it, each once, and an include that
-it cannot read makes the runs unjudgeable. Judged again on the same logs with the changed check:
+it cannot read makes the runs unjudgeable. Judged again on the same logs with the changed check::
 
     FOURSTATE PASS: 26 of 26 runs pass (14688 s of runs, build/final/fourstate)
     FOURSTATE PASS: 18 of 18 runs pass (13397 s of runs, build/fourstate)
