@@ -470,15 +470,24 @@ for bit, since both new registers reset to zero and a threshold of zero turns th
 It must accept revision 2 in ``ID``. Values that a final driver committed stay until they are
 written again or the block is reset.
 
-The ``clk`` tree of the final revision is 18.8 ps later at SS and 9.5 ps later at FF than the
-base's. The block's own budgets count from that arrival, so its sign-off does not see it, but a
-top that was timed with the base's models sees every ``clk`` arc move by about that much; time the
-top again with the final's models. The largest differences between the models, per corner, are in
-``build/final/views/work/compare.rpt``. At SS they are 17.4 to 41.7 ps on the ``clk`` tree delay,
-58.5 ps on a hold constraint (``scan_in[0]``) and up to 189 ps on APB clock-to-output arcs, which
-have a budget of 2.25 ns. The scan outputs have a port buffer of their own in the final revision,
-which moves their arcs by up to 144 ps. The base's specification for the difference is 10 ps at
-SS and FF; the final misses it at SS and the miss is listed as open.
+The two revisions' models differ as follows (``build/final/views/work/compare.rpt`` of the
+release run from a clean clone of ``edb1b2b``; each figure is the final's value less the base's,
+at the model's table point where the difference is largest). The ``clk`` tree delay moves by
+-0.1 to +8.9 ps at SS and by +0.2 to +10.3 ps at FF (the latest delays by 1.5 ps at most; the
+earliest by the most), the ``pclk`` tree delay by -5.1 to +3.7 ps. The mean ``clk`` arrival at
+the port registers, which the block's budgets count from, is 2.2 ps earlier at SS and 2.4 ps
+earlier at FF than the base's in the sign-off's figures. On the streaming and tap ports the largest
+differences are, at SS: setup -35.2 ps (``s_axis_tdata[9]``), hold -29.3 ps
+(``s_axis_tdata[19]``), latest clock-to-output -87.5 ps (``pdaf_valid``) and earliest
+clock-to-output -151.1 ps (``s_axis_tready`` at the table's largest slew and load); at FF +18.2,
+-16.1, -65.9 and -89.0 ps on the same kinds of arc. ``s_axis_tready`` has a larger port buffer in the
+final revision (BUFx3 against BUFx2): it is up to 86.3 ps later at the smallest load and 151.1 ps earlier at the largest,
+with an output transition up to 220 ps shorter, so a top that closed hold on that port with the
+base's model must time it again. The APB ports move by up to -208.6 ps on clock-to-output
+(``apb_pready``) and -122.0 ps on setup, against a budget of 2.25 ns. The scan ports have a port
+buffer of their own in the final revision, which moves their arcs by up to 79.4 ps at SS. Both
+revisions meet the same port budgets in their sign-off, but a top timed with the
+base's models should still be timed again with the final's.
 
 The spare cells are NAND2, NOR2, inverter, buffer and AOI/OAI gates of small sizes with their
 inputs tied by a tie cell per set and their outputs open, for changes in metal only. There are 72
