@@ -642,6 +642,101 @@ With the default ``PATH_COUNT`` of 2000 the hold passes fill the count at both c
 
 The run above used 20,000, which no pass reached (18,312 at most).
 
+The signed-off final revision
+-----------------------------
+
+The same two runs on the final revision, from the release clone of ``57c8003`` (``CLONE``; its
+whole sign-off of ``rmsc_final`` and its run ``pnr_final``, recorded in ``release.rst``). The
+script first stopped on the final's first hold report::
+
+   timing_triage: build/signoff/rmsc_final/timing/func/FF/hold.rpt:49: u_fcs.green_s[5][4][5]$_DFFE_PP_ is in no unit of the mapping table
+
+The false-color suppression unit (``u_fcs``) was then added to the table. The many-path run used
+``flow/final/config.mk`` for the libraries and LEFs, the final's DEF and the sign-off's SS and FF
+extraction, with ``PATH_COUNT=20000`` and 4 threads:
+
+.. code-block:: sh
+
+   python3 scripts/timing_triage.py --signoff $CLONE/build/signoff/rmsc_final \
+       --keep func/SS/setup --keep func/SS/hold --keep func/FF/hold \
+       --keep shift/SS/setup --keep shift/SS/hold --keep shift/FF/hold
+   # as above, with DESIGN_CONFIG=$PWD/flow/final/config.mk,
+   # DEF=build/pnr_final/results/asap7/rmsc/base/6_final.def and
+   # SLOW_SPEF, FAST_SPEF from $CLONE/build/signoff/rmsc_final/parasitics
+   openroad -threads 4 -no_init -exit flow/triage_paths.tcl
+   python3 scripts/timing_triage.py --mode func build/triage-final/paths/func_*.rpt --by-class
+
+Nothing violates. From the sign-off's reports, the worst setup path in ``func`` at SS has +53.7 ps
+(no near path), ``shift`` setup at SS +6,918.7 ps, and hold +22.6 ps at SS and +8.8 ps at FF in
+both modes, all ten hold paths of each report near and on scan links, as in the base.
+
+The many-path setup reports say ``No paths found.`` at both corners. At hold the fast pass stopped
+at ``PATH_COUNT`` (21,425 paths in all groups, ``every group reached PATH_COUNT``), so the FF
+counts are lower bounds:
+
+.. list-table:: Near hold paths by class, final revision, ``func`` (no violations)
+   :header-rows: 1
+
+   * - Corner
+     - Class
+     - Near
+     - Worst slack (ps)
+     - Worst end point
+   * - SS
+     - scan
+     - 7,734
+     - 22.6
+     - ``g_bank[2].u_bank.word[0]``
+   * - SS
+     - inside a unit
+     - 1,947
+     - 30.2
+     - ``g_bank[2].u_bank.macro_wdata[88]``
+   * - SS
+     - port
+     - 493
+     - 30.0
+     - ``u_regs.work_pd_tile[237]``
+   * - SS
+     - between units
+     - 258
+     - 32.0
+     - ``u_direction.restart_col[8]``
+   * - FF
+     - scan
+     - 12,579
+     - 8.8
+     - ``u_interp.g_pixel[0].g_direction[5].candidate_s[3][7]``
+   * - FF
+     - inside a unit
+     - 5,530
+     - 11.1
+     - ``u_axis_in.cfg_frame[180]``
+   * - FF
+     - between units
+     - 1,789
+     - 10.9
+     - ``u_axis_in.cfg_pending[242]``
+   * - FF
+     - SRAM address and write
+     - 1,108
+     - 15.1
+     - ``g_bank[0].u_bank.u_sram.u_macro``
+   * - FF
+     - port
+     - 528
+     - 13.1
+     - ``u_regs.work_height[12]``
+
+Against the base's many-path run (9,192 near at SS and 18,388 at FF, scan links 78% and 60% of
+them), the final has 10,432 near at SS (scan 74%) and at least 21,534 at FF (scan 58%); its
+closest functional paths at FF are between the input stage and the line control (+10.9 ps) and
+inside the input stage (+11.1 ps), and its SRAM writes have +15.1 ps.
+
+The final revision's layout runs in ``final_flow.rst`` were judged on the flow's slack, hold and
+hold-buffer figures; the triage table was made only on the signed-off final above, not on each of
+those runs.
+
 Failing example
 ---------------
 

@@ -18,6 +18,7 @@ NEAR_SHARE = 0.05
 # Units by instance prefix
 # The netlist is flat, and the first level of each name (with the generate scope of the banks) is
 # the unit. Synthesis leaves its clock gates and the router its port buffers at the top level.
+# u_fcs stands in the final revision only.
 UNITS = [
     (r"u_axis_in", "input stage"),
     (r"u_line_ctrl", "line control"),
@@ -27,6 +28,7 @@ UNITS = [
     (r"u_gradient", "gradient unit"),
     (r"u_direction", "direction choice"),
     (r"u_interp", "interpolator"),
+    (r"u_fcs", "false-color suppression"),
     (r"u_axis_out", "output stage"),
     (r"u_regs", "register bank"),
     (r"u_cdc", "crossings"),
