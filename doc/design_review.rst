@@ -372,7 +372,7 @@ After the base revision's sign-off, its own runs and records showed the cases be
      - No change to the design. The unknown comes from the 60 flops of the word above (``u_direction.above_word``), which nothing loads before a frame's second row. On a first row both sides of the direction select carry the same score, but the kit's AND-OR cell models give X for an unknown select (runs/fourstate.rst). The check starts those 60 flops at random values, and a run from X throughout stays a listed miss.
      - the four-state run of every case on each revision's final netlist (``make fourstate``,
        one of ``make signoff``'s own checks)
-     - base: 11 of 12 runs pass, the 13 ns run list fails once (``s_axis_tready`` high during the core reset at 603,644 ns, not traced); final: 11 of 12 pass, the 13 ns list not finished at the last commit
+     - passes: 18 of 18 runs on the base and 26 of 26 on the final, one test a simulation, in the release run's ``make signoff`` at ``57c8003`` (runs/release.rst); the 13 ns list's earlier failure was a reset race in the bench, mended at ``116669b``; a run from X throughout stays a listed miss
    * - S2
      - ``reset_both`` put both resets at three random points only, while the requirements ask
        for them together in each cycle of a transfer between clocks.
@@ -413,7 +413,7 @@ After the base revision's sign-off, its own runs and records showed the cases be
      - In the final revision each chain is ordered after the clock tree by leaf clock net, then
        by place.
      - the final revision's clock-tree record
-     - scan-link hold buffers 2,886 in the base, 657 in the final; links across leaf clock nets 6,422 and 1,861 (runs/final_flow.rst)
+     - scan-link hold buffers 2,886 in the base, 621 in the committed final (run ``pnr_final`` on the settings of ``b6b7bc3``; 657 in its first layout); links across leaf clock nets 6,422 and 1,846 (runs/final_flow.rst)
    * - S7
      - The base routes with M6 keeping a fifth of its tracks back instead of the platform's
        quarter.
@@ -470,7 +470,7 @@ Review of the final revision's plan
      - The final revision's settings stand in flow/final/config.mk. The base keeps its signed-off
        settings and rebuilds to the same DEF, byte for byte.
      - ``make signoff`` of both levels from a clean clone; the base rebuilt from ``68245cc``
-     - the base rebuilt to the same DEF; ``make signoff`` of both levels from a clean clone not run
+     - passes: ``make signoff`` of both levels from a clean clone of ``57c8003`` ended ``BOTH LEVELS PASS``, the base's DEF byte for byte the signed-off one (runs/release.rst)
    * - F5
      - The final's rebuilt tree moves the mean clock arrival at the port registers by about
        17 ps, which the block's own sign-off cannot see but the ISP top's port timing can.
@@ -502,9 +502,9 @@ found the cases below.
      - The 48% utilization was not recomputed for the per-bank write words: three words of
        storage in every bank add about 1,390 flip-flops, about 50% in all.
      - serious
-     - The final came out at 48.8% (47,382 cells, 8,381 um2) by the floorplan check. The channels, which now hold the write words, read 67.9%, and the specification raises their budget to 70% for the final revision and says why.
+     - The final came out at 48.7% (47,037 cells, 8,349 um2) by the floorplan check. The channels, which now hold the write words, read 67.4%, and the specification raises their budget to 70% for the final revision and says why.
      - the final revision's floorplan check
-     - passes (floorplan check on run ``pnr_final``)
+     - passes (floorplan check on run ``pnr_final``, and in the release run from a clean clone, ``runs/release.rst``)
    * - D2
      - With one copy register ahead of a pipelined stage, the last pair of a frame can meet the
        next frame's copy (two frames of 64 by 4 back to back, K from 0x50 to 0).

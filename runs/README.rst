@@ -7,8 +7,8 @@ hold slack at the flow's fast corner. Cells are placed standard cells without ta
 decap. From the clock tree on, slack and hold are the flow's own figures on extracted
 parasitics, and the sign-off row is the sign-off's. Run folders are under ``build/`` and are not
 kept; the records (``integration.rst``, ``synthesis.rst``, ``placement.rst``, ``routing.rst``,
-``signoff.rst``, ``freeze.rst``, ``make-signoff.rst``, ``standin.rst``, ``final_flow.rst``, ``fourstate.rst``, ``triage.rst``, ``views.rst``, ``scan_order.rst``) give what each run
-decided. CI (``make ci`` from a clean clone) passed at ``e4ebb5a``, ``86598c5``, ``e72b17d``, ``537d09f``, ``c197dbf`` and ``7dd7a7e``.
+``signoff.rst``, ``freeze.rst``, ``make-signoff.rst``, ``standin.rst``, ``final_flow.rst``, ``fourstate.rst``, ``triage.rst``, ``views.rst``, ``scan_order.rst``, ``release.rst``) give what each run
+decided. CI (``make ci`` from a clean clone) passed at ``e4ebb5a``, ``86598c5``, ``e72b17d``, ``537d09f``, ``c197dbf``, ``7dd7a7e``, ``edb1b2b`` and ``57c8003``.
 
 .. list-table::
    :header-rows: 1
@@ -438,7 +438,7 @@ decided. CI (``make ci`` from a clean clone) passed at ``e4ebb5a``, ``86598c5``,
      - 
      - CI PASS, 18 steps in 1,456 s (beside a layout run)
    * - CI
-     - clean clone of ``7dd7a7e`` (release 1.0), empty HOME
+     - clean clone of ``7dd7a7e`` (a release attempt stopped by a restart of the machine), empty HOME
      - make ci
      - 
      - 
@@ -446,3 +446,57 @@ decided. CI (``make ci`` from a clean clone) passed at ``e4ebb5a``, ``86598c5``,
      - 
      - 
      - CI PASS, 18 steps in 1,428 s (beside the release's make signoff)
+   * - make signoff (release attempt)
+     - clean clone of ``edb1b2b``, empty HOME, ``CORES=6``
+     - both levels to GDS, sign-off and own checks
+     - +57.1 / +53.7
+     - 0
+     - +8.8 / +8.8
+     - 0
+     - 0
+     - SIGNOFF PASS on both levels; the final's four-state check failed run10-3 on lines of the included test file (mended at ``1a6c792``); 1 h 47 min
+   * - signoff --release, both levels
+     - the same clone of ``edb1b2b``
+     - sign-off
+     - +57.1 / +53.7
+     - 0
+     - +8.8 / +8.8
+     - 
+     - 0
+     - SIGNOFF PASS rmsc (29 passed) and rmsc_final (30 passed)
+   * - CI
+     - clean clone of ``edb1b2b``, empty HOME
+     - make ci
+     - 
+     - 
+     - 
+     - 
+     - 
+     - CI PASS, 18 steps in 1,452 s (beside the release's make signoff)
+   * - CI
+     - clean clone of ``57c8003``, empty HOME
+     - make ci
+     - 
+     - 
+     - 
+     - 
+     - 
+     - CI PASS, 18 steps in 1,935 s (beside the release's four-state runs and a --release run; load about 20 on 15 cores)
+   * - make signoff (release 1.0)
+     - clean clone of ``57c8003``, empty HOME, ``CORES=6``
+     - both levels to GDS, sign-off and own checks
+     - +57.1 / +53.7
+     - 0
+     - +8.8 / +8.8
+     - 0
+     - 0
+     - BOTH LEVELS PASS: SIGNOFF PASS, own checks, four-state 18 of 18 and 26 of 26, views compare; 2 h 14 min
+   * - signoff --release, both levels (release 1.0)
+     - the same clone of ``57c8003``
+     - sign-off
+     - +57.1 / +53.7
+     - 0
+     - +8.8 / +8.8
+     - 
+     - 0
+     - SIGNOFF PASS rmsc (29 passed) and rmsc_final (30 passed)

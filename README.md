@@ -15,9 +15,10 @@ suppression; both are signed off.
 Both revisions are delivered: the base revision `rmsc` and the final revision `rmsc_final`, which
 adds false-color suppression and is laid out inside the base's outline, pins and macro placement.
 Figures come from the whole sign-off runs recorded in `runs/signoff.csv`: the base's at commit
-`e9610b7` on run `pnr` (repeated with SIGNOFF PASS and the same figures at `644f5e2` and in the
-release run), the final's on run `pnr_final` as laid out by the settings of `b6b7bc3` and recorded
-at `7dd7a7e`, unless a row names another source.
+`e9610b7` on run `pnr` (repeated with SIGNOFF PASS and the same figures at `644f5e2`), the
+final's on run `pnr_final` as laid out by the settings of `b6b7bc3` and recorded at `7dd7a7e`,
+unless a row names another source. The release 1.0 run from a clean clone of `57c8003` rebuilt both
+and gave the same figures (`runs/release.rst`).
 
 | Target | Specification | Base | Final | Source |
 |---|---|---|---|---|
@@ -38,7 +39,7 @@ at `7dd7a7e`, unless a row names another source.
 | Macro names, places and orientations as the base's | frozen | | 9 of 9 | `checks/macro_check.py` |
 | Mean `clk` arrival at the port registers against the base's | within 10 ps at SS and FF | | -2.2 ps SS, -2.4 ps FF | sign-off figures |
 | Spare cells for metal-only changes | about 1%, middle and channels | | 432 (96 in the channels) | flow log |
-| Four-state run of every case on the final netlist | no unknown on a valid port | see Status | see Status | `make signoff` |
+| Four-state run of every case on the final netlist | no unknown on a valid port | 18 of 18 runs | 26 of 26 runs | `make signoff`, release run at `57c8003` |
 
 All paths through the SRAMs rest on their typical-only timing views and are estimates, as are the
 SRAMs' share of power and the IR drop.
@@ -57,10 +58,14 @@ registers arrive within 2.4 ps of the base's at SS and FF, and 96 of its 432 spa
 the pin channels. The base is frozen as signed off and rebuilds to the same DEF, byte for byte,
 from a clean clone. The outline is 191.268 um by 176.58 um (33,774 um2 of bounding box) with a
 63.558 um by 70.47 um notch. `doc/units_rmsc.png` and `doc/units_rmsc_final.png` show the two
-floorplans by unit, and `doc/layout.png` the base's routed block. CI passed at `7dd7a7e` (`runs/README.rst`).
+floorplans by unit, and `doc/layout.png` the base's routed block.
 
-Release 1.0 (`make signoff` of both levels and `signoff run --release` from a clean clone with an
-empty HOME) has not yet passed at this commit; `runs/release.rst` will record it.
+Release 1.0 is commit `57c8003` (tag `v1.0`). From a clean clone of it with an empty HOME,
+`make signoff` ended `BOTH LEVELS PASS` (SIGNOFF PASS on both levels with every own check
+passing: cell mix, scan shift, floorplan check, macro placement, frozen outline and pins,
+four-state runs 18 of 18 and 26 of 26, views and their comparison), `signoff run --release` passed
+on both configurations, and `.ci/run` passed (`runs/release.rst`). The commits after it change only
+records, documents, the pending list and the triage script's unit table.
 
 Open:
 
@@ -76,6 +81,12 @@ Open:
   simulates each test of a run's list on its own, so a test no longer follows the one before it
   in the same four-state simulation.
 - Mutant survivors: the base's two (argued in `tb/README.rst`), in both revisions.
+- CI took 32 minutes at the release commit while the release's four-state runs shared the
+  machine, against about 20 asked for; alone it took 17 minutes (`537d09f`).
+- The final revision's layout runs were judged on the flow's slack and hold-buffer figures; the
+  timing triage table was made on the signed-off final only (`runs/triage.rst`).
+- The scan shift check takes the final's chain order traced at placement where that file is newer
+  than the placed DEF, so its choice rests on file dates (`runs/scan_order.rst`).
 - Nothing in the bench fails if a later change stops `final_short_words` from reaching the line
   banks' second staging entry; that it is reached was shown with a probe that is not kept.
 - The block has 42,992 placed cells against the planned 47,000 in the base (clock gating removed
