@@ -61,9 +61,10 @@ from a clean clone. The outline is 191.268 um by 176.58 um (33,774 um2 of boundi
 floorplans by unit, and `doc/layout.png` the base's routed block.
 
 Release 1.0 is commit `57c8003` (tag `v1.0`). From a clean clone of it with an empty HOME,
-`make signoff` ended `BOTH LEVELS PASS` (SIGNOFF PASS on both levels with every own check
-passing: cell mix, scan shift, floorplan check, macro placement, frozen outline and pins,
-four-state runs 18 of 18 and 26 of 26, views and their comparison), `signoff run --release` passed
+`make signoff` ended `BOTH LEVELS PASS` (SIGNOFF PASS on both levels, the final's with its
+frozen outline, pins and pin order, and every own check passing: cell mix, scan shift, floorplan
+check, macro placement, four-state runs 18 of 18 and 26 of 26, views and their comparison),
+`signoff run --release` passed
 on both configurations, and `.ci/run` passed (`runs/release.rst`). The commits after it change only
 records, documents, the pending list and the triage script's unit table.
 
