@@ -83,7 +83,7 @@ Open:
   in the same four-state simulation.
 - Mutant survivors: the base's two (argued in `tb/README.rst`), in both revisions.
 - CI took 32 minutes at the release commit while the release's four-state runs shared the
-  machine, against about 20 asked for; alone it took 17 minutes (`537d09f`).
+  machine, against about 20 asked for; alone it took 20 minutes at `09704d4` and 17 at `537d09f`.
 - The final revision's layout runs were judged on the flow's slack and hold-buffer figures; the
   timing triage table was made on the signed-off final only (`runs/triage.rst`).
 - The scan shift check takes the final's chain order traced at placement where that file is newer
