@@ -473,8 +473,8 @@ written again or the block is reset.
 The two revisions' models differ as follows (``build/final/views/work/compare.rpt`` of the
 release run from a clean clone of ``edb1b2b``; each figure is the final's value less the base's,
 at the model's table point where the difference is largest). The ``clk`` tree delay moves by
--0.1 to +8.9 ps at SS and by +0.2 to +10.3 ps at FF (the latest delays by 1.5 ps at most; the
-earliest by the most), the ``pclk`` tree delay by -5.1 to +3.7 ps. The mean ``clk`` arrival at
+-0.1 to +8.9 ps at SS and by +0.2 to +10.3 ps at FF (the latest delays by 1.5 ps at most, the
+earliest delays by the most), and the ``pclk`` tree delay by -5.1 to +3.7 ps at SS. The mean ``clk`` arrival at
 the port registers, which the block's budgets count from, is 2.2 ps earlier at SS and 2.4 ps
 earlier at FF than the base's in the sign-off's figures. On the streaming and tap ports the largest
 differences are, at SS: setup -35.2 ps (``s_axis_tdata[9]``), hold -29.3 ps
@@ -485,7 +485,9 @@ final revision (BUFx3 against BUFx2): it is up to 86.3 ps later at the smallest 
 with an output transition up to 220 ps shorter, so a top that closed hold on that port with the
 base's model must time it again. The APB ports move by up to -208.6 ps on clock-to-output
 (``apb_pready``) and -122.0 ps on setup, against a budget of 2.25 ns. The scan ports have a port
-buffer of their own in the final revision, which moves their arcs by up to 79.4 ps at SS. Both
+buffer of their own in the final revision, which moves their clock-to-output arcs by up to
++80.8 ps, their setup and hold by +57.9 and -48.4 ps (``scan_in[3]``) and their output transition
+by up to -204.3 ps at SS. Both
 revisions meet the same port budgets in their sign-off, but a top timed with the
 base's models should still be timed again with the final's.
 

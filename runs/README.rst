@@ -509,3 +509,12 @@ decided. CI (``make ci`` from a clean clone) passed at ``e4ebb5a``, ``86598c5``,
      - 
      - 
      - CI PASS, 18 steps in 1,200 s, alone on the machine
+   * - triage (final)
+     - routed final of the release clone of ``57c8003``, its sign-off's SS and FF extraction
+     - timing triage
+     - +53.7
+     - 0
+     - +8.8
+     - 
+     - 
+     - no violation; 10,432 near hold paths at SS and at least 21,534 at FF, scan links 74% and 58% (``triage.rst``)

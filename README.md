@@ -64,9 +64,9 @@ Release 1.0 is commit `57c8003` (tag `v1.0`). From a clean clone of it with an e
 `make signoff` ended `BOTH LEVELS PASS` (SIGNOFF PASS on both levels, the final's with its
 frozen outline, pins and pin order, and every own check passing: cell mix, scan shift, floorplan
 check, macro placement, four-state runs 18 of 18 and 26 of 26, views and their comparison),
-`signoff run --release` passed
-on both configurations, and `.ci/run` passed (`runs/release.rst`). The commits after it change only
-records, documents, the pending list and the triage script's unit table.
+`signoff run --release` passed on both configurations, and `.ci/run` passed (`runs/release.rst`).
+The commits after it change only records, documents, the pending list and the triage script's
+unit table.
 
 Open:
 
