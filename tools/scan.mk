@@ -4,13 +4,12 @@ SCAN_DIR ?= $(LEVEL_BUILD)/scan
 SCAN_NETLIST ?= $(SCAN_DIR)/placed/rmsc.v
 
 # Chain order
-# The final revision orders its chains again after the clock tree and keeps the order traced at
-# placement in scan_chains_placed.tsv. The placed netlist takes that file where it is newer than
-# the placed DEF, every other netlist the order that the flow left in scan_chains.tsv.
-SCAN_PLACED_ORDER = $(shell test $(PNR_RESULTS)/scan_chains_placed.tsv -nt $(PNR_PLACED_DEF) && \
-	echo $(PNR_RESULTS)/scan_chains_placed.tsv)
-SCAN_CHAINS ?= $(or $(if $(filter $(SCAN_DIR)/placed/rmsc.v,$(SCAN_NETLIST)),$(SCAN_PLACED_ORDER)),\
-	$(PNR_RESULTS)/scan_chains.tsv)
+# The final revision stitches its chains at placement and orders them again after the clock tree,
+# so its placed netlist follows scan_chains_placed.tsv and every later netlist scan_chains.tsv.
+# scripts/scan_listing.py picks the listing that matches the netlist's traced scan links. A recipe
+# takes the choice into a shell variable on its own, so that a failed choice stops the step.
+SCAN_LISTINGS = $(wildcard $(PNR_RESULTS)/scan_chains_placed.tsv) $(PNR_RESULTS)/scan_chains.tsv
+SCAN_CHAINS ?= $$($(PYTHON) scripts/scan_listing.py $(SCAN_NETLIST) $(SCAN_LISTINGS))
 SCAN_THREADS ?= 4
 SCAN_LIBERTY = $(foreach group,SEQ INVBUF SIMPLE AO OA,$(foreach vt,LVT SLVT,\
 	$(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_$(group)_$(vt)_SS_nldm_2*.lib*)))
@@ -37,7 +36,8 @@ $(SCAN_DIR)/placed/rmsc.v: $(PNR_PLACED_DEF)
 
 scan-shift: $(SCAN_DIR)/cells.v $(SCAN_NETLIST)
 	$(call need,poppy)
-	$(PYTHON) scripts/scan_shift.py --netlist $(SCAN_NETLIST) --chains $(SCAN_CHAINS) --models $(SCAN_MODELS) \
+	chains=$(SCAN_CHAINS); \
+	$(PYTHON) scripts/scan_shift.py --netlist $(SCAN_NETLIST) --chains $$chains --models $(SCAN_MODELS) \
 	    --out $(SCAN_DIR)/shift --command "$(SCAN_SIM)"
 
 # Bad cases: the same simulation must fail on a copy of the netlist with two scan inputs of one chain
@@ -46,10 +46,11 @@ scan-shift: $(SCAN_DIR)/cells.v $(SCAN_NETLIST)
 scan-shift-bad: $(SCAN_DIR)/cells.v $(SCAN_NETLIST)
 	$(call need,poppy)
 	mkdir -p $(SCAN_DIR)/broken $(SCAN_DIR)/swapped
-	$(PYTHON) tests/cases/scan/break_chain.py $(SCAN_NETLIST) $(SCAN_CHAINS) $(SCAN_DIR)/broken/rmsc.v \
+	chains=$(SCAN_CHAINS); \
+	$(PYTHON) tests/cases/scan/break_chain.py $(SCAN_NETLIST) $$chains $(SCAN_DIR)/broken/rmsc.v \
 	    --chain $(SCAN_BROKEN_CHAIN) --how swap
-	status=0; \
-	$(PYTHON) scripts/scan_shift.py --netlist $(SCAN_DIR)/broken/rmsc.v --chains $(SCAN_CHAINS) \
+	chains=$(SCAN_CHAINS); status=0; \
+	$(PYTHON) scripts/scan_shift.py --netlist $(SCAN_DIR)/broken/rmsc.v --chains $$chains \
 	    --models $(SCAN_MODELS) --out $(SCAN_DIR)/broken/shift --command "$(SCAN_SIM)" \
 	    > $(SCAN_DIR)/broken/shift.log 2>&1 || status=$$?; \
 	cat $(SCAN_DIR)/broken/shift.log; \
@@ -60,7 +61,8 @@ scan-shift-bad: $(SCAN_DIR)/cells.v $(SCAN_NETLIST)
 	    echo "scan-shift-bad: the simulation did not catch the broken chain $(SCAN_BROKEN_CHAIN) (exit $$status)"; \
 	    exit 1; \
 	fi
-	$(PYTHON) tests/cases/scan/swap_order.py $(SCAN_CHAINS) $(SCAN_DIR)/swapped/scan_chains.tsv \
+	chains=$(SCAN_CHAINS); \
+	$(PYTHON) tests/cases/scan/swap_order.py $$chains $(SCAN_DIR)/swapped/scan_chains.tsv \
 	    --chain $(SCAN_BROKEN_CHAIN)
 	status=0; \
 	$(PYTHON) scripts/scan_shift.py --netlist $(SCAN_NETLIST) --chains $(SCAN_DIR)/swapped/scan_chains.tsv \
