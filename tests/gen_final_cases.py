@@ -135,23 +135,21 @@ def check_against_table(raw, cfg, probe):
 class FinalCase(base.Case):
     """A case of the final revision, whose register sets hold FCS_THRESH and FCS_CTRL."""
 
-    def __init__(self, name, seed):
-        super().__init__(name, seed)
-
     def register_set(self, cfg, previous=None, final=True, holding=None):
         """Register writes that make cfg the working registers. A set that is not final is
         what a base driver writes, without 0x050 and 0x054. These then hold zeros from reset,
         or the values of set `holding`."""
-        index = len(self.sets)
-        values = cfg.registers(final=final)
-        addresses = FINAL_ADDRESSES if final else base.REGISTER_ADDRESSES
-        require({address for address, _ in values} == addresses,
-                "registers() does not cover the configuration registers")
         if not final:
             held = (0, 0) if holding is None else (self.sets[holding].fcs_thresh,
                                                    self.sets[holding].fcs_bypass)
             require((cfg.fcs_thresh, cfg.fcs_bypass) == held,
                     f"{self.name}: a base driver's set does not write FCS_THRESH and FCS_CTRL")
+            return super().register_set(cfg, previous)
+
+        index = len(self.sets)
+        values = cfg.registers(final=True)
+        require({address for address, _ in values} == FINAL_ADDRESSES,
+                "registers() does not cover the configuration registers")
         if previous is not None:
             before = dict(self.sets[previous].registers(final=True))
             values = [(address, value) for address, value in values if before[address] != value]
@@ -182,13 +180,12 @@ def output_of(raw, cfg, **fields):
 
 
 def config(**fields):
-    values = dict(pd_enable=0, width=64, height=8)
-    values.update(fields)
-    return model.Config(**values)
+    return base.config(**{"pd_enable": 0, **fields})
 
 
 # Images
 
+# This clip truncates and the base's rounds, so the base's would change the committed cases.
 def clip(value):
     return min(max(int(value), 0), model.PIXEL_MAX)
 
