@@ -114,9 +114,34 @@ floorplan pictures by unit, `make figures` the port clock arrival and hold buffe
 `make picture` draws `doc/layout.png`. `scripts/timing_triage.py` sorts a sign-off run's paths by
 class and unit.
 
-The project needs the `signoff` command (the sign-off), the team's synthesis, place-and-route,
-simulation and equivalence tools (see `tools/README.rst`), the OpenROAD flow scripts with the
-ASAP7 platform, OpenROAD, Verilator, Python 3 with NumPy and pytest, and GNU make.
+The project needs the programs below on the `PATH`. The team's synthesis, place-and-route,
+simulation and equivalence tools are listed in `tools/README.rst` with their versions and the
+steps that each runs. The router is taken from `PNR_ROUTER`.
+
+| Program | Needed for |
+|---|---|
+| `signoff` | the sign-off in `make signoff`, `make signoff-function` and `make early` |
+| the team's four tools | synthesis, layout, the scan shift and four-state simulations, the views' abstract and models, and equivalence in CI |
+| OpenROAD flow scripts with the ASAP7 platform, at `FLOW_HOME` (`/opt/orfs/flow` by default) | every layout stage, and the kit's Liberty files, LEFs and cell models that the scan shift and four-state runs read |
+| `openroad` | layout pictures, the netlist of a placed DEF, and the read-back and route checks of the abstract |
+| `sta` (OpenSTA) | the Liberty and model checks of the views |
+| `klayout` | the GDS merge inside the flow scripts |
+| Verilator | `make sim` and the sign-off's own bench runs |
+| GNU make, bash, coreutils, sed, grep, awk, find, `cmp` and GNU `time` | the Makefile, the make includes and the flow scripts |
+| `patch` and `rsync` | `scripts/apply_eco.sh`, which builds the final revision's sources |
+
+The project's Python scripts run in the interpreter that `PYTHON` names (`python3` by default).
+Besides the standard library it must have these modules:
+
+| Module | Imported by |
+|---|---|
+| NumPy | the reference model in `model/`, and so its tests and both case generators |
+| pytest | the model's tests (`make model-test`) |
+| `klayout` (KLayout's Python package) | `flow/abstract_outline.py` and `checks/views_check.py` in the views step of `make signoff`, and `scripts/unit_picture.py` |
+
+`checks/floorplan_check.py` is run by the `python3` on the `PATH`, not by `PYTHON`, in
+`make signoff` and in the floorplan check. It needs the standard library only. The flow scripts
+run their own helpers in `/usr/bin/python3` (their `PYTHON_EXE`), which must have PyYAML.
 
 ## Layout of the repository
 
