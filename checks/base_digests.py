@@ -1,0 +1,350 @@
+#!/usr/bin/env python3
+"""Compare the base revision's build and sources with the digests of its release build."""
+import argparse
+import fnmatch
+import hashlib
+import json
+import multiprocessing
+import os
+import re
+import subprocess
+import sys
+import tempfile
+from pathlib import Path
+
+REPOSITORY = Path(__file__).resolve().parent.parent
+DIGESTS = REPOSITORY / "signoff" / "base_1.0.digests"
+RESULTS = Path("pnr/results/asap7/rmsc/base")
+BYTE_FILES = ["6_final.def", "6_final.v", "scan_chains.tsv"]
+GDS_FILE = "6_final.gds"
+
+# Committed files that make the base's results
+# The Makefile and tools/*.mk are left out: they are make glue, which the final revision's targets
+# must edit, and the files that they hand to the base's steps are recorded here. Scripts that only
+# judge a result (cell mix, scan shift, checks/) are left out too. A new file in a closed folder
+# fails, because make takes rtl/models/*.sv and constraints/* by wildcard. The base bench's test
+# cases that design.json names are closed folders as well. Elsewhere a new file passes, since a
+# new hook is read only once config.mk names it.
+CLOSED_FOLDERS = ["rtl", "tb", "constraints"]
+SOURCE_PATTERNS = ["design.json", "flow/*.tcl", "flow/*.mk", "flow/*.py", "tools/synth.tcl",
+                   "signoff/rmsc.toml", "signoff/rmsc.limits.toml",
+                   "scripts/design.py", "scripts/run_bench.py", "scripts/def_to_verilog.tcl"]
+SKIPPED = re.compile(r"(^|/)__pycache__(/|$)|\.pyc$")
+
+DEF_SECTION = re.compile(r"^([A-Z]+)\s+\d+\s*;\s*$")
+DEF_STATEMENTS = ("DIEAREA", "ROW", "TRACKS", "GCELLGRID")
+
+
+def sha256_file(path):
+    digest = hashlib.sha256()
+    size = 0
+    with open(path, "rb") as source:
+        for block in iter(lambda: source.read(1 << 22), b""):
+            digest.update(block)
+            size += len(block)
+    return size, digest.hexdigest()
+
+
+# Sources
+
+def bench_cases(root):
+    with open(root / "design.json") as source:
+        design = json.load(source)
+    cases = set()
+    for plusargs in design["bench"]["plusargs"]:
+        for word in plusargs.split():
+            if word.startswith("+test="):
+                cases.update(word[len("+test="):].split(","))
+    if not cases:
+        raise ValueError("design.json names no bench test")
+    return sorted(f"tests/cases/{case}" for case in cases)
+
+
+def folder_files(root, folder):
+    found = []
+    for directory, folders, files in os.walk(root / folder):
+        folders[:] = [name for name in folders if not SKIPPED.search(name)]
+        for name in files:
+            relative = (Path(directory) / name).relative_to(root).as_posix()
+            if not SKIPPED.search(relative):
+                found.append(relative)
+    return sorted(found)
+
+
+def record_sources(root):
+    listed = subprocess.run(["git", "-C", str(root), "ls-files", "-z"], check=True,
+                            capture_output=True, text=True).stdout
+    tracked = sorted(name for name in listed.split("\0") if name)
+    folders = CLOSED_FOLDERS + bench_cases(root)
+    items = {}
+    for folder in folders:
+        files = [name for name in tracked if name.startswith(folder + "/")]
+        if not files:
+            raise ValueError(f"no committed file under {folder}/")
+        if folder_files(root, folder) != files:
+            raise ValueError(f"{folder}/ holds files that are not committed")
+        items[f"folder {folder}"] = f"{len(files)} files"
+        for name in files:
+            items[f"source {name}"] = "sha256 " + sha256_file(root / name)[1]
+    for pattern in SOURCE_PATTERNS:
+        folder = Path(pattern).parent
+        files = [name for name in tracked if Path(name).parent == folder and fnmatch.fnmatch(name, pattern)]
+        if not files:
+            raise ValueError(f"no committed file matches {pattern}")
+        for name in files:
+            items[f"source {name}"] = "sha256 " + sha256_file(root / name)[1]
+    return items
+
+
+def check_sources(root, recorded):
+    results = []
+    sources = {key[len("source "):] for key in recorded if key.startswith("source ")}
+    for key, value in recorded.items():
+        if key.startswith("source "):
+            path = root / key[len("source "):]
+            if not path.is_file():
+                results.append((key, f"missing, 1.0 has {short(value)}"))
+                continue
+            current = "sha256 " + sha256_file(path)[1]
+            results.append((key, None if current == value else f"{short(current)} against 1.0's {short(value)}"))
+        elif key.startswith("folder "):
+            folder = key[len("folder "):]
+            files = folder_files(root, folder)
+            extra = [name for name in files if name not in sources]
+            fault = None
+            if extra:
+                fault = "not in 1.0: " + " ".join(extra[:5]) + (f" and {len(extra) - 5} more" if len(extra) > 5 else "")
+            elif f"{len(files)} files" != value:
+                fault = f"{len(files)} files against 1.0's {value}"
+            results.append((key, fault))
+    return results
+
+
+# Byte digests of the DEF, netlist and chain listing, and the DEF by section
+
+def def_sections(path):
+    digests = {}
+    group = None
+    section = None
+    with open(path, "rb") as source:
+        for raw in source:
+            line = raw.decode("latin-1").rstrip("\n")
+            if section:
+                digests[section].update(raw)
+                if line.strip() == f"END {section}":
+                    section = None
+                continue
+            match = DEF_SECTION.match(line)
+            if match:
+                section = match.group(1)
+                if section in digests:
+                    raise ValueError(f"{path}: section {section} twice")
+                digests[section] = hashlib.sha256(raw)
+                continue
+            if line[:1] not in ("", " ", "\t", ")"):
+                word = line.split()[0]
+                group = word if word in DEF_STATEMENTS else "header"
+            digests.setdefault(group or "header", hashlib.sha256()).update(raw)
+    if section:
+        raise ValueError(f"{path}: section {section} has no END")
+    if "COMPONENTS" not in digests or "NETS" not in digests:
+        raise ValueError(f"{path}: no COMPONENTS or NETS section")
+    return {name: "sha256 " + digest.hexdigest() for name, digest in digests.items()}
+
+
+def byte_items(path):
+    size, digest = sha256_file(path)
+    if size == 0:
+        raise ValueError(f"{path} is empty")
+    items = {f"{path.name} bytes": f"{size} bytes sha256 {digest}"}
+    if path.suffix == ".def":
+        for section, value in def_sections(path).items():
+            items[f"{path.name} {section}"] = value
+    return items
+
+
+# GDS by content
+# The stream writer stamps dates into the library and every cell record, so the file's bytes
+# differ from build to build. Each layer and datatype of the flattened top cell is merged, and the
+# merged polygons and the texts are digested in sorted order. The top's name, the database unit
+# and the cell names are items of their own.
+
+LAYOUT = None
+
+
+def layer_digest(index):
+    import klayout.db as db
+    info = LAYOUT.get_info(index)
+    top = LAYOUT.top_cell()
+    region = db.Region(top.begin_shapes_rec(index))
+    merged = region.merged()
+    texts = db.Texts(top.begin_shapes_rec(index))
+    digest = hashlib.sha256()
+    for polygon in sorted(str(polygon) for polygon in merged.each()):
+        digest.update(b"P" + polygon.encode() + b"\n")
+    for text in sorted(str(text) for text in texts.each()):
+        digest.update(b"T" + text.encode() + b"\n")
+    value = (f"{region.count()} shapes {merged.count()} merged {texts.count()} texts "
+             f"sha256 {digest.hexdigest()}")
+    return f"{info.layer}/{info.datatype}", value
+
+
+def gds_items(path, jobs):
+    global LAYOUT
+    import klayout.db as db
+    if not path.is_file():
+        raise FileNotFoundError(f"no GDS {path}")
+    LAYOUT = db.Layout()
+    LAYOUT.read(str(path))
+    tops = [cell.name for cell in LAYOUT.top_cells()]
+    if len(tops) != 1:
+        raise ValueError(f"{path} has {len(tops)} top cells ({' '.join(tops)})")
+    names = sorted(cell.name for cell in LAYOUT.each_cell())
+    items = {
+        f"{GDS_FILE} top": tops[0],
+        f"{GDS_FILE} dbu": f"{LAYOUT.dbu:.9g}",
+        f"{GDS_FILE} cells": f"{len(names)} cells sha256 "
+                             + hashlib.sha256("\n".join(names).encode()).hexdigest(),
+    }
+
+    # Largest layers first, one process a layer
+    # The processes are forked after the read, so each shares the loaded layout.
+    LAYOUT.update()
+    sizes = {index: sum(cell.shapes(index).size() for cell in LAYOUT.each_cell())
+             for index in LAYOUT.layer_indexes()}
+    order = sorted(sizes, key=lambda index: -sizes[index])
+    with multiprocessing.get_context("fork").Pool(max(1, jobs)) as pool:
+        layers = dict(pool.imap_unordered(layer_digest, order))
+    LAYOUT = None
+    if len(layers) != len(order):
+        raise ValueError(f"{path} has a layer and datatype twice")
+    for layer in sorted(layers, key=lambda name: tuple(int(number) for number in name.split("/"))):
+        items[f"{GDS_FILE} layer {layer}"] = layers[layer]
+    return items
+
+
+# Digest file
+
+def read_digests(path):
+    items = {}
+    with open(path) as source:
+        lines = source.read().splitlines()
+    if not lines or not lines[0].startswith("# Generated by checks/base_digests.py"):
+        raise ValueError(f"{path} does not start with its generator's line")
+    for number, line in enumerate(lines, 1):
+        if not line.strip() or line.startswith("#"):
+            continue
+        key, separator, value = line.partition("\t")
+        if not separator or not key or not value or key in items:
+            raise ValueError(f"{path}:{number}: cannot read '{line[:80]}'")
+        items[key] = value
+    if not items:
+        raise ValueError(f"{path} records nothing")
+    return items
+
+
+def write_digests(path, items, root, release):
+    commit = subprocess.run(["git", "-C", str(root), "rev-parse", "--short", "HEAD"], check=True,
+                            capture_output=True, text=True).stdout.strip()
+    lines = [f"# Generated by checks/base_digests.py --record from the build of release {release} "
+             f"of rmsc, a clean clone at commit {commit} with its complete build",
+             "# Each line is an item, a tab and its value. The Makefile and tools/*.mk are make glue, "
+             "not recorded."]
+    lines += [f"{key}\t{value}" for key, value in items.items()]
+    handle, temporary = tempfile.mkstemp(dir=path.parent, prefix=path.name + ".")
+    with os.fdopen(handle, "w") as destination:
+        destination.write("\n".join(lines) + "\n")
+    os.chmod(temporary, 0o644)
+    os.replace(temporary, path)
+
+
+def short(value):
+    return re.sub(r"\b([0-9a-f]{16})[0-9a-f]{48}\b", r"\1", value)
+
+
+def compare(recorded, current, errors):
+    results = []
+    told = {}
+    for key in recorded:
+        if key in current:
+            same = current[key] == recorded[key]
+            results.append((key, None if same else f"{short(current[key])} against 1.0's {short(recorded[key])}"))
+            continue
+        prefix = next((prefix for prefix in errors if key.startswith(prefix)), None)
+        if prefix is None:
+            results.append((key, "missing from the build"))
+        elif prefix in told:
+            results.append((key, f"not read, as {told[prefix]} says"))
+        else:
+            told[prefix] = key
+            results.append((key, errors[prefix]))
+    for key in current:
+        if key not in recorded:
+            results.append((key, f"not in 1.0: {short(current[key])}"))
+    return results
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--root", type=Path, default=Path("."), help="repository whose sources are compared")
+    parser.add_argument("--build", type=Path, help="build folder (ROOT/build by default)")
+    parser.add_argument("--digests", type=Path, default=DIGESTS, help="recorded digests")
+    parser.add_argument("--jobs", type=int, default=4, help="processes for the GDS layers")
+    parser.add_argument("--record", action="store_true", help="write the digests from a clean release clone")
+    parser.add_argument("--release", help="release name for the record's first line")
+    args = parser.parse_args()
+    root = args.root.resolve()
+    results = (args.build or root / "build") / RESULTS
+
+    if args.record:
+        if not args.release:
+            sys.exit("base_digests: --record needs --release")
+        dirty = subprocess.run(["git", "-C", str(root), "status", "--porcelain"], check=True,
+                               capture_output=True, text=True).stdout
+        if dirty.strip():
+            sys.exit(f"base_digests: {root} is not a clean clone:\n{dirty}")
+        items = record_sources(root)
+        for name in BYTE_FILES:
+            items.update(byte_items(results / name))
+        items.update(gds_items(results / GDS_FILE, args.jobs))
+        write_digests(args.digests, items, root, args.release)
+        print(f"base_digests: {len(items)} items from {root} written to {args.digests}")
+        return 0
+
+    recorded = read_digests(args.digests)
+    current = {}
+    errors = {}
+    for name in BYTE_FILES + [GDS_FILE]:
+        try:
+            if name == GDS_FILE:
+                current.update(gds_items(results / name, args.jobs))
+            else:
+                current.update(byte_items(results / name))
+        except Exception as error:
+            errors[f"{name} "] = f"{type(error).__name__}: {error}"
+    checked = check_sources(root, {key: value for key, value in recorded.items()
+                                   if key.startswith(("source ", "folder "))})
+    checked += compare({key: value for key, value in recorded.items()
+                        if not key.startswith(("source ", "folder "))}, current, errors)
+
+    faults = 0
+    for key, fault in checked:
+        if fault:
+            faults += 1
+            print(f"FAIL  {key}: {fault}")
+        else:
+            print(f"PASS  {key}")
+    if faults or not checked:
+        print(f"BASE DIGESTS FAIL: {faults} differences")
+        return 1
+    print("BASE DIGESTS PASS")
+    return 0
+
+
+if __name__ == "__main__":
+    try:
+        sys.exit(main())
+    except Exception as error:
+        print(f"FAIL  base_digests: {type(error).__name__}: {error}")
+        print("BASE DIGESTS FAIL: 1 differences")
+        sys.exit(1)
