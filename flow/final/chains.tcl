@@ -8,14 +8,33 @@ proc rmsc_link_cell {inst} {
     regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]
 }
 
-proc rmsc_centre_of {inst} {
-    set box [$inst getBBox]
-    list [expr {([$box xMin] + [$box xMax]) / 2.0}] [expr {([$box yMin] + [$box yMax]) / 2.0}]
+# The base's chain procedures
+# The base's stitch script runs its stitch when sourced, so only its proc commands are evaluated:
+# rmsc_clock_root, rmsc_output_net, rmsc_centre and rmsc_distance, as the base signed off with them.
+proc rmsc_base_scan_procs {} {
+    set file [file join [file dirname [file dirname [file normalize [info script]]]] scan_stitch.tcl]
+    set handle [open $file]
+    set command ""
+    set defined {}
+    foreach line [split [read $handle] "\n"] {
+        append command $line "\n"
+        if {![info complete $command]} {
+            continue
+        }
+        if {[regexp {^proc\s+(\S+)} $command -> name]} {
+            uplevel #0 $command
+            lappend defined $name
+        }
+        set command ""
+    }
+    close $handle
+    foreach name {rmsc_clock_root rmsc_output_net rmsc_centre rmsc_distance} {
+        if {$name ni $defined} {
+            rmsc_fail "$file defines no proc $name" $defined
+        }
+    }
 }
-
-proc rmsc_manhattan {a b} {
-    expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}
-}
+rmsc_base_scan_procs
 
 # Scan inputs and scan_out ports that a net reaches, through buffers and inverters
 proc rmsc_scan_sinks {net} {
@@ -102,7 +121,7 @@ proc rmsc_write_chains {chains file} {
     set listing [open $file w]
     puts $listing "chain\tclock\tposition\tflop"
     foreach chain [lsort -integer [dict keys $chains]] {
-        set domain [expr {$chain < 14 ? "clk" : "pclk"}]
+        set domain [rmsc_clock_root [lindex [dict get $chains $chain] 0]]
         set position 0
         foreach inst [dict get $chains $chain] {
             puts $listing "$chain\t$domain\t$position\t[$inst getName]"

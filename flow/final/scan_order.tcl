@@ -106,7 +106,7 @@ foreach group $chain_groups {
         set x 0.0
         set y 0.0
         foreach unit $net_units {
-            lassign [rmsc_centre_of [lindex $unit 0]] ux uy
+            lassign [rmsc_centre [lindex $unit 0]] ux uy
             set x [expr {$x + $ux}]
             set y [expr {$y + $uy}]
         }
@@ -136,7 +136,7 @@ foreach group $chain_groups {
             if {$at ne ""} {
                 set best_distance Inf
                 for {set index 0} {$index < [llength $left]} {incr index} {
-                    set distance [rmsc_manhattan $at [rmsc_centre_of [lindex $left $index 0]]]
+                    set distance [rmsc_distance $at [rmsc_centre [lindex $left $index 0]]]
                     if {$distance < $best_distance} {
                         set best $index
                         set best_distance $distance
@@ -146,7 +146,7 @@ foreach group $chain_groups {
             set unit [lindex $left $best]
             set left [lreplace $left $best $best]
             lappend order $unit
-            set at [rmsc_centre_of [lindex $unit end]]
+            set at [rmsc_centre [lindex $unit end]]
         }
     }
 
@@ -166,12 +166,12 @@ foreach group $chain_groups {
             incr position
         }
         set chain [expr {$first_chain + $piece}]
-        set in_at [rmsc_centre_of [$block findBTerm "scan_in\[$chain\]"]]
-        set out_at [rmsc_centre_of [$block findBTerm "scan_out\[$chain\]"]]
-        set head [rmsc_centre_of [lindex $piece_units 0 0]]
-        set tail [rmsc_centre_of [lindex $piece_units end end]]
-        if {[rmsc_manhattan $in_at $tail] + [rmsc_manhattan $head $out_at] <
-            [rmsc_manhattan $in_at $head] + [rmsc_manhattan $tail $out_at]} {
+        set in_at [rmsc_centre [$block findBTerm "scan_in\[$chain\]"]]
+        set out_at [rmsc_centre [$block findBTerm "scan_out\[$chain\]"]]
+        set head [rmsc_centre [lindex $piece_units 0 0]]
+        set tail [rmsc_centre [lindex $piece_units end end]]
+        if {[rmsc_distance $in_at $tail] + [rmsc_distance $head $out_at] <
+            [rmsc_distance $in_at $head] + [rmsc_distance $tail $out_at]} {
             set piece_units [lreverse $piece_units]
         }
         dict set chains $chain [concat {*}$piece_units]
@@ -235,20 +235,12 @@ dict for {chain cells} $chains {
     set net [dict get $entries $chain]
     foreach inst $cells {
         [$inst findITerm SI] connect $net
-        set net [[$inst findITerm QN] getNet]
-        if {$net eq "NULL"} {
-            set name "scan_link_[$inst getId]"
-            for {set n 1} {[$block findNet $name] ne "NULL"} {incr n} {
-                set name "scan_link_[$inst getId]_$n"
-            }
-            set net [odb::dbNet_create $block $name]
-            [$inst findITerm QN] connect $net
-        }
+        set net [rmsc_output_net $inst QN]
     }
     lassign [dict get $exits $chain] kind exit
     rmsc_rewire $exit $net
     foreach previous [lrange $cells 0 end-1] next [lrange $cells 1 end] {
-        set wire [expr {$wire + [rmsc_manhattan [rmsc_centre_of $previous] [rmsc_centre_of $next]]}]
+        set wire [expr {$wire + [rmsc_distance [rmsc_centre $previous] [rmsc_centre $next]]}]
     }
 }
 
