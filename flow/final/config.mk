@@ -28,10 +28,19 @@ export BANK_REGION_ROWS = 1 0
 export BANK_REGION_CELLS = *
 export BANK_REGION_KEEP = 0
 export PRE_GLOBAL_PLACE_TCL = $(FINAL_SETTINGS)/budgets.tcl
-# Spare cells, about 1% of the cells: two sets in each bank strip, the rest over the middle
-export SPARE_CELLS = 450
-export SPARE_BANK_SETS = 2
-export PRE_DETAIL_PLACE_TCL = $(FINAL_SETTINGS)/spare_cells.tcl
+
+# Spare cells, about 1% of the cells, sized in the specification's spare plan: a grid of sets with
+# a flop over the middle and the north strip (where every other set is on pclk), sets at the input
+# stage's corner over SPARE_INPUT_SPAN um, SPARE_BANK_SETS in each bank strip, and two flops
+# beside the register of each single-bit port named with its domain
+export SPARE_MIDDLE_GRID = 5 4
+export SPARE_NORTH_GRID = 2 3
+export SPARE_INPUT_SETS = 2
+export SPARE_INPUT_SPAN = 20
+export SPARE_BANK_SETS = 3
+export SPARE_PORTS = irq pclk s_axis_tready clk m_axis_tvalid clk
+export POST_GLOBAL_PLACE_TCL = $(FINAL_SETTINGS)/global_place_done.tcl
+export PRE_DETAIL_PLACE_TCL = $(FINAL_SETTINGS)/detail_place_start.tcl
 
 # Clock tree
 # Mean clock arrival (ps, slow and fast corner) of the registers at the functional ports in the
@@ -54,4 +63,18 @@ export POST_CTS_TCL = $(FINAL_SETTINGS)/cts_done.tcl
 # The platform's adjustment, a quarter of every layer, M6 included.
 export FASTROUTE_TCL = $(PLATFORM_DIR)/fastroute.tcl
 export PRE_GLOBAL_ROUTE_TCL = $(FINAL_SETTINGS)/route_start.tcl
+
+# Decap ahead of global routing, in the amount by region that the specification states, in pF
+# A cell's capacitance is the table's estimate at the typical corner without layout parasitics,
+# the lower of its two figures.
+export DECAP_TARGET_PF = middle 10.4 north 1.0 channels 0.03
+export DECAP_CELL = DECAPx4_ASAP7_75t_L
+export DECAP_CELLS = DECAPx1_ASAP7_75t_L DECAPx2_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx6_ASAP7_75t_L \
+                     DECAPx10_ASAP7_75t_L
+export DECAP_CAPACITANCE_TABLE ?= $(FINAL_SETTINGS)/decap_capacitance.tsv
+export DECAP_CAPACITANCE_COLUMN = c_schematic_ff
+export DECAP_CAPACITANCE_CORNER = TT
+export DECAP_BIN = 5
+export DECAP_GAP_RESERVE = 4
+export DECAP_ROW_REACH = 20
 export POST_GLOBAL_ROUTE_TCL = $(FINAL_SETTINGS)/route.tcl

@@ -1,100 +1,125 @@
-# Ahead of detailed placement: repair buffers into their banks, and the spare cells
-
-source [file join [file dirname [info script]] .. checks.tcl]
-source [file join [file dirname [info script]] banks.tcl]
+# Spare cells for metal-only fixes
+# Sourced after global placement, ahead of the scan stitch, so that the spare flops join the
+# chains of their clock domain. Each set has one tie cell on every gate input and on the flops' D
+# pins. The gates' outputs stay open. A spare flop takes its domain's clock net and the scan
+# enable as any other scan flop does, so the clock tree balances it on a leaf of its region and
+# a metal-only change needs no clock work. Flops are not dont_touch, because the tree builder
+# stops on a dont_touch sink.
 
 set block [ord::get_db_block]
 set db [ord::get_db]
+set dbu [ord::microns_to_dbu 1]
 
-if {[$block findGroup bank_0] ne "NULL"} {
-    puts "banks: [rmsc_grow_banks [rmsc_bank_reach]] cells from placement repair joined their bank's group"
+# Kinds of set
+set set_kinds {
+    full {flops 1 gates {NAND2x1 nand2 NOR2x1 nor2 INVx1 inv_a INVx1 inv_b BUFx2 buf AOI21x1 aoi21
+                         OAI21x1 oai21 AOI22x1 aoi22 OAI22x1 oai22 XOR2x1 xor2}}
+    bank {flops 1 gates {NAND2x1 nand2 NOR2x1 nor2 INVx1 inv BUFx2 buf AOI21x1 aoi21 OAI21x1 oai21}}
+    port {flops 2 gates {NAND2x1 nand2 NOR2x1 nor2 INVx1 inv BUFx2 buf}}
 }
 
-# Spare cells
-# Sets of small LVT gates on a square grid over the middle, and SPARE_BANK_SETS sets inside each
-# bank's strip in the pin channel, spread along its SRAM. Each set has one tie cell on all its
-# inputs, and its outputs stay open. There are no spare flops: an unclocked flop is one more
-# register without a clock, and a clocked one is a sink that the tree has to balance, so a fix
-# that needs a register takes a functional ECO instead.
-set sets {
-    {NAND2x1 nand2 NOR2x1 nor2 INVx1 inv BUFx2 buf AOI21x1 aoi21 OAI21x1 oai21}
-    {NAND2x1 nand2 NOR2x1 nor2 INVx1 inv BUFx2 buf AOI22x1 aoi22 OAI22x1 oai22}
+# Clock and scan enable nets by domain
+# Before the tree each domain has one ungated net behind its port and port buffer. That net is
+# the one that the most flops of the domain share.
+proc rmsc_spare_port_side {net} {
+    foreach bterm [$net getBTerms] {
+        return [$bterm getName]
+    }
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal] && [regexp {^(BUF|INV)} [[[$iterm getInst] getMaster] getName]]} {
+            set input [[$iterm getInst] findITerm A]
+            if {[$input getNet] ne "NULL"} {
+                foreach bterm [[$input getNet] getBTerms] {
+                    return [$bterm getName]
+                }
+            }
+        }
+    }
+    return ""
 }
-set per_set [expr {[llength [lindex $sets 0]] / 2}]
-set bank_sets $::env(SPARE_BANK_SETS)
-set wanted [expr {max(1, round($::env(SPARE_CELLS) / double($per_set)) - 8 * $bank_sets)}]
 
-# A channel takes spare cells only where the bank strips leave a centre of a micron or more.
+set clock_nets {}
+set enable_counts {}
+foreach inst [$block getInsts] {
+    if {![regexp {^SDF[HL]x} [[$inst getMaster] getName]]} {
+        continue
+    }
+    set net [[$inst findITerm CLK] getNet]
+    if {$net ne "NULL"} {
+        set domain [rmsc_spare_port_side $net]
+        if {$domain in {clk pclk}} {
+            dict incr clock_nets [list $domain [$net getName]]
+        }
+    }
+    set enable [[$inst findITerm SE] getNet]
+    if {$enable ne "NULL"} {
+        dict incr enable_counts [$enable getName]
+    }
+}
+foreach domain {clk pclk} {
+    set best ""
+    dict for {key count} $clock_nets {
+        lassign $key net_domain name
+        if {$net_domain eq $domain && ($best eq "" || $count > [lindex $best 1])} {
+            set best [list $name $count]
+        }
+    }
+    if {$best eq ""} {
+        rmsc_fail "spare: no ungated $domain net at a scan flop's clock pin" {}
+    }
+    set domain_net($domain) [$block findNet [lindex $best 0]]
+}
+set scan_enable ""
+dict for {name count} $enable_counts {
+    if {$scan_enable eq "" || $count > [lindex $scan_enable 1]} {
+        set scan_enable [list $name $count]
+    }
+}
+set scan_enable [$block findNet [lindex $scan_enable 0]]
+
+# Points: region, kind, domain, x, y, and a group where the set must join a bank's fence
 set halo $::floorplan(macro_halo)
-set strip [expr {$::env(BANK_REGION_SITES) * 0.054}]
-set middle {}
-set channels {}
+set points {}
+
+proc rmsc_spare_grid {box columns rows} {
+    lassign $box x0 y0 x1 y1
+    set grid {}
+    for {set i 0} {$i < $columns} {incr i} {
+        for {set j 0} {$j < $rows} {incr j} {
+            lappend grid [list [expr {$x0 + ($i + 0.5) * ($x1 - $x0) / $columns}] \
+                [expr {$y0 + ($j + 0.5) * ($y1 - $y0) / $rows}]]
+        }
+    }
+    return $grid
+}
+
 foreach region $::floorplan(regions) {
     lassign $region name - - boxes
-    foreach box $boxes {
-        lassign $box x0 y0 x1 y1
-        if {$name eq "middle"} {
-            lappend middle [list [expr {$x0 + $halo}] $y0 $x1 $y1]
-        } elseif {$name eq "channels" && $x1 - $x0 - 2 * ($halo + $strip) >= 1.0} {
-            lappend channels $box
-        }
+    if {$name ni {middle north}} {
+        continue
     }
-}
-if {![llength $channels]} {
-    puts "spare: the bank strips leave the channels no centre, so their sets stand in the strips"
+    lassign [lindex $boxes 0] x0 y0 x1 y1
+    set box [list [expr {$x0 + $halo}] $y0 $x1 $y1]
+    lassign $::env(SPARE_[string toupper $name]_GRID) columns rows
+    set index 0
+    foreach point [rmsc_spare_grid $box $columns $rows] {
+        # The north strip holds the register bank and the crossings, so its sets alternate domains.
+        set domain [expr {$name eq "north" && $index % 2 == 0 ? "pclk" : "clk"}]
+        lappend points [list $name full $domain {*}$point "" ${name}_$index]
+        incr index
+    }
 }
 
-proc rmsc_kept_out {x y} {
-    foreach keep_out $::floorplan(keep_outs) {
-        lassign $keep_out - x0 y0 x1 y1
-        if {$x >= $x0 && $x <= $x1 && $y >= $y0 - 1.0 && $y <= $y1 + 1.0} {
-            return 1
-        }
-    }
-    return 0
+# Input stage corner: east of the gap through the wall, where the pixel input enters the middle
+lassign [lindex $::floorplan(keep_outs) 0] - - gap_y0 gap_x1 gap_y1
+set corner_x [expr {$gap_x1 + $halo + 0.5 * $::env(SPARE_INPUT_SPAN)}]
+for {set k 0} {$k < $::env(SPARE_INPUT_SETS)} {incr k} {
+    set y [expr {$gap_y1 + ($k + 0.5) * $::env(SPARE_INPUT_SPAN) / $::env(SPARE_INPUT_SETS) - 0.5 * $::env(SPARE_INPUT_SPAN)}]
+    lappend points [list input full clk $corner_x $y "" input_$k]
 }
-
-# Grid points for a pitch: a square grid over each middle box, a column down each channel
-proc rmsc_spare_points {pitch middle channels} {
-    set points {}
-    foreach box $middle {
-        lassign $box x0 y0 x1 y1
-        set columns [expr {max(1, round(($x1 - $x0) / $pitch))}]
-        set rows [expr {max(1, round(($y1 - $y0) / $pitch))}]
-        for {set i 0} {$i < $columns} {incr i} {
-            for {set j 0} {$j < $rows} {incr j} {
-                lappend points [list [expr {$x0 + ($i + 0.5) * ($x1 - $x0) / $columns}] \
-                    [expr {$y0 + ($j + 0.5) * ($y1 - $y0) / $rows}] middle]
-            }
-        }
-    }
-    foreach box $channels {
-        lassign $box x0 y0 x1 y1
-        set rows [expr {max(1, round(($y1 - $y0) / $pitch))}]
-        for {set j 0} {$j < $rows} {incr j} {
-            set x [expr {($x0 + $x1) / 2.0}]
-            set y [expr {$y0 + ($j + 0.5) * ($y1 - $y0) / $rows}]
-            if {![rmsc_kept_out $x $y]} {
-                lappend points [list $x $y channel]
-            }
-        }
-    }
-    return $points
-}
-
-set best ""
-for {set pitch 4.0} {$pitch < 40.0} {set pitch [expr {$pitch + 0.05}]} {
-    set count [llength [rmsc_spare_points $pitch $middle $channels]]
-    if {$best eq "" || abs($count - $wanted) < abs([lindex $best 1] - $wanted)} {
-        set best [list $pitch $count]
-    }
-}
-set pitch [lindex $best 0]
-set points [rmsc_spare_points $pitch $middle $channels]
 
 # Bank strips
 # The strips are fenced until the clock tree, so a set there joins its bank's group to be legal.
-set dbu [ord::microns_to_dbu 1]
 foreach group [$block getGroups] {
     if {![regexp {^bank_[0-9]+$} [$group getName]]} {
         continue
@@ -102,74 +127,135 @@ foreach group [$block getGroups] {
     set boxes [[$group getRegion] getBoundaries]
     set y0 [tcl::mathfunc::min {*}[lmap box $boxes {$box yMin}]]
     set y1 [tcl::mathfunc::max {*}[lmap box $boxes {$box yMax}]]
-    for {set k 0} {$k < $bank_sets} {incr k} {
-        set y [expr {$y0 + ($k + 0.5) * ($y1 - $y0) / $bank_sets}]
+    set taken 0
+    for {set k 0} {$k < $::env(SPARE_BANK_SETS)} {incr k} {
+        set y [expr {$y0 + ($k + 0.5) * ($y1 - $y0) / $::env(SPARE_BANK_SETS)}]
         foreach box $boxes {
             if {$y >= [$box yMin] && $y < [$box yMax]} {
-                lappend points [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] \
-                    [expr {$y / double($dbu)}] $group]
+                lappend points [list channels bank clk [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] \
+                    [expr {$y / double($dbu)}] $group [$group getName]_$k]
+                incr taken
                 break
             }
         }
     }
-}
-if {[llength $points] != [llength [rmsc_spare_points $pitch $middle $channels]] + 8 * $bank_sets} {
-    rmsc_fail "spare: not every bank strip took its $bank_sets sets" {}
+    if {$taken != $::env(SPARE_BANK_SETS)} {
+        rmsc_fail "spare: [$group getName] took $taken of its $::env(SPARE_BANK_SETS) sets" {}
+    }
 }
 
+# Single-bit ports: beside the register behind the port, through its port buffers
+foreach {port domain} $::env(SPARE_PORTS) {
+    set bterm [$block findBTerm $port]
+    if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
+        rmsc_fail "spare: no port $port" {}
+    }
+    set net [$bterm getNet]
+    set register ""
+    for {set depth 0} {$depth < 8 && $register eq ""} {incr depth} {
+        set next ""
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            set master [[$inst getMaster] getName]
+            if {[$bterm getIoType] eq "OUTPUT" && [$iterm isOutputSignal]} {
+                if {[regexp {^(BUF|INV)} $master]} {
+                    set next [[$inst findITerm A] getNet]
+                } else {
+                    set register $inst
+                }
+            } elseif {[$bterm getIoType] eq "INPUT" && [$iterm isInputSignal] && $next eq ""} {
+                if {[regexp {^(BUF|INV)} $master]} {
+                    set next [[$inst findITerm Y] getNet]
+                } else {
+                    set register $inst
+                }
+            }
+        }
+        if {$register eq ""} {
+            if {$next eq "" || $next eq "NULL"} {
+                break
+            }
+            set net $next
+        }
+    }
+    if {$register eq ""} {
+        rmsc_fail "spare: no cell found behind port $port" {}
+    }
+    set box [$register getBBox]
+    lappend points [list "port $port" port $domain [expr {[$box xMin] / double($dbu)}] \
+        [expr {[$box yMin] / double($dbu)}] "" port_$port]
+}
+
+# Sets
 set tie_master [$db findMaster TIELOx1_ASAP7_75t_L]
+set flop_master [$db findMaster SDFHx1_ASAP7_75t_L]
 set row_height [ord::microns_to_dbu 0.27]
 set core_y [ord::microns_to_dbu [lindex $::floorplan(core) 1]]
-set cells 0
+set count {}
 set area 0.0
-set in_channels 0
 set index 0
 foreach point $points {
-    lassign $point x y where
-    set kinds [lindex $sets [expr {$index % [llength $sets]}]]
-    set x [ord::microns_to_dbu $x]
-    set y [expr {$core_y + (([ord::microns_to_dbu $y] - $core_y) / $row_height) * $row_height}]
+    lassign $point region kind domain x y group tag
+    set flops [dict get $set_kinds $kind flops]
+    set gates [dict get $set_kinds $kind gates]
 
-    set tie [odb::dbInst_create $block $tie_master spare_${index}_tie]
-    set low [odb::dbNet_create $block spare_${index}_low]
+    set tie [odb::dbInst_create $block $tie_master spare_${tag}_tie]
+    set low [odb::dbNet_create $block spare_${tag}_low]
     [$tie findITerm L] connect $low
     set members [list $tie]
-    foreach {kind label} $kinds {
-        set inst [odb::dbInst_create $block [$db findMaster ${kind}_ASAP7_75t_L] spare_${index}_$label]
+    foreach {cell label} $gates {
+        set inst [odb::dbInst_create $block [$db findMaster ${cell}_ASAP7_75t_L] spare_${tag}_$label]
         foreach iterm [$inst getITerms] {
             if {[$iterm isInputSignal]} {
                 $iterm connect $low
             }
         }
+        $inst setDoNotTouch 1
         lappend members $inst
-        incr cells
-        if {$where ne "middle"} {
-            incr in_channels
-        }
+        dict incr count [list $region $kind gate $domain]
     }
-    if {$where ni {middle channel}} {
+    for {set k 0} {$k < $flops} {incr k} {
+        set flop [odb::dbInst_create $block $flop_master spare_${tag}_flop_$k]
+        [$flop findITerm D] connect $low
+        [$flop findITerm CLK] connect $domain_net($domain)
+        [$flop findITerm SE] connect $scan_enable
+        lappend members $flop
+        dict incr count [list $region $kind flop $domain]
+    }
+    $low setDoNotTouch 1
+    if {$group ne ""} {
         foreach inst $members {
-            $where addInst $inst
+            $group addInst $inst
         }
     }
 
-    # Side by side from the grid point, for the legalizer to settle
+    # Side by side from the point, on the nearest row, for the legalizer to settle
     set width 0
     foreach inst $members {
         incr width [[$inst getMaster] getWidth]
     }
-    set at [expr {$x - $width / 2}]
+    set at [expr {[ord::microns_to_dbu $x] - $width / 2}]
+    set row_y [expr {$core_y + (([ord::microns_to_dbu $y] - $core_y) / $row_height) * $row_height}]
     foreach inst $members {
-        $inst setLocation $at $y
+        $inst setLocation $at $row_y
         $inst setPlacementStatus PLACED
-        $inst setDoNotTouch 1
         incr at [[$inst getMaster] getWidth]
         set area [expr {$area + [[$inst getMaster] getWidth] * double([[$inst getMaster] getHeight])}]
     }
-    $low setDoNotTouch 1
     incr index
 }
 global_connect
 
-puts [format "spare: %d cells in %d sets at a pitch of %.2f um, %d of them in the channels, with %d tie cells, %.1f um2" \
-    $cells $index $pitch $in_channels $index [expr {$area / $dbu / $dbu}]]
+set gates 0
+set flops 0
+dict for {key number} $count {
+    lassign $key region kind cell domain
+    puts "spare: $region, $kind sets, $number [expr {$cell eq "flop" ? "$domain flops" : "gates"}]"
+    if {$cell eq "flop"} {
+        incr flops $number
+    } else {
+        incr gates $number
+    }
+}
+puts [format "spare: %d gates and %d flops in %d sets, with %d tie cells, %.1f um2" \
+    $gates $flops $index $index [expr {$area / $dbu / $dbu}]]
