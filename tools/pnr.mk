@@ -25,7 +25,11 @@ PNR_FLOORPLAN_DEF := $(PNR_RESULTS)/2_floorplan.def
 PNR_PLACED_DEF := $(PNR_RESULTS)/3_place.def
 PNR_ROUTED_DEF := $(PNR_RESULTS)/6_final.def
 
+PNR_STAGES ?=
+PNR_ECO_SCRIPT ?= flow/eco.tcl
+
 PNR_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile -f $(abspath flow/stages.mk) \
+	$(addprefix -f ,$(abspath $(PNR_STAGES))) \
 	DESIGN_CONFIG=$(abspath $(PNR_CONFIG)) WORK_HOME=$(PNR_WORK) \
 	OPENROAD_EXE=$(PNR_ROUTER) NUM_CORES=$(PNR_THREADS) \
 	SYNTH_NETLIST_FILES=$(abspath $(PNR_NETLIST)) SDC_FILE=$(abspath $(PNR_SDC)) \
@@ -85,7 +89,7 @@ final: route
 # The round leaves the final files alone on a clean block. Where it repaired, it leaves a marker,
 # and the GDS and the picture are made again.
 eco: final
-	$(PNR_FLOW) run RUN_SCRIPT=$(abspath flow/eco.tcl) RUN_LOG_NAME_STEM=7_eco \
+	$(PNR_FLOW) run RUN_SCRIPT=$(abspath $(PNR_ECO_SCRIPT)) RUN_LOG_NAME_STEM=7_eco \
 		ECO_PARASITICS=$(abspath $(PNR_ECO_PARASITICS))
 	if [ -e $(PNR_RESULTS)/7_eco.changed ]; then \
 		$(PNR_FLOW) do-gds && \
