@@ -26,6 +26,8 @@ LEVEL_BUILD := build/final
 SYNTH_DIR := build/final/synth
 PNR_RUN ?= pnr_final
 PNR_CONFIG := flow/final/config.mk
+PNR_STAGES := flow/final/stages.mk
+PNR_ECO_SCRIPT := flow/final/eco.tcl
 SIGNOFF_CONFIG := signoff/rmsc_final.toml
 else
 $(error LEVEL is rmsc or rmsc_final, not $(LEVEL))
@@ -117,6 +119,14 @@ figures: $(PNR_RESULTS)/6_final.odb
 	    FIGURES_STAGE=6_final
 	grep -h '^final:' $(PNR_LOGS)/figures_6_final.log
 
+# Spare cells and decap of the final revision's routed block: the listing of every spare in
+# spare_cells.tsv, tables by set, region and clock domain, and the decap by region against its
+# stated amount
+spares: $(PNR_RESULTS)/6_final.odb
+	$(PNR_FLOW) run RUN_SCRIPT=$(abspath flow/final/spares_report.tcl) RUN_LOG_NAME_STEM=spares_6_final \
+	    > $(PNR_LOGS)/spares_6_final.out 2>&1 || { tail -30 $(PNR_LOGS)/spares_6_final.out; exit 1; }
+	grep -h -E '^(spares|decap):' $(PNR_LOGS)/spares_6_final.log
+
 # Floorplan picture by unit, with the density regions and their densities from the floorplan check
 # The final revision gives its own picture, settings and budgets (make units-picture LEVEL=rmsc_final).
 UNITS_DEF ?= $(PNR_ROUTED_DEF)
@@ -134,6 +144,25 @@ units-picture: $(UNITS_DEF)
 	    $(addprefix --lef ,$(ASAP7_LEF)/asap7_tech_1x_201209.lef $(ASAP7_LEF)/asap7sc7p5t_28_L_1x_220121a.lef \
 	    $(ASAP7_LEF)/asap7sc7p5t_28_SL_1x_220121a.lef $(ASAP7_LEF)/fakeram_256x128.lef \
 	    $(ASAP7_LEF)/fakeram_256x64.lef) --out $(UNITS_PICTURE)
+
+# Static IR drop maps of both levels and both rails from the sign-off's voltage files, with the
+# worst point and the grid around it on the console. Another run's folders can be given instead
+# (make ir-maps IR_RUN_rmsc=... IR_RUN_rmsc_final=... IR_MAPS=...).
+IR_RUN_rmsc ?= build/signoff/rmsc/ir
+IR_RUN_rmsc_final ?= build/signoff/rmsc_final/ir
+IR_DEF_rmsc ?= build/pnr/results/asap7/rmsc/base/6_final.def
+IR_DEF_rmsc_final ?= build/pnr_final/results/asap7/rmsc/base/6_final.def
+IR_MAPS ?= doc
+ir-maps:
+	for entry in "rmsc $(IR_RUN_rmsc) $(IR_DEF_rmsc)" "rmsc_final $(IR_RUN_rmsc_final) $(IR_DEF_rmsc_final)"; do \
+	    set -- $$entry; \
+	    for rail in VDD VSS; do \
+	        $(PYTHON) scripts/ir_map.py $$2/$$rail.voltage.csv --def $$3 --out $(IR_MAPS)/ir_$$1_$$rail.png \
+	            --lef $(ASAP7_LEF)/fakeram_256x128.lef --lef $(ASAP7_LEF)/fakeram_256x64.lef --threads $(CORES); \
+	    done; \
+	done
+
+.PHONY: ir-maps
 
 # Sign-off: the function checks in CI, the whole run outside it
 
@@ -160,10 +189,54 @@ signoff:
 	wait $$final || status=1; \
 	for level in rmsc rmsc_final; do echo "=== $$level (build/signoff-$$level.log)"; \
 	    grep -E '^(PASS|FAIL|ERROR|N/A|OPEN) |^SIGNOFF |PASS:|FAIL:|^OWN CHECKS|^FOURSTATE|^fourstate:' build/signoff-$$level.log || true; done; \
+	$(MAKE) --no-print-directory base-digests || status=1; \
+	$(MAKE) --no-print-directory base-digests-bad || status=1; \
 	$(MAKE) --no-print-directory views-compare || status=1; \
 	$(MAKE) --no-print-directory views-compare-bad || status=1; \
 	if [ $$status -eq 0 ]; then echo "BOTH LEVELS PASS"; else echo "A LEVEL FAILED"; fi; \
 	exit $$status
+
+# The base held to its release 1.0 build: the routed DEF, netlist and scan chains by their bytes,
+# the GDS by its shapes layer by layer, and the committed files that make them, against the
+# digests in signoff/base_1.0.digests
+BASE_DIGESTS_BUILD ?= build
+BASE_DIGESTS_BAD ?= build/base-digests-bad
+BASE_DIGESTS_RESULTS := pnr/results/asap7/rmsc/base
+
+base-digests:
+	$(PYTHON) checks/base_digests.py --build $(BASE_DIGESTS_BUILD) --jobs $(CORES)
+
+# The check on two changed copies of the base must fail at the changed file and pass the others:
+# cell _59276_ one site (0.054 um) to the right in the routed DEF, and an M2 box added to the GDS.
+# Each copy links the other files of the build.
+base_digests_bad = status=0; $(PYTHON) checks/base_digests.py --build $(BASE_DIGESTS_BAD)/$(1) --jobs $(CORES) \
+	    > $(BASE_DIGESTS_BAD)/$(1).log 2>&1 || status=$$?; \
+	grep -h -e '^FAIL' -e '^BASE DIGESTS' $(BASE_DIGESTS_BAD)/$(1).log || true; \
+	if [ $$status -eq 1 ] && grep -q '^FAIL  $(2):' $(BASE_DIGESTS_BAD)/$(1).log && \
+	    ! grep -q -E '^FAIL  ($(3)) ' $(BASE_DIGESTS_BAD)/$(1).log; then \
+	    echo "base-digests-bad: the check failed on the $(1) copy at $(2), as it must"; \
+	else echo "base-digests-bad: the check did not catch the $(1) copy at $(2) alone (exit $$status)"; exit 1; fi
+
+base-digests-bad:
+	rm -rf $(BASE_DIGESTS_BAD)
+	for case in moved added; do \
+	    mkdir -p $(BASE_DIGESTS_BAD)/$$case/$(BASE_DIGESTS_RESULTS); \
+	    for file in 6_final.def 6_final.v scan_chains.tsv 6_final.gds; do \
+	        original=$(BASE_DIGESTS_BUILD)/$(BASE_DIGESTS_RESULTS)/$$file; \
+	        test -f $$original || { echo "base-digests-bad: no $$original"; exit 1; }; \
+	        ln -s $$(realpath $$original) $(BASE_DIGESTS_BAD)/$$case/$(BASE_DIGESTS_RESULTS)/$$file; \
+	    done; \
+	done
+	rm $(BASE_DIGESTS_BAD)/moved/$(BASE_DIGESTS_RESULTS)/6_final.def $(BASE_DIGESTS_BAD)/added/$(BASE_DIGESTS_RESULTS)/6_final.gds
+	$(PYTHON) tests/cases/digests/alter_base.py move $(BASE_DIGESTS_BUILD)/$(BASE_DIGESTS_RESULTS)/6_final.def \
+	    $(BASE_DIGESTS_BAD)/moved/$(BASE_DIGESTS_RESULTS)/6_final.def --name _59276_ --dx 54
+	$(PYTHON) tests/cases/digests/alter_base.py add-box $(BASE_DIGESTS_BUILD)/$(BASE_DIGESTS_RESULTS)/6_final.gds \
+	    $(BASE_DIGESTS_BAD)/added/$(BASE_DIGESTS_RESULTS)/6_final.gds --layer 20/0 --box 150 50 150.2 50.018
+	$(call base_digests_bad,moved,6_final.def COMPONENTS,6_final\.v|scan_chains\.tsv|6_final\.gds)
+	$(call base_digests_bad,added,6_final.gds layer 20/0,6_final\.def|6_final\.v|scan_chains\.tsv)
+	@echo "base-digests-bad: the check failed on the moved cell and on the added box, as it must"
+
+.PHONY: base-digests base-digests-bad
 
 signoff-level: synth eco
 	$(call need,signoff)
@@ -175,6 +248,7 @@ signoff-level: synth eco
 	    --settings $(PNR_CONFIG) || status=1; \
 	if [ $(LEVEL) = rmsc_final ]; then \
 	    $(PYTHON) checks/macro_check.py --base $(BASE_FINAL_DEF) --def $(PNR_RESULTS)/6_final.def || status=1; \
+	    $(MAKE) --no-print-directory spares || status=1; \
 	fi; \
 	$(MAKE) --no-print-directory fourstate NETLIST=$(FINAL_NETLIST) || status=1; \
 	$(MAKE) --no-print-directory views-files || status=1; \
@@ -224,4 +298,4 @@ ci:
 	echo "CI PASS: $(words $(CI_STEPS)) steps ($(CI_STEPS)) in $$(( $$(date +%s) - started )) s"
 
 .PHONY: all model-test cases sim equiv-placed equiv-placed-gates early floorplan-check signoff-function signoff signoff-level ci picture \
-	final-src macro-check macro-check-bad units-picture figures
+	final-src macro-check macro-check-bad units-picture figures spares
