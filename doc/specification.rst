@@ -786,6 +786,125 @@ so that the tree, hold and repair buffers take the room left between the banks' 
 move so from the middle into the channels. The channels' density budget rises from 50% to 70%
 in the final revision (the middle's falls in use), and the floorplan check holds both.
 
+Spare cells
+~~~~~~~~~~~
+
+The final revision waits on image-quality approval, and a fix after its tapeout must be possible
+in metal alone. Spare cells therefore stand in every region that holds logic. They come in sets.
+Each set has a tie cell whose low output drives every input of the set's gates and the D pin of
+its flip-flops, and the gates' outputs are left open. A spare flip-flop is an ``SDFHx1`` clocked
+from its region's domain like any other register, so the clock tree hangs it on a leaf net of
+that region and balances it. Its scan input and output are links of a chain of the same domain,
+and the chain listing names it, so a metal-only change needs no clock or scan work.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 34 50
+
+   * - Set
+     - Cells
+     - Where
+   * - full
+     - 1 flip-flop, NAND2, NOR2, two INV, BUF, AOI21, OAI21, AOI22, OAI22, XOR2
+     - the middle on a grid of 5 by 4 (21.4 um by 26.4 um), the north strip on a grid of 2 by 3
+       with every other set on ``pclk``, and two sets at the input stage's corner east of the gap
+       through the wall
+   * - bank
+     - 1 flip-flop, NAND2, NOR2, INV, BUF, AOI21, OAI21
+     - three in each bank's strip of the pin channel, spread along its SRAM
+   * - port
+     - 2 flip-flops, NAND2, NOR2, INV, BUF
+     - beside the register behind ``irq`` (``pclk``), ``s_axis_tready`` and ``m_axis_tvalid``
+       (``clk``)
+
+That is 55 sets with 58 flip-flops (53 on ``clk``, 5 on ``pclk``), 436 gates and 55 tie cells,
+549 cells in all, about 1.1% of the block's cells. The sets are sized for three kinds of fix:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 34 36
+
+   * - Kind of fix
+     - Spares that it needs
+     - Spares that stand there
+   * - a new configuration or status bit, a changed reset value or read-back
+     - a configuration bit lives in the working, committed, fetched, frame and unit copies, and a
+       status bit in the pending bit, the event word and the status register: about 3 ``pclk``
+       and 5 ``clk`` flip-flops and 30 gates over the north strip, the input stage's corner and
+       the unit that uses the bit
+     - north strip 3 ``pclk`` and 3 ``clk`` flip-flops with 60 gates, input corner 2 ``clk``
+       flip-flops with 20 gates, and at least one more set in the unit's own region
+   * - a changed condition, select or flag in a datapath stage
+     - up to 4 flip-flops and about 40 gates within about 20 um
+     - in the middle, four sets (4 flip-flops, 40 gates) within about 25 um of any point inside
+       the grid; in a channel, the three sets of the bank's strip and the three of the strip
+       facing it, so four sets within about 35 um along the channel
+   * - a single-bit port inverted, gated or moved a cycle (``irq``, a valid or ready)
+     - 2 flip-flops and a few gates beside the port's register
+     - a port set beside each of ``irq``, ``s_axis_tready`` and ``m_axis_tvalid``
+
+The channels fall short of the datapath row by distance, because their rows are nearly full and
+a set there costs the density budget of 70%. Moving a streaming port's data by a cycle moves 23
+live flip-flops and is a change of all layers, so no spares are kept for it. The layout run
+reports every spare with its region, clock, leaf clock driver and chain place (``make spares``),
+and the integration notes give their places.
+
+Decoupling capacitance
+~~~~~~~~~~~~~~~~~~~~~~
+
+Decap cells go in after the clock tree and its repair, ahead of global routing, into free sites
+next to the clock tree's leaf buffers, the clock gates and the densest logic, because the clock
+edge draws its charge there. Each region takes its own amount. A region's clock network draws
+the charge ``Q_clk`` once a cycle, within the edge, faster than the grid can refill the rails
+near it. Holding that charge on explicit decap alone within a droop of 10% of VDD (70 mV) would
+take ``C = Q_clk / 70 mV``. In the middle that is about 104 pF, some 9,400 um2 of decap cells and
+more than its free sites. The idle cells' own capacitance, which has no Liberty figure, and the
+grid carry most of the edge's charge, and we place a tenth of that need as decap in each region.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 18 18 18 16 16
+
+   * - Region
+     - Clock network power (mW)
+     - ``Q_clk`` per cycle (pC)
+     - ``Q_clk`` / 70 mV (pF)
+     - Stated decap (pF)
+     - DECAPx4 cells
+   * - middle
+     - 5.43
+     - 7.3
+     - 104
+     - 10.4
+     - about 6,500
+   * - north strip
+     - 0.52
+     - 0.70
+     - 10
+     - 1.0
+     - about 620
+   * - channels
+     - 1.62
+     - 2.18
+     - 31
+     - 0.03
+     - about 20
+
+The clock network powers are the final revision's workload run at release 1.0, summed by region
+(``scripts/region_charge.py``), and ``Q_clk = P / (0.7 V x 1.06 GHz)``. The ``pclk`` network of the
+north strip draws 0.64 pC at its own edges, less than ``clk``'s, which sets the north's amount.
+The channels' rows are about 95% full after the tree and its repair, so they hold only what
+their few free gaps take after every gap keeps four sites for the repairs after routing; their
+amount is the flow's figure, far below a tenth of their need, and their edge charge is carried by
+the grid. A DECAPx4 is taken at 1.61 fF, the estimate of ``scripts/decap_capacitance.py`` at the
+typical corner without layout parasitics (the kit gives decap cells no Liberty view). It is an
+estimate from the kit's predictive device models, good to some tens of percent: the slow and
+fast corners read 15% less and 23% more, and the cell's own extracted wiring adds about 38%.
+Decap is not counted in placed cells, utilization or region density. The ECO round takes out and
+puts back fill cells only, by master name, and the flow then counts decap by region and fails
+below these amounts. Decap is the first thing that a later change of all layers may take out to
+make room.
+
 Registers and reset values
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
