@@ -78,6 +78,35 @@ cases:
 sim: $(DESIGN_FILE) $(RTL_FILES) $(BENCH_FILES)
 	$(PYTHON) scripts/run_bench.py --out $(LEVEL_BUILD)/sim --models $(MODELS)
 
+# The final bench's second staging entry check: final_short_words alone, with the seed of its
+# run in design_final.json, the line bank probe compiled in and +second_entry_check. The probe
+# stays out of design_final.json because the sign-off's bench must not reach inside the design,
+# so this run has its own design file in the build folder.
+SECOND_ENTRY_DIR := $(LEVEL_BUILD)/second-entry
+SECOND_ENTRY_PROBE := $(FINAL_SRC)/tb/rmsc_tb_staging_probe.sv
+
+second-entry: $(DESIGN_FILE) $(RTL_FILES) $(BENCH_FILES) $(FINAL_SRC)/applied.txt
+	@if [ "$(LEVEL)" != rmsc_final ]; then echo "$@: the probe is in the final bench only, run it with LEVEL=rmsc_final"; exit 1; fi
+	mkdir -p $(SECOND_ENTRY_DIR)
+	rm -f $(SECOND_ENTRY_DIR)/run0.log
+	$(PYTHON) -c 'import json, shlex, sys; \
+	    design = json.load(open(sys.argv[1])); bench = design["bench"]; \
+	    runs = [shlex.split(run) for run in bench["plusargs"]]; \
+	    runs = [run for run in runs if any(word.startswith("+test=") and "final_short_words" in word[6:].split(",") for word in run)]; \
+	    len(runs) == 1 or sys.exit(f"second-entry: {len(runs)} runs of final_short_words in {sys.argv[1]}, not one"); \
+	    settings = [word for word in runs[0] if not word.startswith("+test=")]; \
+	    bench["files"] = bench["files"] + [sys.argv[2]]; \
+	    bench["plusargs"] = [" ".join(["+test=final_short_words"] + settings + ["+second_entry_check"])]; \
+	    json.dump(design, open(sys.argv[3], "w"), indent=2)' \
+	    $(DESIGN_FILE) $(SECOND_ENTRY_PROBE) $(SECOND_ENTRY_DIR)/design.json
+	DESIGN_FILE=$(SECOND_ENTRY_DIR)/design.json $(PYTHON) scripts/run_bench.py --out $(SECOND_ENTRY_DIR) \
+	    --models $(MODELS) --threads 4 || { grep -s "second staging entry\|^ERROR" $(SECOND_ENTRY_DIR)/run0.log; exit 1; }
+	grep "^second staging entry: " $(SECOND_ENTRY_DIR)/run0.log
+	grep -Eq "^second staging entry: [1-9][0-9]* cycles with a word waiting, [1-9][0-9]* banks probed$$" $(SECOND_ENTRY_DIR)/run0.log \
+	    || { echo "$@: no cycle with a word waiting in a second staging entry"; exit 1; }
+
+.PHONY: second-entry
+
 # Checks on the placed design
 
 equiv-placed: place
@@ -249,6 +278,7 @@ signoff-level: synth eco
 	if [ $(LEVEL) = rmsc_final ]; then \
 	    $(PYTHON) checks/macro_check.py --base $(BASE_FINAL_DEF) --def $(PNR_RESULTS)/6_final.def || status=1; \
 	    $(MAKE) --no-print-directory spares || status=1; \
+	    $(MAKE) --no-print-directory second-entry || status=1; \
 	fi; \
 	$(MAKE) --no-print-directory fourstate NETLIST=$(FINAL_NETLIST) || status=1; \
 	$(MAKE) --no-print-directory views-files || status=1; \
