@@ -1,6 +1,7 @@
 # Layout settings of the final revision, rmsc_final
-# The base's settings, which it was signed off with, and the changes below. The floorplan (outline,
-# pins, macros, grid) is the base's own script with the base's parameters, so it comes out the same.
+# The base's settings, which it was signed off with, and the changes below. The outline, pins and
+# macros are the base's own script with the base's parameters, so they come out the same. The
+# power grid is the base's with three more M5 straps over the channels' west rail ends.
 
 FINAL_SETTINGS := $(patsubst %/,%,$(dir $(lastword $(MAKEFILE_LIST))))
 include $(FINAL_SETTINGS)/../config.mk
@@ -11,6 +12,11 @@ export FINAL_SETTINGS
 # banks fenced it made 260 scan flops SLVT, for which synthesis and the equivalence check load no
 # view. Scan flops stay LVT, as synthesis made them.
 override export DONT_USE_CELLS += SDFHx*_ASAP7_75t_SL SDFLx*_ASAP7_75t_SL
+
+# Power grid
+# The base's grid with M5 straps over the channels' west rail ends, and the check of their stacks
+export PDN_TCL = $(FINAL_SETTINGS)/pdn.tcl
+export POST_PDN_TCL = $(FINAL_SETTINGS)/floorplan_done.tcl
 
 # Floorplan budgets over the base's parameters, for the placement hook and the floorplan check
 FLOORPLAN_BUDGETS = $(FINAL_SETTINGS)/floorplan_budgets.tcl
