@@ -16,16 +16,16 @@ rmsc,timed_endpoints,49620
 rmsc,wire_length_um,343001
 rmsc_final,bench_cycles,18894
 rmsc_final,bench_pixels_per_cycle,1.9977
-rmsc_final,cell_area_um2,8349.44
+rmsc_final,cell_area_um2,8384.96
 rmsc_final,core_area_um2,30448.2
 rmsc_final,die_area_um2,33774.1
 rmsc_final,excepted_endpoints,1380
 rmsc_final,exceptions,18
-rmsc_final,hold_slack_ns,0.008822
+rmsc_final,hold_slack_ns,0.005382
 rmsc_final,max_delays_ns,15.943
 rmsc_final,period_ns,0.943
-rmsc_final,power_mw,76.6383
-rmsc_final,setup_slack_ns,0.053728
+rmsc_final,power_mw,77.008
+rmsc_final,setup_slack_ns,0.070869
 rmsc_final,synth_cells,39945
-rmsc_final,timed_endpoints,56274
-rmsc_final,wire_length_um,359700
+rmsc_final,timed_endpoints,56390
+rmsc_final,wire_length_um,359692
