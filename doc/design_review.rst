@@ -553,3 +553,73 @@ found the cases below.
        and states that the reset values, not a base driver, give the base image.
      - ``final_thresholds`` (0x100 masked to 0), ``final_base``
      - passes (final bench at ``f4938e6``)
+
+Review of the plan after release 1.0
+------------------------------------
+
+The plan's section on the jobs after release 1.0 (tapeout readiness of the final revision,
+release 1.1, and the metal-only change after it) was reviewed against the requirements. The
+cases below were found, and the flow was built to the fixes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 15 12
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - P1
+     - Decap is placed before routing and the routed block has a hold miss at FF. The ECO round's
+       filler removal takes out every unlocked CORE SPACER instance, decap included, and puts
+       back fill only, so the GDS ships without decap and no count notices.
+     - serious
+     - The final's ECO round (``flow/final/eco.tcl``) takes out and puts back fill cells only, by
+       master name, and then counts decap by region and fails below the specification's amount.
+       The capacitance per cell is the marked estimate of ``scripts/decap_capacitance.py``.
+     - layout run ``f11_8`` (ECO round with one hold repair, decap by region in its record); the
+       count failed at placement in run ``f11_5``
+     - passes: 6,476, 623 and 19 DECAPx4 after the ECO round, as placed
+   * - P2
+     - Spare flip-flops with scan input and enable tied, inserted after the chains were stitched,
+       are scan flops on no chain, and the floorplan check fails in CI and in ``make signoff``.
+     - serious
+     - Spare flops are inserted after global placement ahead of the stitch, with only D tied, so
+       they join chains of their own domain, are reordered after the tree with every other flop,
+       and the chain listing names them.
+     - the scan shift check on the final netlists of runs ``f11_8`` and ``f11_9``, and the
+       floorplan check's full-scan item
+     - passes: 16 chains, 12,647 flops, the 58 spare flops at their listed places
+   * - P3
+     - A new configuration bit needs flops in several copies over three regions, a new status
+       bit flops on both clocks, and moving ``m_axis`` by a cycle 23 live flops, which the first
+       spare plan's gates alone could not give.
+     - serious
+     - Spares are sized per kind of fix over the regions that hold each copy (specification,
+       Spare cells). Moving a streaming port's data is a change of all layers, and port sets
+       cover single-bit ports.
+     - ``make spares`` on run ``f11_9``: the table by set, region and clock, in the run record
+       against the kinds of fix
+     - passes, except that the channels give four sets within about 35 um, not 20 um
+   * - P4
+     - A proc shared between the base's stitch and the final's reordering changes, the base's
+       chains, DEF, netlist and chain listing change with it, and every check still passes,
+       because the final's frozen and macro checks compare with a base rebuilt in the same clone.
+     - serious
+     - After 1.0 no file that the base's build reads is edited. ``make base-digests`` compares the
+       base's routed DEF, netlist, chain listing, GDS content and the committed files that make
+       it with digests recorded from the 1.0 build, and ``make signoff`` runs it.
+     - ``make base-digests`` and its bad case (a moved cell, an added box)
+     - passes on the base rebuilt in this clone; the bad case fails as it must
+   * - P5
+     - A metal-only change made as a patch of the final's patch folder resynthesizes and lays out
+       ``rmsc_final`` again, so no 1.1 database is left to compare the base layers with.
+     - serious
+     - Release 1.2 is a level of its own, ``rmsc_final_m1``, with its own patches, configuration
+       and ``[frozen]`` table, starting from the rebuilt 1.1 database. ``rmsc_final`` stays as
+       released.
+     - the plan's section on later releases, until release 1.2 is made; its release signs off
+       three levels
+     - open until release 1.2

@@ -491,11 +491,73 @@ by up to -204.3 ps at SS. Both
 revisions meet the same port budgets in their sign-off, but a top timed with the
 base's models should still be timed again with the final's.
 
-The spare cells are NAND2, NOR2, inverter, buffer and AOI/OAI gates of small sizes with their
-inputs tied by a tie cell per set and their outputs open, for changes in metal only. There are 72
-sets of six: 56 on a grid of 14.1 um over the middle, and two in each bank's strip in the pin
-channels, spread along its SRAM. There are no spare flip-flops: an unclocked one would be a
-register without a clock, and a clocked one a sink that the tree has to balance.
+Spare cells and decap of the final revision
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A fix after the final revision's tapeout is made in metal only, with its spare cells. Every
+spare is named ``spare_SET_CELL``, where ``SET`` is ``middle_N``, ``north_N``, ``input_N``,
+``bank_B_N`` or ``port_PORT``. Each set has one tie cell (``spare_SET_tie``, net
+``spare_SET_low``) on every gate input and on the D pins of its flip-flops, and the gates' outputs
+are open. A spare flip-flop (``spare_SET_flop_K``, an ``SDFHx1``) hangs on a leaf clock buffer of
+its region and is a link of a scan chain of its clock. To use it, take D off the tie net and Q
+into the new logic. Its QN output stays on the chain, so the tester's chain listing does not
+change. ``make spares LEVEL=rmsc_final`` writes the listing of every spare
+(``spare_cells.tsv`` in the run's results: set, instance, cell, region, place, clock, leaf
+driver, chain and position).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 22 14 14 14 14
+
+   * - Sets
+     - Place
+     - Gates
+     - ``clk`` flip-flops
+     - ``pclk`` flip-flops
+     - Tie cells
+   * - 20 full sets
+     - middle, a grid of 5 by 4 from about (97, 13) to (182, 93) um
+     - 200
+     - 20
+     - 
+     - 20
+   * - 6 full sets
+     - north strip, 2 by 3 at x 97 to 120 um, y 117 to 164 um
+     - 60
+     - 3
+     - 3
+     - 6
+   * - 2 full sets
+     - input stage's corner, x 96 um, y 88 and 97 um
+     - 20
+     - 2
+     - 
+     - 2
+   * - 24 bank sets
+     - three in each bank's strip, y 14, 42 and 70 um (lower banks) and 106, 134 and 162 um (upper banks)
+     - 144
+     - 24
+     - 
+     - 24
+   * - 3 port sets
+     - beside the registers of ``irq`` (north strip), ``s_axis_tready`` (x 103 um, y 91 um) and
+       ``m_axis_tvalid`` (x 161 um, y 7 um)
+     - 12
+     - 4
+     - 2
+     - 3
+   * - all
+     - 
+     - 436
+     - 53
+     - 5
+     - 55
+
+The final revision has decap cells (``decap_N``, DECAPx4) beside its clock leaf buffers, clock
+gates and densest logic: 6,476 in the middle, 623 in the north strip and 19 in the channels,
+10.4, 1.0 and 0.03 pF by the specification's estimate (section Decoupling capacitance). They
+carry only VDD and VSS. A later change of all layers may take them out first to make room. They
+are not in the netlist, as fill is not.
 
 Checks
 ------
