@@ -14,37 +14,57 @@ suppression; both are signed off.
 
 Both revisions are delivered: the base revision `rmsc` and the final revision `rmsc_final`, which
 adds false-color suppression and is laid out inside the base's outline, pins and macro placement.
-Figures come from the whole sign-off runs recorded in `runs/signoff.csv`: the base's at commit
-`e9610b7` on run `pnr` (repeated with SIGNOFF PASS and the same figures at `644f5e2`), the
-final's on run `pnr_final` as laid out by the settings of `b6b7bc3` and recorded at `7dd7a7e`,
-unless a row names another source. The release 1.0 run from a clean clone of `57c8003` rebuilt both
-and gave the same figures (`runs/release.rst`).
+The base is released at 1.0 and held to that build. The final revision is released at 1.1, ready
+for tapeout, with spare cells for metal-only changes and decap. Figures come from the whole
+sign-off runs recorded in `runs/signoff.csv`: the base's at commit `e9610b7` on run `pnr`
+(repeated with SIGNOFF PASS and the same figures at `644f5e2` and in release 1.0), and the
+final's on run `f11_9`, recorded at `5f9bec5` (`runs/release_1_1_flow.rst`), unless a row names
+another source.
 
-| Target | Specification | Base | Final | Source |
+| Target | Specification | Base (1.0) | Final (1.1) | Source |
 |---|---|---|---|---|
-| Core clock at SS with 5% OCV, 30 ps uncertainty | 943 ps | setup +57.1 ps | setup +53.7 ps | sign-off |
+| Core clock at SS with 5% OCV, 30 ps uncertainty | 943 ps | setup +57.1 ps | setup +70.9 ps | sign-off |
 | APB clock | 5 ns | met | met | sign-off |
-| Hold at SS and FF, 8 ps uncertainty | >= 0 | +23.4 ps SS, +8.8 ps FF | +22.6 ps SS, +8.8 ps FF | sign-off |
+| Hold at SS and FF, 8 ps uncertainty | >= 0 | +23.4 ps SS, +8.8 ps FF | +21.7 ps SS, +5.4 ps FF | sign-off |
 | Scan shift at 100 MHz | met | setup +6.83 ns | setup +6.92 ns | sign-off |
-| Port budgets (380, 470, 330 ps, 2.25 ns) | met from the mean arrival | met; port skew 11.0 ps | met; port skew 13.2 ps | sign-off |
+| Port budgets (380, 470, 330 ps, 2.25 ns) | met from the mean arrival | met; port skew 11.0 ps | met; port skew 15.0 ps | sign-off |
 | Throughput, full-width workload | >= 1.99 pixels/cycle | 1.9977 | 1.9977 | bench `workload` |
-| SLVT share | <= 25% of cells | 7.8% | 6.1% | `scripts/cell_mix.py`, flow report |
-| Utilization on the L less macros | 44% base, about 48% final | 43.9% | 48.7% | floorplan check |
-| Placed cells | about 47,000 and 51,000 | 42,992 | 47,037 | sign-off |
-| Static IR drop per rail at SS | <= 3% | 2.00% | 1.16% | sign-off (SRAM power an estimate) |
+| SLVT share | <= 25% of cells | 7.8% | 6.1% | `scripts/cell_mix.py` |
+| Utilization on the L less macros | 44% base, about 48% final | 43.9% | 48.9% | floorplan check |
+| Placed cells | about 47,000 and 51,000 | 42,992 | 47,253 | sign-off |
+| Static IR drop per rail at SS | <= 3% | 2.00% | 0.66% | sign-off (SRAM power an estimate) |
 | Signal routing | M1 to M7 | 0 router violations, 0 DRC markers | 0, 0 | sign-off |
 | Coverage, lines and branches | >= 90% | 99.5%, 99.5% | 99.5%, 99.6% | sign-off |
 | Mutants caught, all and control | 85% and 70% | 96.7%, 95.0% | 96.7%, 95.0% | sign-off |
 | Outline, pins and pin order as the base's | frozen | | passes | sign-off `frozen` |
 | Macro names, places and orientations as the base's | frozen | | 9 of 9 | `checks/macro_check.py` |
-| Mean `clk` arrival at the port registers against the base's | within 10 ps at SS and FF | | -2.2 ps SS, -2.4 ps FF | sign-off figures |
-| Spare cells for metal-only changes | about 1%, middle and channels | | 432 (96 in the channels) | flow log |
-| Four-state run of every case on the final netlist | no unknown on a valid port | 18 of 18 runs | 26 of 26 runs | `make signoff`, release run at `57c8003` |
+| Mean `clk` arrival at the port registers against the base's | within 10 ps at SS and FF | | +4.0 ps SS, +3.0 ps FF | sign-off figures |
+| Base held to its 1.0 build | no difference | 205 of 205 digests | | `make base-digests` |
+| Spare cells for metal-only changes | about 1%, every region with logic | | 549 (436 gates, 58 scan flops, 55 ties) | `make spares` |
+| Decap by region, after the ECO round | the specification's amounts | | 10.4, 1.0, 0.03 pF (estimates) | `make spares` |
+| Four-state run of every case on the final netlist | no unknown on a valid port | 18 of 18 runs | see Status | `make signoff` |
 
 All paths through the SRAMs rest on their typical-only timing views and are estimates, as are the
 SRAMs' share of power and the IR drop.
 
-![Cells by unit with the density regions, final revision (run pnr_final)](doc/units_rmsc_final.png)
+![Cells by unit with the density regions, final revision (run f11_9)](doc/units_rmsc_final.png)
+
+The static IR drop of each rail is drawn by `make ir-maps` from the sign-off's voltage files:
+`doc/ir_rmsc_VDD.png` and `doc/ir_rmsc_VSS.png` from the base's release 1.0 run, and
+`doc/ir_rmsc_final_VDD.png` and `doc/ir_rmsc_final_VSS.png` from run `f11_9`'s sign-off. The
+base's worst point (VSS, 12.6 mV) lies at the west end of a rail in the east channel, where the
+M5 strap covers too little of the rail for a via and the rail is fed from a stack 4.7 um east,
+under a large clock buffer. The final revision adds M5 straps over both channels' west rail ends
+(`flow/final/pdn.tcl`), and its worst point is the direction SRAM's supply node at 4.1 mV.
+
+### What the sign-off does not judge
+
+| Item | Why | What stands in |
+|---|---|---|
+| Current density | the kit gives no limits | nothing; `ir/*.current.csv` of the sign-off holds the currents |
+| Dynamic drop | the sign-off's analysis is static | the decap amount by region and its argument (specification, section Decoupling capacitance), counted by the flow after the ECO round |
+| Antenna | the kit has no rules | the router's own antenna check on the platform's LEF values, which reports no violation |
+| SRAM timing, power and drop | the SRAMs have a typical view only | figures through the SRAMs are marked as estimates |
 
 ## Status
 
@@ -53,20 +73,34 @@ unit, the final revision's RTL and test changes as patches in `eco/` applied to 
 frozen base, the testbench (twelve run entries, Verilator and the four-state simulator), both
 modes' constraints, synthesis with clock gating, scan with the chain order checked in simulation,
 floorplan, grid, clock trees, routing, fill, GDS, the ECO stage and the hand-off views of both
-revisions, and a whole sign-off run with SIGNOFF PASS for each. The final revision's `clk` port
-registers arrive within 2.4 ps of the base's at SS and FF, and 96 of its 432 spare cells stand in
-the pin channels. The base is frozen as signed off and rebuilds to the same DEF, byte for byte,
-from a clean clone. The outline is 191.268 um by 176.58 um (33,774 um2 of bounding box) with a
-63.558 um by 70.47 um notch. `doc/units_rmsc.png` and `doc/units_rmsc_final.png` show the two
-floorplans by unit, and `doc/layout.png` the base's routed block.
+revisions, and a whole sign-off run with SIGNOFF PASS for each. The outline is 191.268 um by
+176.58 um (33,774 um2 of bounding box) with a 63.558 um by 70.47 um notch. `doc/units_rmsc.png`
+and `doc/units_rmsc_final.png` show the two floorplans by unit, and `doc/layout.png` the base's
+routed block.
 
-Release 1.0 is commit `57c8003` (tag `v1.0`). From a clean clone of it with an empty HOME,
-`make signoff` ended `BOTH LEVELS PASS` (SIGNOFF PASS on both levels, the final's with its
-frozen outline, pins and pin order, and every own check passing: cell mix, scan shift, floorplan
-check, macro placement, four-state runs 18 of 18 and 26 of 26, views and their comparison),
-`signoff run --release` passed on both configurations, and `.ci/run` passed (`runs/release.rst`).
-The commits after it change only records, documents, the pending list and the triage script's
-unit table.
+Release 1.0 is commit `57c8003` (tag `v1.0`); `runs/release.rst` holds its runs. After it, no file
+that the base's build reads was edited, and `make base-digests` holds the base's routed DEF,
+netlist, chain listing, GDS content by layer and the committed files that make it to the digests
+recorded from the 1.0 build (`signoff/base_1.0.digests`). It passed on the base rebuilt in this
+clone, and failed as it must on a moved cell and an added box.
+
+Release 1.1 readies the final revision for tapeout (`runs/release_1_1_flow.rst`):
+
+- Spare sets with scan flip-flops of their region's clock stand in the middle, the north strip,
+  the input stage's corner, every bank strip and beside the registers of `irq`, `s_axis_tready`
+  and `m_axis_tvalid`. The spare flops are on the chains, and the scan shift passes with them at
+  their listed places. The specification states the plan against the kinds of fix.
+- Decap is placed before global routing beside the clock leaf buffers, the clock gates and the
+  densest logic, in the specification's amounts by region. The final's ECO round takes out and
+  puts back fill only, by master name, and the flow then fails on decap below its amount.
+- The final's grid has three more M5 straps over the channels' west rail ends, which halved its
+  worst static drop.
+- The scan shift check picks the chain listing that matches the netlist's scan links, the final's
+  scan ordering evaluates the base's chain procedures as they are, and the final's case
+  generator reuses the base's functions.
+- `make second-entry` runs `final_short_words` with a probe in every line bank and fails when no
+  word ever waits in a bank's second staging entry (26 cycles). The probe stays out of the
+  sign-off's bench, which must not reach inside the design.
 
 Open:
 
@@ -74,24 +108,20 @@ Open:
   (`tools/README.rst`). CI proves the final's placed netlist equal to its synthesized netlist
   instead, and the comparison with the RTL rests on the sign-off's own `equiv` and `rtl` checks,
   which pass.
-- The final's clock skew (36.8 ps) is wider than the base's (29.2 ps), from the bank registers
+- The final's clock skew (35.3 ps) is wider than the base's (29.2 ps), from the bank registers
   behind the banks' clock gates in the channels; it passes the sign-off.
+- The channels hold 0.03 pF of decap, far below a tenth of their clock edge's need, because
+  their rows are nearly full, and their spare sets give four flops within about 35 um, not 20 um.
 - Four-state runs: a run from X throughout fails on every case at the first output beat, through
   the simulator's pessimism in AND-OR multiplexers with an unknown select and equal inputs
   (`runs/fourstate.rst`). The check starts the 60 flops of the word above at random values, and
-  simulates each test of a run's list on its own, so a test no longer follows the one before it
-  in the same four-state simulation.
+  simulates each test of a run's list on its own.
 - Mutant survivors: the base's two (argued in `tb/README.rst`), in both revisions.
-- CI took 32 minutes at the release commit while the release's four-state runs shared the
-  machine, against about 20 asked for; alone it took 20 minutes at `09704d4` and 17 at `537d09f`.
-- The final revision's layout runs were judged on the flow's slack and hold-buffer figures; the
-  timing triage table was made on the signed-off final only (`runs/triage.rst`).
-- The scan shift check takes the final's chain order traced at placement where that file is newer
-  than the placed DEF, so its choice rests on file dates (`runs/scan_order.rst`).
-- Nothing in the bench fails if a later change stops `final_short_words` from reaching the line
-  banks' second staging entry; that it is reached was shown with a probe that is not kept.
-- The block has 42,992 placed cells against the planned 47,000 in the base (clock gating removed
-  the enable multiplexers; `GRAD_TERMS` is at its top).
+- `make second-entry` checks the RTL only; on a netlist the probe finds no bank.
+- The base has 42,992 placed cells against the planned 47,000 (clock gating removed the enable
+  multiplexers; `GRAD_TERMS` is at its top).
+- The decap capacitance and the spare plan's distances are estimates; dynamic drop is not
+  analysed.
 
 Runs and their records are in `runs/`, the design review's findings and what covers each in
 `doc/design_review.rst`, and the integration notes for both revisions in `doc/integration.rst`.
@@ -107,12 +137,16 @@ sign-off's early check and the floorplan check. For the final revision it applie
 the synthesized one (with a bad case), and runs the early check, the floorplan check, and the macro
 placement check and its bad case. `make signoff` rebuilds both levels from a clean checkout to
 GDS, the ECO stage included, the base first, and then runs the whole sign-off and the project's
-own checks of both levels side by side (cell mix, scan shift, floorplan, four-state runs, macro placement for the final,
-the views and their checks), then compares the two revisions' views. `LEVEL=rmsc_final` selects the
+own checks of both levels side by side (cell mix, scan shift, floorplan, four-state runs, the
+views and their checks, and for the final the macro placement, the spare and decap listing and
+the second staging entry run), then compares the two revisions' views and holds the base to its
+1.0 digests (`make base-digests` and its bad case). `LEVEL=rmsc_final` selects the
 final revision for any target. `make views` writes the hand-off views, `make units-picture` the
 floorplan pictures by unit, `make figures` the port clock arrival and hold buffers by class, and
-`make picture` draws `doc/layout.png`. `scripts/timing_triage.py` sorts a sign-off run's paths by
-class and unit.
+`make picture` draws `doc/layout.png`, and `make ir-maps` the static drop of each rail from the
+sign-off's voltage files. `make spares LEVEL=rmsc_final` lists the final's spare cells and counts
+its decap. `scripts/timing_triage.py` sorts a sign-off run's paths by class and unit, and
+`scripts/region_charge.py` sums a sign-off run's power by floorplan region.
 
 The project needs the programs below on the `PATH`. The team's synthesis, place-and-route,
 simulation and equivalence tools are listed in `tools/README.rst` with their versions and the
