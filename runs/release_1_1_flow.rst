@@ -197,3 +197,22 @@ sign-off lists no violation either.
 
 Not checked: the triage's many-path runs on ``f11_9``; the four-state runs on the final netlist
 of ``f11_9`` except ``final_short_words`` (they run in ``make signoff``).
+
+Second staging entry
+--------------------
+
+``eco/tb/03-second-entry-check.patch`` adds a probe file to the final's bench that is bound into
+every line bank. It counts the cycles in which a bank's assembly holds a finished word while its
+data register still holds the word before it. ``make second-entry LEVEL=rmsc_final`` runs
+``final_short_words`` alone with the probe and ``+second_entry_check``, and fails when the count is
+zero::
+
+    second staging entry: 26 cycles with a word waiting, 8 banks probed
+
+With the ``final_regions`` case copied in as ``final_short_words`` (64-pixel lines, no one-pair
+last word) it failed in Verilator and in the four-state simulator with ``no line bank's second
+staging entry held a word``. The first version bound the probe from the bench itself, and the
+sign-off's design check failed it (``bench/inside``), since the bench must not reach inside the
+design. The probe file is not in ``design_final.json``, so the sign-off's own bench runs print
+``second staging entry: not checked in this run``. On a routed netlist there is no bank to bind
+to, so the check covers the RTL only.

@@ -82,6 +82,7 @@ unknown flop stopped the simulator with an error for each such name and exit 1.
 
 Not checked: the simulation has no delays, so shift timing and hold on the scan links stay with the
 sign-off. Capture and the tester's own pattern format are not simulated. The choice of
-``scan_chains_placed.tsv`` for the final's placed netlist rests on file dates; a wrong choice makes
-the check fail. ``make ci`` and ``make signoff`` were not run on this branch, and the rebuilt runs
+``scan_chains_placed.tsv`` for the final's placed netlist rested on file dates; a wrong choice made
+the check fail. Since ``a86427b`` ``scripts/scan_listing.py`` picks the listing whose chains match
+the netlist's traced scan links, and fails naming the chains that differ when none does. ``make ci`` and ``make signoff`` were not run on this branch, and the rebuilt runs
 were not compared with the signed-off DEFs.
