@@ -433,7 +433,7 @@ all ``rmsc`` in both, so the top takes either revision without an edit.
 
    * - Item
      - Base (``rmsc``, run ``pnr``)
-     - Final (``rmsc_final``, run ``pnr_final``)
+     - Final (``rmsc_final``, release 1.1, run ``f11_9``)
    * - ``ID``
      - 0x524D0001
      - 0x524D0002
@@ -445,25 +445,31 @@ all ``rmsc`` in both, so the top takes either revision without an edit.
      - two ``clk`` cycles more; throughput unchanged (1.9977 pixels per cycle)
    * - placed cells, cell area
      - 42,992, 7,537 um2
-     - 47,037, 8,349 um2
+     - 47,253, 8,385 um2 (decap not counted)
    * - power at SS on the workload (estimate)
      - 75.4 mW
-     - 76.6 mW
+     - 77.0 mW
    * - setup slack SS, hold slack FF
      - +57.1 ps, +8.8 ps
-     - +53.7 ps, +8.8 ps
+     - +70.9 ps, +5.4 ps
    * - mean ``clk`` arrival at the registers, SS / FF (sign-off)
      - 267.7 / 163.3 ps
-     - 265.5 / 160.9 ps
+     - 271.7 / 166.3 ps
    * - mean ``pclk`` arrival, SS / FF (sign-off)
      - 143.3 / 81.8 ps
-     - 142.4 / 80.8 ps
+     - 141.7 / 80.8 ps
    * - IR drop at SS (estimate)
      - 2.00%
-     - 1.16%
+     - 0.66%
    * - spare cells
      - none
-     - 432 gates with tied inputs (``spare_*``), 96 of them in the channels
+     - 436 gates, 58 scan flip-flops and 55 tie cells (``spare_*``) in every region
+   * - decap
+     - none
+     - 7,118 DECAPx4 (``decap_*``), 11.4 pF estimated
+   * - M5 straps over the channels' west rail ends
+     - none
+     - one VDD and one VSS strap in the west channel, one VSS strap in the east one
 
 A driver written for the base runs the final revision from reset and gets the base's image bit
 for bit, since both new registers reset to zero and a threshold of zero turns the suppression off.

@@ -7,7 +7,7 @@ hold slack at the flow's fast corner. Cells are placed standard cells without ta
 decap. From the clock tree on, slack and hold are the flow's own figures on extracted
 parasitics, and the sign-off row is the sign-off's. Run folders are under ``build/`` and are not
 kept; the records (``integration.rst``, ``synthesis.rst``, ``placement.rst``, ``routing.rst``,
-``signoff.rst``, ``freeze.rst``, ``make-signoff.rst``, ``standin.rst``, ``final_flow.rst``, ``fourstate.rst``, ``triage.rst``, ``views.rst``, ``scan_order.rst``, ``release.rst``) give what each run
+``signoff.rst``, ``freeze.rst``, ``make-signoff.rst``, ``standin.rst``, ``final_flow.rst``, ``fourstate.rst``, ``triage.rst``, ``views.rst``, ``scan_order.rst``, ``release.rst``, ``release_1_1_flow.rst``) give what each run
 decided. CI (``make ci`` from a clean clone) passed at ``e4ebb5a``, ``86598c5``, ``e72b17d``, ``537d09f``, ``c197dbf``, ``7dd7a7e``, ``edb1b2b``, ``57c8003`` and ``09704d4``.
 
 .. list-table::
@@ -518,3 +518,84 @@ decided. CI (``make ci`` from a clean clone) passed at ``e4ebb5a``, ``86598c5``,
      - 
      - 
      - no violation; 10,432 near hold paths at SS and at least 21,534 at FF, scan links 74% and 58% (``triage.rst``)
+   * - f11_1
+     - final, spares after global placement (``b13dd67`` before its tie-net fix)
+     - global placement
+     - 
+     - 
+     - 
+     - 
+     - 
+     - stopped: ODB-0373, a tie net made dont_touch before its pins were connected
+   * - f11_2
+     - final, spares with scan flops ahead of the stitch
+     - placement
+     - 
+     - 
+     - 
+     - 
+     - 
+     - placed floorplan check 12 of 12; 12,647 scan flops on 16 chains; 549 spare cells
+   * - f11_3
+     - final, decap on its anchors, legalized with the rest locked (provisional 2 fF a cell)
+     - global routing
+     - 
+     - 
+     - 
+     - 
+     - 
+     - stopped: decap in the channels 0.84 of 5 pF; cells moved up to 99 um
+   * - f11_4 to f11_6
+     - final, decap into the nearest free gap, trial amounts
+     - global routing
+     - 
+     - 
+     - 
+     - 
+     - 
+     - stopped: channels took 222, 93 and 44 cells, short of each trial amount
+   * - f11_7
+     - final, the specification's amounts with the capacitance estimate
+     - global routing
+     - 
+     - 
+     - 
+     - 
+     - 
+     - stopped: 13 of the channels' 32 cells in the next region's gaps
+   * - f11_8
+     - final, decap only in its anchor's region (``b13dd67``)
+     - GDS, ECO
+     - +48.4
+     - 0
+     - -1.7, mended
+     - 0
+     - 0
+     - 47,168 / 8,365; ECO round: one hold repair, 40 cells; decap 10.40, 1.00, 0.03 pF kept
+   * - signoff rmsc_final (whole)
+     - run f11_8, with ``--record``
+     - sign-off
+     - +53.9
+     - 0
+     - +8.2
+     - 
+     - 0
+     - SIGNOFF FAIL: design (the bench's probe bound into the banks); all else passed; IR 1.21%
+   * - f11_9
+     - final, M5 straps over the channels' west rail ends (``aace67b``)
+     - GDS, ECO
+     - +67.3
+     - 0
+     - +3.9
+     - 0
+     - 0
+     - 47,253 / 8,385; ECO round: nothing to repair; 1,248 channel rails with a stack at their west end
+   * - signoff rmsc_final (whole)
+     - run f11_9, recorded at ``5f9bec5``
+     - sign-off
+     - +70.9
+     - 0
+     - +5.4
+     - 
+     - 0
+     - SIGNOFF PASS, 29 passed; IR 0.66%; clk arrival +4.0 / +3.0 ps against the base
