@@ -497,6 +497,54 @@ by up to -204.3 ps at SS. Both
 revisions meet the same port budgets in their sign-off, but a top timed with the
 base's models should still be timed again with the final's.
 
+Release 1.1 against release 1.0 of the final revision
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The final revision was laid out again for release 1.1 with its spare cells, decap and the
+channel straps. Its LEF abstract is byte for byte the one of release 1.0, so the top's
+floorplan and routing stand as they are. Its timing models differ on every arc (each figure is
+1.1's value less 1.0's at the table point where the difference is largest, from
+``checks/views_compare.py`` on the views of run ``f11_9`` against those of the release 1.0 clone
+of ``57c8003``):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Ports
+     - SS
+     - FF
+   * - ``clk`` tree delay, latest
+     - +10.8 ps
+     - +8.4 ps
+   * - ``s_axis_tready``, clock to output
+     - +90.2 ps at the smallest load, -110.7 ps at the largest; output transition up to +179.5 ps
+     - +44.0 and -57.1 ps; transition up to +96.3 ps
+   * - ``s_axis_tdata``, setup and hold
+     - -55.0 and +49.3 ps
+     - -27.6 and +24.8 ps
+   * - ``m_axis_*``, clock to output and transition
+     - +17.7 and +20.0 ps
+     - +10.3 and +23.9 ps
+   * - ``pdaf_*``, latest clock to output
+     - -56.3 ps (``pdaf_valid``)
+     - -29.0 ps
+   * - APB, clock to output, setup and hold
+     - +43.1, +49.6 and -25.0 ps
+     - -18.3, +25.1 and -11.9 ps
+   * - ``irq``, clock to output
+     - -36.2 ps
+     - -15.5 ps
+   * - scan ports, clock to output, setup and hold
+     - +74.9, +136.3 and -124.8 ps
+     - +46.3, +56.3 and -51.0 ps
+
+``s_axis_tready`` is driven by a BUFx2 port buffer again, as in the base, where release 1.0 had a
+BUFx3: a top that closed hold on that port with the 1.0 models must time it again. The hold
+requirement on ``s_axis_tdata`` grows by up to 49.3 ps at SS. Every port still meets the
+specification's budgets in the sign-off. A top timed with the 1.0 final's models should be timed
+again with 1.1's.
+
 Spare cells and decap of the final revision
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
