@@ -767,3 +767,74 @@ Not covered
 - The SRAM read class was tried only on a one-off report of three paths from a line SRAM's clock
   pin. No SRAM read path is near in these runs.
 - The script has no tests beyond the runs in this record.
+
+The final revision at release 1.1
+---------------------------------
+
+Run ``f11_9`` (spares, decap and the channel straps) with its sign-off's SS and FF extraction, by
+the same commands as above with the final's settings and DEF. Nothing violates, and no setup path
+lies within the margin. Near hold paths by class:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Class
+     - Near
+     - Worst slack (ps)
+     - Worst end point
+   * - SS
+     - scan
+     - 7,806
+     - 26.0
+     - ``g_bank[5].u_bank.assembly[1][14]``
+   * - SS
+     - port
+     - 502
+     - 21.4
+     - ``u_axis_in.port_valid``
+   * - SS
+     - inside a unit
+     - 1,989
+     - 32.2
+     - ``u_window.win_sof``
+   * - SS
+     - between units
+     - 198
+     - 29.3
+     - ``u_direction.flags_s1[5]``
+   * - SS
+     - SRAM read
+     - 6
+     - 43.6
+     - ``g_bank[2].u_bank.capture[119]``
+   * - FF
+     - scan
+     - 12,594
+     - 9.0
+     - ``u_direction.assembly[10]``
+   * - FF
+     - port
+     - 526
+     - 5.0
+     - ``u_axis_in.port_valid``
+   * - FF
+     - SRAM address and write
+     - 1,094
+     - 13.7
+     - ``u_direction.u_dir_sram.u_macro``
+   * - FF
+     - between units
+     - 1,838
+     - 12.0
+     - ``u_line_ctrl.record[2][29]``
+   * - FF
+     - inside a unit
+     - 5,482
+     - 10.8
+     - ``u_line_ctrl.record[3][26]``
+
+Scan links are 74% of the near paths at SS and 58% at FF, as in release 1.0. The worst hold path
+at FF is now the ``s_axis_tvalid`` input into ``u_axis_in.port_valid`` (5.0 ps here, 5.4 ps in the
+sign-off), which the input's budget sets, not the spares or the decap. The FF pass read 21,534
+distinct paths with ``PATH_COUNT`` 20000, so it may have stopped short of every near path.
