@@ -477,25 +477,21 @@ It must accept revision 2 in ``ID``. Values that a final driver committed stay u
 written again or the block is reset.
 
 The two revisions' models differ as follows (``build/final/views/work/compare.rpt`` of the
-release run from a clean clone of ``edb1b2b``; each figure is the final's value less the base's,
-at the model's table point where the difference is largest). The ``clk`` tree delay moves by
--0.1 to +8.9 ps at SS and by +0.2 to +10.3 ps at FF (the latest delays by 1.5 ps at most, the
-earliest delays by the most), and the ``pclk`` tree delay by -5.1 to +3.7 ps at SS. The mean ``clk`` arrival at
-the port registers, which the block's budgets count from, is 2.2 ps earlier at SS and 2.4 ps
-earlier at FF than the base's in the sign-off's figures. On the streaming and tap ports the largest
-differences are, at SS: setup -35.2 ps (``s_axis_tdata[9]``), hold -29.3 ps
-(``s_axis_tdata[19]``), latest clock-to-output -87.5 ps (``pdaf_valid``) and earliest
-clock-to-output -151.1 ps (``s_axis_tready`` at the table's largest slew and load); at FF +18.2,
--16.1, -65.9 and -89.0 ps on the same kinds of arc. ``s_axis_tready`` has a larger port buffer in the
-final revision (BUFx3 against BUFx2): it is up to 86.3 ps later at the smallest load and 151.1 ps earlier at the largest,
-with an output transition up to 220 ps shorter, so a top that closed hold on that port with the
-base's model must time it again. The APB ports move by up to -208.6 ps on clock-to-output
-(``apb_pready``) and -122.0 ps on setup, against a budget of 2.25 ns. The scan ports have a port
+release 1.1 run from a clean clone of ``a185496``; each figure is the final's value less the
+base's, at the model's table point where the difference is largest). The latest ``clk`` tree
+delay moves by up to +11.5 ps at SS and +8.6 ps at FF, and the ``pclk`` tree delay by up to
+-3.6 ps at SS. The mean ``clk`` arrival at the port registers, which the block's budgets count
+from, is 4.0 ps later at SS and 3.0 ps later at FF than the base's in the sign-off's figures.
+Both revisions now drive ``s_axis_tready`` from a BUFx2; its clock-to-output differs by up to
+-73.7 ps at SS. On the streaming ports the largest differences at SS are setup -41.4 ps and hold
++36.7 ps (``s_axis_tvalid``), and -28.0 to +32.5 ps on ``m_axis`` clock-to-output; on the tap,
+-143.5 ps on the latest clock-to-output of ``pdaf_valid``. At FF the same arcs move by -26.8,
++25.0, -5.2 to +15.7 and -93.6 ps. The APB ports move by up to -238.0 ps on clock-to-output
+(``apb_pready``) and -113.4 ps on setup, against a budget of 2.25 ns. The scan ports have a port
 buffer of their own in the final revision, which moves their clock-to-output arcs by up to
-+80.8 ps, their setup and hold by +57.9 and -48.4 ps (``scan_in[3]``) and their output transition
-by up to -204.3 ps at SS. Both
-revisions meet the same port budgets in their sign-off, but a top timed with the
-base's models should still be timed again with the final's.
++120.7 ps, their setup and hold by up to +148.9 and -131.4 ps (``scan_in[2]``) and their output
+transition by up to -204.3 ps at SS. Both revisions meet the same port budgets in their sign-off,
+but a top timed with the base's models should still be timed again with the final's.
 
 Release 1.1 against release 1.0 of the final revision
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

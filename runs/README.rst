@@ -8,7 +8,7 @@ decap. From the clock tree on, slack and hold are the flow's own figures on extr
 parasitics, and the sign-off row is the sign-off's. Run folders are under ``build/`` and are not
 kept; the records (``integration.rst``, ``synthesis.rst``, ``placement.rst``, ``routing.rst``,
 ``signoff.rst``, ``freeze.rst``, ``make-signoff.rst``, ``standin.rst``, ``final_flow.rst``, ``fourstate.rst``, ``triage.rst``, ``views.rst``, ``scan_order.rst``, ``release.rst``, ``release_1_1_flow.rst``) give what each run
-decided. CI (``make ci`` from a clean clone) passed at ``e4ebb5a``, ``86598c5``, ``e72b17d``, ``537d09f``, ``c197dbf``, ``7dd7a7e``, ``edb1b2b``, ``57c8003`` and ``09704d4``.
+decided. CI (``make ci`` from a clean clone) passed at ``e4ebb5a``, ``86598c5``, ``e72b17d``, ``537d09f``, ``c197dbf``, ``7dd7a7e``, ``edb1b2b``, ``57c8003``, ``09704d4`` and ``a185496``.
 
 .. list-table::
    :header-rows: 1
@@ -599,3 +599,39 @@ decided. CI (``make ci`` from a clean clone) passed at ``e4ebb5a``, ``86598c5``,
      - 
      - 0
      - SIGNOFF PASS, 29 passed; IR 0.66%; clk arrival +4.0 / +3.0 ps against the base
+   * - triage (final 1.1)
+     - run f11_9, its sign-off's SS and FF extraction
+     - timing triage
+     - +70.9
+     - 0
+     - +5.0
+     - 
+     - 
+     - no violation; 10,501 near hold paths at SS and 21,534 at FF, scan links 74% and 58% (``triage.rst``)
+   * - CI
+     - clean clone of ``a185496``, empty HOME
+     - make ci
+     - 
+     - 
+     - 
+     - 
+     - 
+     - CI PASS, 18 steps in 1,082 s (beside the release's make signoff)
+   * - make signoff (release 1.1)
+     - clean clone of ``a185496``, empty HOME, ``CORES=6``
+     - both levels to GDS, sign-off and own checks
+     - +57.1 / +70.9
+     - 0
+     - +8.8 / +5.4
+     - 0
+     - 0
+     - BOTH LEVELS PASS: SIGNOFF PASS, own checks, four-state 18 of 18 and 26 of 26, base digests 205 of 205, views compare; 1 h 42 min
+   * - signoff --release, both levels (release 1.1)
+     - the same clone of ``a185496``
+     - sign-off
+     - +57.1 / +70.9
+     - 0
+     - +8.8 / +5.4
+     - 
+     - 0
+     - SIGNOFF PASS rmsc (29 passed) and rmsc_final (30 passed)

@@ -169,3 +169,63 @@ CI in its own clone ended ``CI PASS: 18 steps ... in 1452 s`` (20:48:49 to 21:13
 
 The base's routed DEF was byte for byte the one of the signed-off base (SHA-256 beginning
 ``7689171a``); the final's began ``3e898ea5``.
+
+Release 1.1
+===========
+
+Release 1.1 readies the final revision for tapeout (spare cells, decap, the channel straps) and
+keeps the base as released at 1.0. It is commit ``a185496`` (tag ``v1.1``), built and signed off
+by the commands above in a clean clone with an empty HOME. ``make signoff CORES=6`` ran from
+05:12:21 to 06:54:21 UTC (1 h 42 min). The ``--release`` runs went one after the other in the
+same clone with ``-j 3``, from 05:50 to 07:28, beside the four-state runs. CI went in its own
+clone beside ``make signoff`` and passed 18 steps in 1,082 s (``CI PASS``). Verdict lines of
+``make signoff``, exit 0::
+
+    CELL MIX PASS: 35237 standard cells, SLVT 5.5%                       (base, synthesized)
+    SIGNOFF PASS rmsc: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    CELL MIX PASS: 42992 standard cells, SLVT 7.8%
+    SCAN SHIFT PASS: 16 chains, 11049 flops, simulation 2 s, 3 s in all
+    FOURSTATE PASS: 18 of 18 runs pass (11130 s of runs, build/fourstate)
+    OWN CHECKS PASS (rmsc)
+    CELL MIX PASS: 39945 standard cells, SLVT 5.5%                       (final, synthesized)
+    SIGNOFF PASS rmsc_final: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    CELL MIX PASS: 47253 standard cells, SLVT 6.1%
+    SCAN SHIFT PASS: 16 chains, 12647 flops, simulation 4 s, 5 s in all
+    MACRO CHECK PASSED: 9 macros at the base's places and orientations
+    decap: middle after routing and the ECO round, 6476 cells, 10.40 pF estimated, 10.40 pF stated
+    decap: north after routing and the ECO round, 623 cells, 1.00 pF estimated, 1.00 pF stated
+    decap: channels after routing and the ECO round, 19 cells, 0.03 pF estimated, 0.03 pF stated
+    second staging entry: 26 cycles with a word waiting, 8 banks probed
+    FOURSTATE PASS: 26 of 26 runs pass (13474 s of runs, build/final/fourstate)
+    OWN CHECKS PASS (rmsc_final)
+    BASE DIGESTS PASS
+    base-digests-bad: the check failed on the moved cell and on the added box, as it must
+    VIEWS COMPARE PASSED: the same outline, pins, obstructions and arcs in build/views/rmsc and build/final/views/rmsc_final; ...
+    views-compare-bad: the comparison failed on the abstract over the notch, the moved pin and the missing arc, and reported the 10 ps, as it must
+    BOTH LEVELS PASS
+
+The ``--release`` runs::
+
+    SIGNOFF PASS rmsc: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS rmsc_final: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+The floorplan check passed 12 of 12 on each level, and the final's sign-off passed ``frozen``
+(outline, pins and pin order against the base's routed DEF) and ``record`` (its figures equal
+those recorded from run ``f11_9`` at ``5f9bec5``). The base's DEF is byte for byte the 1.0 one
+(sha256 ``7689171a...``) and its 205 digests pass. The final's DEF equals run ``f11_9``'s (sha256
+``9d2d1547...``). The final's models against the block::
+
+    MODEL CHECK PASSED: build/final/views/rmsc_final_ss.lib on 382 arcs, largest difference 10.34 ps, optimistic by 0.26 ps at most
+    MODEL CHECK PASSED: build/final/views/rmsc_final_tt.lib on 382 arcs, largest difference 7.91 ps, optimistic by 0.20 ps at most
+    MODEL CHECK PASSED: build/final/views/rmsc_final_ff.lib on 382 arcs, largest difference 6.40 ps, optimistic by 0.16 ps at most
+
+The final's LEF is byte for byte the one of release 1.0, and its Liberty differences against 1.0
+and against the base are in the integration notes, section Revisions.
+
+Figures changed since 1.0, all on the final revision (its sign-off in this run, equal to run
+``f11_9``): setup +70.9 ps (was +53.7), hold +21.7 ps SS and +5.4 ps FF (+22.6, +8.8), IR drop
+0.66% (1.16%), power 77.0 mW (76.6), 47,253 placed cells (47,037), utilization 48.9% (48.7%),
+clock skew 35.3 ps (36.8), port skew 15.0 ps (13.2), mean ``clk`` arrival +4.0 / +3.0 ps against
+the base (-2.2 / -2.4). The base's figures did not change.
+
+Not run: CI alone on the machine at this commit; it ran beside ``make signoff`` only.
