@@ -42,7 +42,7 @@ another source.
 | Base held to its 1.0 build | no difference | 205 of 205 digests | | `make base-digests` |
 | Spare cells for metal-only changes | about 1%, every region with logic | | 549 (436 gates, 58 scan flops, 55 ties) | `make spares` |
 | Decap by region, after the ECO round | the specification's amounts | | 10.4, 1.0, 0.03 pF (estimates) | `make spares` |
-| Four-state run of every case on the final netlist | no unknown on a valid port | 18 of 18 runs | see Status | `make signoff` |
+| Four-state run of every case on the final netlist | no unknown on a valid port | 18 of 18 runs | 26 of 26 runs | `make signoff`, release 1.1 run |
 
 All paths through the SRAMs rest on their typical-only timing views and are estimates, as are the
 SRAMs' share of power and the IR drop.
@@ -83,6 +83,16 @@ that the base's build reads was edited, and `make base-digests` holds the base's
 netlist, chain listing, GDS content by layer and the committed files that make it to the digests
 recorded from the 1.0 build (`signoff/base_1.0.digests`). It passed on the base rebuilt in this
 clone, and failed as it must on a moved cell and an added box.
+
+Release 1.1 is commit `a185496` (tag `v1.1`). From a clean clone of it with an empty HOME,
+`make signoff` ended `BOTH LEVELS PASS` (SIGNOFF PASS on both levels, every own check, four-state
+runs 18 of 18 and 26 of 26, the base's 205 digests and their bad case, the views and their
+comparison), `signoff run --release` passed on both levels, and `.ci/run` passed in 1,082 s
+beside it (`runs/release.rst`). Only the final revision's figures changed since 1.0, all from its
+sign-off of run `f11_9`, which the release run repeated: setup +70.9 ps (was +53.7), hold at FF
++5.4 ps (+8.8), IR drop 0.66% (1.16%), power 77.0 mW (76.6), 47,253 cells (47,037), utilization
+48.9% (48.7%), clock skew 35.3 ps (36.8) and the mean `clk` arrival +4.0 / +3.0 ps against the
+base (-2.2 / -2.4). The commits after it change only records and documents.
 
 Release 1.1 readies the final revision for tapeout (`runs/release_1_1_flow.rst`):
 
