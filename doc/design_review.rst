@@ -602,7 +602,8 @@ cases below were found, and the flow was built to the fixes.
        cover single-bit ports.
      - ``make spares`` on run ``f11_9``: the table by set, region and clock, in the run record
        against the kinds of fix
-     - passes, except that the channels give four sets within about 35 um, not 20 um
+     - passes, except that four sets lie within about 29 um in the middle and 28 um in the
+       channels (42 um at their ends), not 20 um
    * - P4
      - A proc shared between the base's stitch and the final's reordering changes, the base's
        chains, DEF, netlist and chain listing change with it, and every check still passes,

@@ -836,15 +836,17 @@ That is 55 sets with 58 flip-flops (53 on ``clk``, 5 on ``pclk``), 436 gates and
        flip-flops with 20 gates, and at least one more set in the unit's own region
    * - a changed condition, select or flag in a datapath stage
      - up to 4 flip-flops and about 40 gates within about 20 um
-     - in the middle, four sets (4 flip-flops, 40 gates) within about 25 um of any point inside
-       the grid; in a channel, the three sets of the bank's strip and the three of the strip
-       facing it, so four sets within about 35 um along the channel
+     - in the middle, four sets (4 flip-flops, 40 gates) within about 29 um of any point inside
+       the grid (17 um at a grid cell's centre); in a channel, the three sets of the bank's strip
+       and the three of the strip facing it, so four sets within about 28 um along the channel
+       and 42 um at its ends
    * - a single-bit port inverted, gated or moved a cycle (``irq``, a valid or ready)
      - 2 flip-flops and a few gates beside the port's register
      - a port set beside each of ``irq``, ``s_axis_tready`` and ``m_axis_tvalid``
 
-The channels fall short of the datapath row by distance, because their rows are nearly full and
-a set there costs the density budget of 70%. Moving a streaming port's data by a cycle moves 23
+Both regions fall short of the datapath row's 20 um. Four sets within 20 um everywhere would take
+a middle grid of about 8 by 7 and twice the channel sets, more than twice the spare cells of the
+plan's 1%, and the channels' rows are nearly full against their density budget of 70%. Moving a streaming port's data by a cycle moves 23
 live flip-flops and is a change of all layers, so no spares are kept for it. The layout run
 reports every spare with its region, clock, leaf clock driver and chain place (``make spares``),
 and the integration notes give their places.

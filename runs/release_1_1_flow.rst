@@ -180,8 +180,9 @@ Spares against the kinds of fix
        the unit's region at least one set more: met
    * - changed condition in a datapath stage
      - 4 flops and about 40 gates within about 20 um
-     - middle: four full sets within about 25 um of a point inside the grid, further at its
-       edges; channels: four bank sets within about 35 um along the channel: short of 20 um
+     - middle: four full sets within about 29 um of a point inside the grid, further at its
+       edges; channels: four bank sets within about 28 um along the channel, 42 um at its ends:
+       short of 20 um in both
    * - single-bit port
      - 2 flops and a few gates beside the port's register
      - ``irq``, ``s_axis_tready``, ``m_axis_tvalid``: 2 flops and 4 gates each, 0.7 to 2.7 um

@@ -121,7 +121,9 @@ Open:
 - The final's clock skew (35.3 ps) is wider than the base's (29.2 ps), from the bank registers
   behind the banks' clock gates in the channels; it passes the sign-off.
 - The channels hold 0.03 pF of decap, far below a tenth of their clock edge's need, because
-  their rows are nearly full, and their spare sets give four flops within about 35 um, not 20 um.
+  their rows are nearly full.
+- A datapath fix finds four spare sets within about 29 um in the middle and 28 um in the
+  channels (42 um at their ends), against the plan's 20 um, at the plan's 1% of cells.
 - Four-state runs: a run from X throughout fails on every case at the first output beat, through
   the simulator's pessimism in AND-OR multiplexers with an unknown select and equal inputs
   (`runs/fourstate.rst`). The check starts the 60 flops of the word above at random values, and
