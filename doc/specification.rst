@@ -846,9 +846,9 @@ That is 55 sets with 58 flip-flops (53 on ``clk``, 5 on ``pclk``), 436 gates and
 
 Both regions fall short of the datapath row's 20 um. Four sets within 20 um everywhere would take
 a middle grid of about 8 by 7 and twice the channel sets, more than twice the spare cells of the
-plan's 1%, and the channels' rows are nearly full against their density budget of 70%. Moving a streaming port's data by a cycle moves 23
-live flip-flops and is a change of all layers, so no spares are kept for it. The layout run
-reports every spare with its region, clock, leaf clock driver and chain place (``make spares``),
+plan's 1%, and the channels' rows are nearly full against their density budget of 70%. Moving a
+streaming port's data by a cycle moves 23 live flip-flops and is a change of all layers, so no
+spares are kept for it. The layout run reports every spare with its region, clock, leaf clock driver and chain place (``make spares``),
 and the integration notes give their places.
 
 Decoupling capacitance
