@@ -228,4 +228,5 @@ Figures changed since 1.0, all on the final revision (its sign-off in this run, 
 clock skew 35.3 ps (36.8), port skew 15.0 ps (13.2), mean ``clk`` arrival +4.0 / +3.0 ps against
 the base (-2.2 / -2.4). The base's figures did not change.
 
-Not run: CI alone on the machine at this commit; it ran beside ``make signoff`` only.
+CI alone on the machine passed at ``bd75796``, whose changes since the release are records and
+documents only, in 988 s.

@@ -88,7 +88,7 @@ Release 1.1 is commit `a185496` (tag `v1.1`). From a clean clone of it with an e
 `make signoff` ended `BOTH LEVELS PASS` (SIGNOFF PASS on both levels, every own check, four-state
 runs 18 of 18 and 26 of 26, the base's 205 digests and their bad case, the views and their
 comparison), `signoff run --release` passed on both levels, and `.ci/run` passed in 1,082 s
-beside it (`runs/release.rst`). Only the final revision's figures changed since 1.0, all from its
+beside it and in 988 s alone at `bd75796` (`runs/release.rst`). Only the final revision's figures changed since 1.0, all from its
 sign-off of run `f11_9`, which the release run repeated: setup +70.9 ps (was +53.7), hold at FF
 +5.4 ps (+8.8), IR drop 0.66% (1.16%), power 77.0 mW (76.6), 47,253 cells (47,037), utilization
 48.9% (48.7%), clock skew 35.3 ps (36.8) and the mean `clk` arrival +4.0 / +3.0 ps against the
