@@ -17,7 +17,7 @@ ROOT = Path(__file__).resolve().parent.parent
 sys.path.insert(0, str(ROOT / "checks"))
 import floorplan_check  # noqa: E402
 from floorplan_check import Unreadable  # noqa: E402
-from unit_picture import Picture, text_width, wrap  # noqa: E402
+from unit_picture import Picture, text_width, write_notes  # noqa: E402
 
 HEADER = ["Instance", "Terminal", "Layer", "X location", "Y location", "Voltage"]
 REFERENCE_VOLTS = 0.7
@@ -306,14 +306,8 @@ def draw(options, design, net, power, outline, macros, sources, dbu, drop, point
              f"The drop is {meaning}, at every cell's supply node. Each square of {pitch:g} um shows the worst"
              f" node in it.",
              "Drawn by scripts/ir_map.py."]
-    note_ink = picture.layer("#303030")
-    note_size = 0.85 * size
     y_legend -= 2.4 * size
-    for note in notes:
-        for line in wrap(note, note_size, panel):
-            picture.text(note_ink, legend_x, y_legend, line, note_size)
-            y_legend -= 1.3 * note_size
-        y_legend -= 0.6 * note_size
+    y_legend = write_notes(picture, legend_x, y_legend, notes, size, panel)
 
     area = db.DBox(-size, min(y_legend, 0) - 2 * size, legend_x + panel, die_y1 + 3.2 * size)
     Path(options.out).parent.mkdir(parents=True, exist_ok=True)

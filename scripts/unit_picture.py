@@ -57,6 +57,18 @@ def text_width(text, size):
     return size * sum(ADVANCE.get(c, 0.95) for c in text)
 
 
+def write_notes(picture, x, y, notes, size, panel):
+    """Notes in grey below a legend, each wrapped to the panel; returns the y below the last."""
+    ink = picture.layer("#303030")
+    note_size = 0.85 * size
+    for note in notes:
+        for line in wrap(note, note_size, panel):
+            picture.text(ink, x, y, line, note_size)
+            y -= 1.3 * note_size
+        y -= 0.6 * note_size
+    return y
+
+
 def wrap(text, size, width):
     lines = []
     for word in text.split():
@@ -483,14 +495,8 @@ def main():
              "Registers carry their unit in their names. Synthesis logic takes the unit of the registers it"
              " drives, or else of its drivers.",
              f"Drawn by scripts/unit_picture.py."]
-    note_ink = picture.layer("#303030")
-    note_size = 0.85 * size
     y -= 1.6 * row
-    for note in notes:
-        for line in wrap(note, note_size, panel):
-            picture.text(note_ink, legend_x, y, line, note_size)
-            y -= 1.3 * note_size
-        y -= 0.6 * note_size
+    y = write_notes(picture, legend_x, y, notes, size, panel)
 
     area = db.DBox(-size, min(y, 0) - 2 * size, legend_x + panel, die_y1 + 3.2 * size)
     Path(options.out).parent.mkdir(parents=True, exist_ok=True)
