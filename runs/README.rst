@@ -644,3 +644,39 @@ decided. CI (``make ci`` from a clean clone) passed at ``e4ebb5a``, ``86598c5``,
      - 
      - 
      - CI PASS, 18 steps in 988 s, alone on the machine
+   * - pnr (base rebuilt)
+     - base, ``1ab4090`` (the 1.0 files), in the working copy
+     - GDS, ECO
+     - 
+     - 
+     - 
+     - 0
+     - 0
+     - ``make base-digests`` on it: 205 of 205 digests pass (the base rebuilds to its 1.0 build)
+   * - grid trial before / after
+     - final, ``f11_8``'s settings without and with ``flow/final/pdn.tcl``, in scratch clones
+     - GDS, ECO; sign-off grid, power, ir (after: also drc, lvs, routing, macros, frozen)
+     - 
+     - 
+     - +3.9 (after, flow)
+     - 0
+     - 0
+     - worst drop VDD 7.60 -> 4.15 mV, VSS 7.40 -> 3.50 mV; 1,248 channel rails with a stack at their west end; every group run passed
+   * - final checks of f11_9
+     - ``make equiv-placed-gates``, ``make early``, ``make scan-shift`` on the final, working copy
+     - CI steps
+     - 
+     - 
+     - 
+     - 
+     - 
+     - placed netlist proved equal to the synthesized one (bad case caught); early PASS; SCAN SHIFT PASS, 12,647 flops
+   * - bench probe trial
+     - final bench with the probe file, scratch clone
+     - sign-off design and bench; make second-entry
+     - 
+     - 
+     - 
+     - 
+     - 
+     - design 14 of 14, bench 16 of 16; second-entry 26 cycles; a case with no one-pair last word failed as it must

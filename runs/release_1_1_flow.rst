@@ -77,6 +77,13 @@ about 0.15 um of another net's strap, so the check after the grid (``flow/final/
 fails unless every channel rail has a stack within 0.6 um of its west end. It failed on the base's
 grid (872 rails) and passed on the final's (1,248 rails).
 
+The straps were tried first in two scratch clones with ``f11_8``'s settings, without and with
+the final's grid hook. The sign-off's ``ir`` read VDD 7.60 mV and VSS 7.40 mV before (both at
+``clkbuf_leaf_9_clk`` in the west channel) and 4.15 mV (the direction SRAM's node) and 3.50 mV
+after. On the layout with the straps, ``grid``, ``drc``, ``lvs``, ``routing``, ``macros`` and
+``frozen`` passed; timing was not signed off there, and the straps came into the flow as run
+``f11_9``.
+
 Run ``f11_9``, with the straps, placed the same spare sets and decap, and its ECO round found
 nothing to repair (slow setup +67.3 ps, fast hold +3.9 ps on the flow's extraction). The grid
 check printed ``flow check: 1248 channel rails with a stack within 0.6 um of their west end``. Its
