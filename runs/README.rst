@@ -680,3 +680,12 @@ decided. CI (``make ci`` from a clean clone) passed at ``e4ebb5a``, ``86598c5``,
      - 
      - 
      - design 14 of 14, bench 16 of 16; second-entry 26 cycles; a case with no one-pair last word failed as it must
+   * - f11_9 again
+     - final, the spare hook using the base's clock-root procedure, working copy
+     - GDS, ECO
+     - +67.3
+     - 0
+     - +3.9
+     - 0
+     - 0
+     - 6_final.def byte for byte run f11_9's (sha256 9d2d1547...)

@@ -92,7 +92,9 @@ beside it and in 988 s alone at `bd75796` (`runs/release.rst`). Only the final r
 sign-off of run `f11_9`, which the release run repeated: setup +70.9 ps (was +53.7), hold at FF
 +5.4 ps (+8.8), IR drop 0.66% (1.16%), power 77.0 mW (76.6), 47,253 cells (47,037), utilization
 48.9% (48.7%), clock skew 35.3 ps (36.8) and the mean `clk` arrival +4.0 / +3.0 ps against the
-base (-2.2 / -2.4). The commits after it change only records and documents.
+base (-2.2 / -2.4). The commits after it change records and documents, the picture scripts'
+note code (pictures byte-identical), and the spare hook's clock lookup, which now uses the base's
+clock-root procedure; the final rebuilt with it to the same DEF, byte for byte.
 
 Release 1.1 readies the final revision for tapeout (`runs/release_1_1_flow.rst`):
 
