@@ -8,7 +8,7 @@ decap. From the clock tree on, slack and hold are the flow's own figures on extr
 parasitics, and the sign-off row is the sign-off's. Run folders are under ``build/`` and are not
 kept; the records (``integration.rst``, ``synthesis.rst``, ``placement.rst``, ``routing.rst``,
 ``signoff.rst``, ``freeze.rst``, ``make-signoff.rst``, ``standin.rst``, ``final_flow.rst``, ``fourstate.rst``, ``triage.rst``, ``views.rst``, ``scan_order.rst``, ``release.rst``, ``release_1_1_flow.rst``) give what each run
-decided. CI (``make ci`` from a clean clone) passed at ``e4ebb5a``, ``86598c5``, ``e72b17d``, ``537d09f``, ``c197dbf``, ``7dd7a7e``, ``edb1b2b``, ``57c8003``, ``09704d4``, ``a185496`` and ``bd75796``.
+decided. CI (``make ci`` from a clean clone) passed at ``e4ebb5a``, ``86598c5``, ``e72b17d``, ``537d09f``, ``c197dbf``, ``7dd7a7e``, ``edb1b2b``, ``57c8003``, ``09704d4``, ``a185496``, ``bd75796`` and ``1c12770``.
 
 .. list-table::
    :header-rows: 1
@@ -689,3 +689,12 @@ decided. CI (``make ci`` from a clean clone) passed at ``e4ebb5a``, ``86598c5``,
      - 0
      - 0
      - 6_final.def byte for byte run f11_9's (sha256 9d2d1547...)
+   * - CI
+     - clean clone of ``1c12770``, empty HOME
+     - make ci
+     - 
+     - 
+     - 
+     - 
+     - 
+     - CI PASS, 18 steps in 952 s, alone on the machine
