@@ -20,25 +20,34 @@ set set_kinds {
 
 # Clock and scan enable nets by domain
 # Before the tree each domain has one ungated net behind its port and port buffer. That net is
-# the one that the most flops of the domain share. The domain is the base's clock root of a flop.
-source [file join [file dirname [info script]] chains.tcl]
+# the one that the most flops of the domain share.
+proc rmsc_spare_port_side {net} {
+    foreach bterm [$net getBTerms] {
+        return [$bterm getName]
+    }
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal] && [regexp {^(BUF|INV)} [[[$iterm getInst] getMaster] getName]]} {
+            set input [[$iterm getInst] findITerm A]
+            if {[$input getNet] ne "NULL"} {
+                foreach bterm [[$input getNet] getBTerms] {
+                    return [$bterm getName]
+                }
+            }
+        }
+    }
+    return ""
+}
 
 set clock_nets {}
 set enable_counts {}
 foreach inst [$block getInsts] {
-    if {![rmsc_scan_flop $inst]} {
+    if {![regexp {^SDF[HL]x} [[$inst getMaster] getName]]} {
         continue
     }
     set net [[$inst findITerm CLK] getNet]
     if {$net ne "NULL"} {
-        set gated 0
-        foreach iterm [$net getITerms] {
-            if {[$iterm isOutputSignal] && [string match ICG* [[[$iterm getInst] getMaster] getName]]} {
-                set gated 1
-            }
-        }
-        set domain [rmsc_clock_root $inst]
-        if {!$gated && $domain in {clk pclk}} {
+        set domain [rmsc_spare_port_side $net]
+        if {$domain in {clk pclk}} {
             dict incr clock_nets [list $domain [$net getName]]
         }
     }
