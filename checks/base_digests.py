@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Compare the base revision's build and sources with the digests of its release build."""
+"""Compare a revision's build and sources with the digests of its release build."""
 import argparse
 import fnmatch
 import hashlib
@@ -13,22 +13,46 @@ import tempfile
 from pathlib import Path
 
 REPOSITORY = Path(__file__).resolve().parent.parent
-DIGESTS = REPOSITORY / "signoff" / "base_1.0.digests"
-RESULTS = Path("pnr/results/asap7/rmsc/base")
 BYTE_FILES = ["6_final.def", "6_final.v", "scan_chains.tsv"]
 GDS_FILE = "6_final.gds"
 
-# Committed files that make the base's results
-# The Makefile and tools/*.mk are left out: they are make glue, which the final revision's targets
-# must edit, and the files that they hand to the base's steps are recorded here. Scripts that only
-# judge a result (cell mix, scan shift, checks/) are left out too. A new file in a closed folder
-# fails, because make takes rtl/models/*.sv and constraints/* by wildcard. The base bench's test
-# cases that design.json names are closed folders as well. Elsewhere a new file passes, since a
-# new hook is read only once config.mk names it.
-CLOSED_FOLDERS = ["rtl", "tb", "constraints"]
-SOURCE_PATTERNS = ["design.json", "flow/*.tcl", "flow/*.mk", "flow/*.py", "tools/synth.tcl",
-                   "signoff/rmsc.toml", "signoff/rmsc.limits.toml",
-                   "scripts/design.py", "scripts/run_bench.py", "scripts/def_to_verilog.tcl"]
+# Committed files that make each level's results
+# The Makefile and tools/*.mk are left out: they are make glue, which the later revisions' targets
+# must edit, and the files that they hand to the level's steps are recorded here. Scripts that
+# only judge a result (cell mix, scan shift, checks/) are left out too. A new file in a closed
+# folder fails, because make takes rtl/models/*.sv, constraints/*, eco/rtl/*.patch and
+# eco/tb/*.patch by wildcard. The bench's test cases that the design file names are closed folders
+# as well. Elsewhere a new file passes, since a new hook is read only once config.mk names it.
+LEVELS = {
+    "rmsc": {
+        "name": "base",
+        "digests": "signoff/base_1.0.digests",
+        "options": "--record",
+        "origin": "from the build of release {release} of rmsc, a clean clone at commit {commit} with its complete build",
+        "results": "pnr/results/asap7/rmsc/base",
+        "design": "design.json",
+        "closed": ["rtl", "tb", "constraints"],
+        "patterns": ["design.json", "flow/*.tcl", "flow/*.mk", "flow/*.py", "tools/synth.tcl",
+                     "signoff/rmsc.toml", "signoff/rmsc.limits.toml",
+                     "scripts/design.py", "scripts/run_bench.py", "scripts/def_to_verilog.tcl"],
+    },
+
+    # The final is the base's sources with the patches of eco/ applied to a copy, so both are
+    # recorded. The base's design file and sign-off configuration are not the final's.
+    "rmsc_final": {
+        "name": "final",
+        "digests": "signoff/final_1.1.digests",
+        "options": "--level rmsc_final --record",
+        "origin": "from the release {release} build, commit {commit}",
+        "results": "pnr_final/results/asap7/rmsc/base",
+        "design": "design_final.json",
+        "closed": ["rtl", "tb", "constraints", "eco/rtl", "eco/tb"],
+        "patterns": ["design_final.json", "flow/*.tcl", "flow/*.mk", "flow/*.py", "flow/final/*",
+                     "tools/synth.tcl", "signoff/rmsc_final.toml", "signoff/rmsc_final.limits.toml",
+                     "scripts/design.py", "scripts/run_bench.py", "scripts/def_to_verilog.tcl",
+                     "scripts/apply_eco.sh"],
+    },
+}
 SKIPPED = re.compile(r"(^|/)__pycache__(/|$)|\.pyc$")
 
 DEF_SECTION = re.compile(r"^([A-Z]+)\s+\d+\s*;\s*$")
@@ -47,8 +71,8 @@ def sha256_file(path):
 
 # Sources
 
-def bench_cases(root):
-    with open(root / "design.json") as source:
+def bench_cases(root, design_file):
+    with open(root / design_file) as source:
         design = json.load(source)
     cases = set()
     for plusargs in design["bench"]["plusargs"]:
@@ -56,7 +80,7 @@ def bench_cases(root):
             if word.startswith("+test="):
                 cases.update(word[len("+test="):].split(","))
     if not cases:
-        raise ValueError("design.json names no bench test")
+        raise ValueError(f"{design_file} names no bench test")
     return sorted(f"tests/cases/{case}" for case in cases)
 
 
@@ -71,11 +95,11 @@ def folder_files(root, folder):
     return sorted(found)
 
 
-def record_sources(root):
+def record_sources(root, level):
     listed = subprocess.run(["git", "-C", str(root), "ls-files", "-z"], check=True,
                             capture_output=True, text=True).stdout
     tracked = sorted(name for name in listed.split("\0") if name)
-    folders = CLOSED_FOLDERS + bench_cases(root)
+    folders = level["closed"] + bench_cases(root, level["design"])
     items = {}
     for folder in folders:
         files = [name for name in tracked if name.startswith(folder + "/")]
@@ -86,7 +110,7 @@ def record_sources(root):
         items[f"folder {folder}"] = f"{len(files)} files"
         for name in files:
             items[f"source {name}"] = "sha256 " + sha256_file(root / name)[1]
-    for pattern in SOURCE_PATTERNS:
+    for pattern in level["patterns"]:
         folder = Path(pattern).parent
         files = [name for name in tracked if Path(name).parent == folder and fnmatch.fnmatch(name, pattern)]
         if not files:
@@ -96,26 +120,26 @@ def record_sources(root):
     return items
 
 
-def check_sources(root, recorded):
+def check_sources(root, recorded, release):
     results = []
     sources = {key[len("source "):] for key in recorded if key.startswith("source ")}
     for key, value in recorded.items():
         if key.startswith("source "):
             path = root / key[len("source "):]
             if not path.is_file():
-                results.append((key, f"missing, 1.0 has {short(value)}"))
+                results.append((key, f"missing, {release} has {short(value)}"))
                 continue
             current = "sha256 " + sha256_file(path)[1]
-            results.append((key, None if current == value else f"{short(current)} against 1.0's {short(value)}"))
+            results.append((key, None if current == value else f"{short(current)} against {release}'s {short(value)}"))
         elif key.startswith("folder "):
             folder = key[len("folder "):]
             files = folder_files(root, folder)
             extra = [name for name in files if name not in sources]
             fault = None
             if extra:
-                fault = "not in 1.0: " + " ".join(extra[:5]) + (f" and {len(extra) - 5} more" if len(extra) > 5 else "")
+                fault = f"not in {release}: " + " ".join(extra[:5]) + (f" and {len(extra) - 5} more" if len(extra) > 5 else "")
             elif f"{len(files)} files" != value:
-                fault = f"{len(files)} files against 1.0's {value}"
+                fault = f"{len(files)} files against {release}'s {value}"
             results.append((key, fault))
     return results
 
@@ -225,12 +249,14 @@ def gds_items(path, jobs):
 
 # Digest file
 
-def read_digests(path):
+def read_digests(path, level):
     items = {}
     with open(path) as source:
         lines = source.read().splitlines()
-    if not lines or not lines[0].startswith("# Generated by checks/base_digests.py"):
-        raise ValueError(f"{path} does not start with its generator's line")
+    generator = f"# Generated by checks/base_digests.py {level['options']} from "
+    release = re.search(r" release (\S+) ", lines[0]) if lines else None
+    if not lines or not lines[0].startswith(generator) or not release:
+        raise ValueError(f"{path} does not start with its generator's line for {level['name']}")
     for number, line in enumerate(lines, 1):
         if not line.strip() or line.startswith("#"):
             continue
@@ -240,14 +266,14 @@ def read_digests(path):
         items[key] = value
     if not items:
         raise ValueError(f"{path} records nothing")
-    return items
+    return items, release.group(1)
 
 
-def write_digests(path, items, root, release):
+def write_digests(path, items, root, release, level):
     commit = subprocess.run(["git", "-C", str(root), "rev-parse", "--short", "HEAD"], check=True,
                             capture_output=True, text=True).stdout.strip()
-    lines = [f"# Generated by checks/base_digests.py --record from the build of release {release} "
-             f"of rmsc, a clean clone at commit {commit} with its complete build",
+    origin = level["origin"].format(release=release, commit=commit)
+    lines = [f"# Generated by checks/base_digests.py {level['options']} {origin}",
              "# Each line is an item, a tab and its value. The Makefile and tools/*.mk are make glue, "
              "not recorded."]
     lines += [f"{key}\t{value}" for key, value in items.items()]
@@ -262,13 +288,13 @@ def short(value):
     return re.sub(r"\b([0-9a-f]{16})[0-9a-f]{48}\b", r"\1", value)
 
 
-def compare(recorded, current, errors):
+def compare(recorded, current, errors, release):
     results = []
     told = {}
     for key in recorded:
         if key in current:
             same = current[key] == recorded[key]
-            results.append((key, None if same else f"{short(current[key])} against 1.0's {short(recorded[key])}"))
+            results.append((key, None if same else f"{short(current[key])} against {release}'s {short(recorded[key])}"))
             continue
         prefix = next((prefix for prefix in errors if key.startswith(prefix)), None)
         if prefix is None:
@@ -280,7 +306,7 @@ def compare(recorded, current, errors):
             results.append((key, errors[prefix]))
     for key in current:
         if key not in recorded:
-            results.append((key, f"not in 1.0: {short(current[key])}"))
+            results.append((key, f"not in {release}: {short(current[key])}"))
     return results
 
 
@@ -288,13 +314,26 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--root", type=Path, default=Path("."), help="repository whose sources are compared")
     parser.add_argument("--build", type=Path, help="build folder (ROOT/build by default)")
-    parser.add_argument("--digests", type=Path, default=DIGESTS, help="recorded digests")
+    parser.add_argument("--level", choices=sorted(LEVELS), default="rmsc", help="revision to compare")
+    parser.add_argument("--digests", type=Path, help="recorded digests (the level's file in signoff/ by default)")
     parser.add_argument("--jobs", type=int, default=4, help="processes for the GDS layers")
     parser.add_argument("--record", action="store_true", help="write the digests from a clean release clone")
     parser.add_argument("--release", help="release name for the record's first line")
     args = parser.parse_args()
+    level = LEVELS[args.level]
+    verdict = level["name"].upper() + " DIGESTS"
+    try:
+        return run(args, level, verdict)
+    except Exception as error:
+        print(f"FAIL  base_digests: {type(error).__name__}: {error}")
+        print(f"{verdict} FAIL: 1 differences")
+        return 1
+
+
+def run(args, level, verdict):
     root = args.root.resolve()
-    results = (args.build or root / "build") / RESULTS
+    results = (args.build or root / "build") / level["results"]
+    digests = args.digests or REPOSITORY / level["digests"]
 
     if args.record:
         if not args.release:
@@ -303,15 +342,15 @@ def main():
                                capture_output=True, text=True).stdout
         if dirty.strip():
             sys.exit(f"base_digests: {root} is not a clean clone:\n{dirty}")
-        items = record_sources(root)
+        items = record_sources(root, level)
         for name in BYTE_FILES:
             items.update(byte_items(results / name))
         items.update(gds_items(results / GDS_FILE, args.jobs))
-        write_digests(args.digests, items, root, args.release)
-        print(f"base_digests: {len(items)} items from {root} written to {args.digests}")
+        write_digests(digests, items, root, args.release, level)
+        print(f"base_digests: {len(items)} items from {root} written to {digests}")
         return 0
 
-    recorded = read_digests(args.digests)
+    recorded, release = read_digests(digests, level)
     current = {}
     errors = {}
     for name in BYTE_FILES + [GDS_FILE]:
@@ -323,9 +362,9 @@ def main():
         except Exception as error:
             errors[f"{name} "] = f"{type(error).__name__}: {error}"
     checked = check_sources(root, {key: value for key, value in recorded.items()
-                                   if key.startswith(("source ", "folder "))})
+                                   if key.startswith(("source ", "folder "))}, release)
     checked += compare({key: value for key, value in recorded.items()
-                        if not key.startswith(("source ", "folder "))}, current, errors)
+                        if not key.startswith(("source ", "folder "))}, current, errors, release)
 
     faults = 0
     for key, fault in checked:
@@ -335,16 +374,11 @@ def main():
         else:
             print(f"PASS  {key}")
     if faults or not checked:
-        print(f"BASE DIGESTS FAIL: {faults} differences")
+        print(f"{verdict} FAIL: {faults} differences")
         return 1
-    print("BASE DIGESTS PASS")
+    print(f"{verdict} PASS")
     return 0
 
 
 if __name__ == "__main__":
-    try:
-        sys.exit(main())
-    except Exception as error:
-        print(f"FAIL  base_digests: {type(error).__name__}: {error}")
-        print("BASE DIGESTS FAIL: 1 differences")
-        sys.exit(1)
+    sys.exit(main())
