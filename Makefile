@@ -20,6 +20,7 @@ SYNTH_DIR := build/synth
 PNR_RUN ?= pnr
 PNR_CONFIG := flow/config.mk
 SIGNOFF_CONFIG := signoff/rmsc.toml
+LEVEL_LAYOUT := eco
 else ifeq ($(LEVEL),rmsc_final)
 DESIGN_FILE := design_final.json
 LEVEL_BUILD := build/final
@@ -29,14 +30,26 @@ PNR_CONFIG := flow/final/config.mk
 PNR_STAGES := flow/final/stages.mk
 PNR_ECO_SCRIPT := flow/final/eco.tcl
 SIGNOFF_CONFIG := signoff/rmsc_final.toml
+LEVEL_LAYOUT := eco
+else ifeq ($(LEVEL),rmsc_final_m1)
+DESIGN_FILE := design_final_m1.json
+LEVEL_BUILD := build/final_m1
+SYNTH_DIR := build/final_m1/synth
+PNR_RUN ?= pnr_final_m1
+PNR_CONFIG := flow/final_m1/config.mk
+SIGNOFF_CONFIG := signoff/rmsc_final_m1.toml
+LEVEL_LAYOUT := eco-m1
 else
-$(error LEVEL is rmsc or rmsc_final, not $(LEVEL))
+$(error LEVEL is rmsc, rmsc_final or rmsc_final_m1, not $(LEVEL))
 endif
 export DESIGN_FILE
 
 RTL_FILES := $(shell $(PYTHON) scripts/design.py files 2>/dev/null)
 BENCH_FILES := $(shell $(PYTHON) scripts/design.py bench.files 2>/dev/null)
 MODELS := $(wildcard rtl/models/*.sv)
+
+# Release 1.2 (rmsc_final_m1) is the final's routed block with a metal-only change, made by the
+# stage in tools/metal_eco.mk (make eco-m1) in place of a layout flow.
 
 # The final revision's sources: a copy of rtl/ and tb/ with every patch of eco/rtl and then of
 # eco/tb applied in name order. A patch that does not apply exactly stops the build. Files whose
@@ -51,12 +64,25 @@ $(FINAL_SRC)/applied.txt: $(FINAL_INPUTS)
 
 $(filter $(FINAL_SRC)/%,$(RTL_FILES) $(BENCH_FILES)): | $(FINAL_SRC)/applied.txt
 
+# Release 1.2's sources: the final's patches, then those of eco/rtl_m1 and eco/tb_m1
+FINAL_M1_SRC := build/final_m1/src
+FINAL_M1_PATCHES := eco/rtl eco/tb eco/rtl_m1 eco/tb_m1
+FINAL_M1_INPUTS := $(wildcard rtl/*.sv rtl/models/*.sv tb/*.sv tb/*.rst $(addsuffix /*.patch,$(FINAL_M1_PATCHES))) \
+	scripts/apply_patches.sh
+
+final-m1-src: $(FINAL_M1_SRC)/applied.txt
+
+$(FINAL_M1_SRC)/applied.txt: $(FINAL_M1_INPUTS)
+	scripts/apply_patches.sh $(FINAL_M1_SRC) $(FINAL_M1_PATCHES)
+
+$(filter $(FINAL_M1_SRC)/%,$(RTL_FILES) $(BENCH_FILES)): | $(FINAL_M1_SRC)/applied.txt
+
 # A step fails at once where one of its tools is missing.
 need = @for tool in $(1); do command -v $$tool >/dev/null || { echo "$@: $$tool is not installed"; exit 1; }; done
 
 CELL_MIX_ARGS := --max-slvt-pct 25 --refuse 'DFFHQx4*' --refuse 'DFFLQx4*' --refuse 'DFFASRHQN*' --refuse 'DHL*' --refuse 'DLL*'
 
-include tools/synth.mk tools/pnr.mk tools/scan.mk tools/views.mk tools/fourstate.mk
+include tools/synth.mk tools/pnr.mk tools/scan.mk tools/views.mk tools/fourstate.mk tools/metal_eco.mk
 
 # Files that the layout flow leaves; the sign-off configuration names the final ones
 PLACED_DEF ?= $(PNR_RESULTS)/3_place.def
@@ -157,36 +183,49 @@ spares: $(PNR_RESULTS)/6_final.odb
 	grep -h -E '^(spares|decap):' $(PNR_LOGS)/spares_6_final.log
 
 # Floorplan picture by unit, with the density regions and their densities from the floorplan check
-# The final revision gives its own picture, settings and budgets (make units-picture LEVEL=rmsc_final).
+# Each level gives its own picture and settings (make units-picture LEVEL=rmsc_final). The
+# metal-only change keeps the final's placement, so it is held to the final's budgets.
 UNITS_DEF ?= $(PNR_ROUTED_DEF)
 UNITS_PARAMS ?= flow/floorplan_params.tcl
-ifeq ($(LEVEL),rmsc_final)
-UNITS_BUDGETS ?= flow/final/floorplan_budgets.tcl
-UNITS_PICTURE ?= doc/units_rmsc_final.png
-else
+ifeq ($(LEVEL),rmsc)
 UNITS_BUDGETS ?=
-UNITS_PICTURE ?= doc/units_rmsc.png
+else
+UNITS_BUDGETS ?= flow/final/floorplan_budgets.tcl
 endif
+UNITS_PICTURE ?= doc/units_$(LEVEL).png
+
+# Released layout runs, named in the pictures' titles and notes in place of the build folder
+RUN_NAME_rmsc ?= pnr
+RUN_NAME_rmsc_final ?= f11_9
+RUN_NAME_rmsc_final_m1 ?= m1
+
 units-picture: $(UNITS_DEF)
-	$(PYTHON) scripts/unit_picture.py --def $< --stage final --run $(PNR_RUN) --params $(UNITS_PARAMS) \
+	$(PYTHON) scripts/unit_picture.py --def $< --stage final --level $(LEVEL) --run $(RUN_NAME_$(LEVEL)) \
+	    --params $(UNITS_PARAMS) \
 	    --settings $(PNR_CONFIG) $(if $(UNITS_BUDGETS),--budgets $(UNITS_BUDGETS)) \
 	    $(addprefix --lef ,$(ASAP7_LEF)/asap7_tech_1x_201209.lef $(ASAP7_LEF)/asap7sc7p5t_28_L_1x_220121a.lef \
 	    $(ASAP7_LEF)/asap7sc7p5t_28_SL_1x_220121a.lef $(ASAP7_LEF)/fakeram_256x128.lef \
 	    $(ASAP7_LEF)/fakeram_256x64.lef) --out $(UNITS_PICTURE)
 
-# Static IR drop maps of both levels and both rails from the sign-off's voltage files, with the
+# Static IR drop maps of every level and both rails from the sign-off's voltage files, with the
 # worst point and the grid around it on the console. Another run's folders can be given instead
-# (make ir-maps IR_RUN_rmsc=... IR_RUN_rmsc_final=... IR_MAPS=...).
+# (make ir-maps IR_RUN_rmsc=... IR_RUN_rmsc_final=... IR_MAPS=...). The metal-only level is drawn
+# only once its sign-off has left an IR run folder.
 IR_RUN_rmsc ?= build/signoff/rmsc/ir
 IR_RUN_rmsc_final ?= build/signoff/rmsc_final/ir
+IR_RUN_rmsc_final_m1 ?= build/signoff/rmsc_final_m1/ir
 IR_DEF_rmsc ?= build/pnr/results/asap7/rmsc/base/6_final.def
 IR_DEF_rmsc_final ?= build/pnr_final/results/asap7/rmsc/base/6_final.def
+IR_DEF_rmsc_final_m1 ?= build/pnr_final_m1/results/asap7/rmsc/base/6_final.def
+IR_LEVELS ?= rmsc rmsc_final $(if $(wildcard $(IR_RUN_rmsc_final_m1)),rmsc_final_m1)
 IR_MAPS ?= doc
 ir-maps:
-	for entry in "rmsc $(IR_RUN_rmsc) $(IR_DEF_rmsc)" "rmsc_final $(IR_RUN_rmsc_final) $(IR_DEF_rmsc_final)"; do \
+	$(if $(filter rmsc_final_m1,$(IR_LEVELS)),,@echo "ir-maps: $(IR_RUN_rmsc_final_m1) does not exist, rmsc_final_m1 not drawn")
+	for entry in $(foreach level,$(IR_LEVELS),"$(level) $(IR_RUN_$(level)) $(IR_DEF_$(level)) $(RUN_NAME_$(level))"); do \
 	    set -- $$entry; \
 	    for rail in VDD VSS; do \
-	        $(PYTHON) scripts/ir_map.py $$2/$$rail.voltage.csv --def $$3 --out $(IR_MAPS)/ir_$$1_$$rail.png \
+	        $(PYTHON) scripts/ir_map.py $$2/$$rail.voltage.csv --def $$3 --level $$1 --run $$4 \
+	            --out $(IR_MAPS)/ir_$$1_$$rail.png \
 	            --lef $(ASAP7_LEF)/fakeram_256x128.lef --lef $(ASAP7_LEF)/fakeram_256x64.lef --threads $(CORES); \
 	    done; \
 	done
@@ -211,18 +250,26 @@ BASE_FINAL_DEF := build/pnr/results/asap7/rmsc/base/6_final.def
 # four-state runs of both overlap.
 signoff:
 	$(MAKE) --no-print-directory synth eco LEVEL=rmsc
+	$(MAKE) --no-print-directory synth eco LEVEL=rmsc_final
+	$(MAKE) --no-print-directory synth eco-m1 LEVEL=rmsc_final_m1
 	status=0; \
 	$(MAKE) --no-print-directory signoff-level LEVEL=rmsc > build/signoff-rmsc.log 2>&1 & base=$$!; \
 	$(MAKE) --no-print-directory signoff-level LEVEL=rmsc_final > build/signoff-rmsc_final.log 2>&1 & final=$$!; \
+	$(MAKE) --no-print-directory signoff-level LEVEL=rmsc_final_m1 M1_START_TARGET= > build/signoff-rmsc_final_m1.log 2>&1 & m1=$$!; \
 	wait $$base || status=1; \
 	wait $$final || status=1; \
-	for level in rmsc rmsc_final; do echo "=== $$level (build/signoff-$$level.log)"; \
+	wait $$m1 || status=1; \
+	for level in rmsc rmsc_final rmsc_final_m1; do echo "=== $$level (build/signoff-$$level.log)"; \
 	    grep -E '^(PASS|FAIL|ERROR|N/A|OPEN) |^SIGNOFF |PASS:|FAIL:|^OWN CHECKS|^FOURSTATE|^fourstate:' build/signoff-$$level.log || true; done; \
 	$(MAKE) --no-print-directory base-digests || status=1; \
 	$(MAKE) --no-print-directory base-digests-bad || status=1; \
+	$(MAKE) --no-print-directory final-digests || status=1; \
+	$(MAKE) --no-print-directory final-digests-bad || status=1; \
 	$(MAKE) --no-print-directory views-compare || status=1; \
 	$(MAKE) --no-print-directory views-compare-bad || status=1; \
-	if [ $$status -eq 0 ]; then echo "BOTH LEVELS PASS"; else echo "A LEVEL FAILED"; fi; \
+	$(MAKE) --no-print-directory views-compare VIEWS_COMPARE_BASE=build/final/views/rmsc_final \
+	    VIEWS_COMPARE_OTHER=build/final_m1/views/rmsc_final_m1 || status=1; \
+	if [ $$status -eq 0 ]; then echo "ALL THREE LEVELS PASS"; else echo "A LEVEL FAILED"; fi; \
 	exit $$status
 
 # The base held to its release 1.0 build: the routed DEF, netlist and scan chains by their bytes,
@@ -267,7 +314,46 @@ base-digests-bad:
 
 .PHONY: base-digests base-digests-bad
 
-signoff-level: synth eco
+# The final held to its release 1.1 build in the same way, against signoff/final_1.1.digests
+FINAL_DIGESTS_BUILD ?= build
+FINAL_DIGESTS_BAD ?= build/final-digests-bad
+FINAL_DIGESTS_RESULTS := pnr_final/results/asap7/rmsc/base
+
+final-digests:
+	$(PYTHON) checks/base_digests.py --level rmsc_final --build $(FINAL_DIGESTS_BUILD) --jobs $(CORES)
+
+# Bad copies of the final as for the base: spare cell spare_bank_0_0_nand2 one site (0.054 um) to
+# the right in the routed DEF, and an M2 box added to the GDS
+final_digests_bad = status=0; $(PYTHON) checks/base_digests.py --level rmsc_final --build $(FINAL_DIGESTS_BAD)/$(1) \
+	    --jobs $(CORES) > $(FINAL_DIGESTS_BAD)/$(1).log 2>&1 || status=$$?; \
+	grep -h -e '^FAIL' -e '^FINAL DIGESTS' $(FINAL_DIGESTS_BAD)/$(1).log || true; \
+	if [ $$status -eq 1 ] && grep -q '^FAIL  $(2):' $(FINAL_DIGESTS_BAD)/$(1).log && \
+	    ! grep -q -E '^FAIL  ($(3)) ' $(FINAL_DIGESTS_BAD)/$(1).log; then \
+	    echo "final-digests-bad: the check failed on the $(1) copy at $(2), as it must"; \
+	else echo "final-digests-bad: the check did not catch the $(1) copy at $(2) alone (exit $$status)"; exit 1; fi
+
+final-digests-bad:
+	rm -rf $(FINAL_DIGESTS_BAD)
+	for case in moved added; do \
+	    mkdir -p $(FINAL_DIGESTS_BAD)/$$case/$(FINAL_DIGESTS_RESULTS); \
+	    for file in 6_final.def 6_final.v scan_chains.tsv 6_final.gds; do \
+	        original=$(FINAL_DIGESTS_BUILD)/$(FINAL_DIGESTS_RESULTS)/$$file; \
+	        test -f $$original || { echo "final-digests-bad: no $$original"; exit 1; }; \
+	        ln -s $$(realpath $$original) $(FINAL_DIGESTS_BAD)/$$case/$(FINAL_DIGESTS_RESULTS)/$$file; \
+	    done; \
+	done
+	rm $(FINAL_DIGESTS_BAD)/moved/$(FINAL_DIGESTS_RESULTS)/6_final.def $(FINAL_DIGESTS_BAD)/added/$(FINAL_DIGESTS_RESULTS)/6_final.gds
+	$(PYTHON) tests/cases/digests/alter_base.py move $(FINAL_DIGESTS_BUILD)/$(FINAL_DIGESTS_RESULTS)/6_final.def \
+	    $(FINAL_DIGESTS_BAD)/moved/$(FINAL_DIGESTS_RESULTS)/6_final.def --name spare_bank_0_0_nand2 --dx 54
+	$(PYTHON) tests/cases/digests/alter_base.py add-box $(FINAL_DIGESTS_BUILD)/$(FINAL_DIGESTS_RESULTS)/6_final.gds \
+	    $(FINAL_DIGESTS_BAD)/added/$(FINAL_DIGESTS_RESULTS)/6_final.gds --layer 20/0 --box 150 50 150.2 50.018
+	$(call final_digests_bad,moved,6_final.def COMPONENTS,6_final\.v|scan_chains\.tsv|6_final\.gds)
+	$(call final_digests_bad,added,6_final.gds layer 20/0,6_final\.def|6_final\.v|scan_chains\.tsv)
+	@echo "final-digests-bad: the check failed on the moved cell and on the added box, as it must"
+
+.PHONY: final-digests final-digests-bad
+
+signoff-level: synth $(LEVEL_LAYOUT)
 	$(call need,signoff)
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) --out build/signoff/$(LEVEL) -j $(CORES) || status=1; \
@@ -275,16 +361,53 @@ signoff-level: synth eco
 	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(FINAL_NETLIST) SCAN_DIR=$(LEVEL_BUILD)/scan-final || status=1; \
 	python3 checks/floorplan_check.py --def $(PNR_RESULTS)/6_final.def --params flow/floorplan_params.tcl \
 	    --settings $(PNR_CONFIG) || status=1; \
-	if [ $(LEVEL) = rmsc_final ]; then \
+	if [ $(LEVEL) != rmsc ]; then \
 	    $(PYTHON) checks/macro_check.py --base $(BASE_FINAL_DEF) --def $(PNR_RESULTS)/6_final.def || status=1; \
+	fi; \
+	if [ $(LEVEL) = rmsc_final ]; then \
 	    $(MAKE) --no-print-directory spares || status=1; \
 	    $(MAKE) --no-print-directory second-entry || status=1; \
+	fi; \
+	if [ $(LEVEL) = rmsc_final_m1 ]; then \
+	    $(MAKE) --no-print-directory spares || status=1; \
+	    $(MAKE) --no-print-directory spares-used || status=1; \
+	    $(MAKE) --no-print-directory m1-functions || status=1; \
+	    $(MAKE) --no-print-directory m1-functions-bad || status=1; \
+	    $(MAKE) --no-print-directory eco-m1-bad || status=1; \
 	fi; \
 	$(MAKE) --no-print-directory fourstate NETLIST=$(FINAL_NETLIST) || status=1; \
 	$(MAKE) --no-print-directory views-files || status=1; \
 	$(MAKE) --no-print-directory views-check-bad || status=1; \
 	if [ $$status -eq 0 ]; then echo "OWN CHECKS PASS ($(LEVEL))"; else echo "OWN CHECKS OR SIGN-OFF FAILED ($(LEVEL))"; fi; \
 	exit $$status
+
+# The nets of the metal-only change carry the 1.2 RTL's functions (flow/final_m1/check_targets.txt
+# and check_nets.tsv), found by simulation of the changed netlist's logic; on the final's unchanged
+# netlist the same check must fail.
+M1_CHECK := scripts/net_functions.py --targets flow/final_m1/check_targets.txt --expect flow/final_m1/check_nets.tsv
+M1_FINAL_NETLIST := build/pnr_final/results/asap7/rmsc/base/6_final.v
+
+m1-functions: $(FINAL_NETLIST)
+	@if [ "$(LEVEL)" != rmsc_final_m1 ]; then echo "$@: run it with LEVEL=rmsc_final_m1"; exit 1; fi
+	mkdir -p $(LEVEL_BUILD)/functions
+	$(PYTHON) $(M1_CHECK) $(FINAL_NETLIST) --output $(LEVEL_BUILD)/functions/matches.tsv
+
+m1-functions-bad: $(M1_FINAL_NETLIST)
+	mkdir -p build/final_m1/functions
+	status=0; $(PYTHON) $(M1_CHECK) $(M1_FINAL_NETLIST) --output build/final_m1/functions/bad.tsv \
+	    > build/final_m1/functions/bad.log 2>&1 || status=$$?; \
+	grep -h '^NET FUNCTIONS' build/final_m1/functions/bad.log || true; \
+	if [ $$status -eq 1 ] && grep -q '^FAIL  flag_d' build/final_m1/functions/bad.log; then \
+	    echo "m1-functions-bad: the check failed on the final's unchanged netlist, as it must"; \
+	else echo "m1-functions-bad: the check did not fail on the final's netlist (exit $$status)"; exit 1; fi
+
+# Spares that the change list uses and those left for the next metal-only change
+spares-used: $(M1_CHANGES)
+	mkdir -p build/final_m1
+	$(PYTHON) scripts/spares_used.py build/pnr_final/results/asap7/rmsc/base/spare_cells.tsv $(M1_CHANGES) \
+	    --out build/final_m1/spares_used.tsv
+
+.PHONY: m1-functions m1-functions-bad spares-used
 
 # In CI the base is placed only, and its macros are fixed from the floorplan on.
 BASE_PLACED_DEF := build/pnr/results/asap7/rmsc/base/3_place.def
@@ -309,7 +432,7 @@ macro-check-bad: $(BASE_PLACED_DEF)
 
 CI_STEPS := model-test cases signoff-function synth place scan-shift scan-shift-bad equiv-placed early floorplan-check \
 	signoff-function@rmsc_final synth@rmsc_final place@rmsc_final equiv-placed-gates@rmsc_final early@rmsc_final \
-	floorplan-check@rmsc_final macro-check@rmsc_final macro-check-bad
+	floorplan-check@rmsc_final macro-check@rmsc_final macro-check-bad signoff-function@rmsc_final_m1
 CI_STEP_SECONDS ?= 1800
 
 ci:
@@ -328,4 +451,4 @@ ci:
 	echo "CI PASS: $(words $(CI_STEPS)) steps ($(CI_STEPS)) in $$(( $$(date +%s) - started )) s"
 
 .PHONY: all model-test cases sim equiv-placed equiv-placed-gates early floorplan-check signoff-function signoff signoff-level ci picture \
-	final-src macro-check macro-check-bad units-picture figures spares
+	final-src final-m1-src macro-check macro-check-bad units-picture figures spares

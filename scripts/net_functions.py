@@ -981,6 +981,8 @@ def main():
     parser.add_argument("--tie", action="append", default=["scan_en=0"], metavar="PORT=LEVEL",
                         help="input port held at a level (default scan_en=0)")
     parser.add_argument("--output", help="TSV file for the matches (default: standard output)")
+    parser.add_argument("--expect", help="file of TARGET NET POLARITY lines: fail unless each target "
+                        "matches that net with that polarity")
     arguments = parser.parse_args()
     if not (arguments.targets or arguments.cone or arguments.fanout):
         parser.error("give --targets, --cone or --fanout")
@@ -1013,7 +1015,40 @@ def main():
             failures = match_targets(design, simulator, targets, arguments.near, checker, output)
     else:
         failures = match_targets(design, simulator, targets, arguments.near, checker, sys.stdout)
+    if arguments.expect:
+        failures += check_expected(arguments.expect, arguments.output)
     return 1 if failures else 0
+
+
+def check_expected(expect_file, output):
+    """Each expected target, net and polarity must stand among the confirmed matches."""
+    if not output:
+        raise Failure("--expect needs --output")
+    found = set()
+    with open(output) as handle:
+        for line in handle.read().splitlines()[1:]:
+            fields = line.split("\t")
+            if fields[3] in "+-":
+                found.add((fields[0], fields[4], fields[3]))
+    missing = 0
+    expected = 0
+    with open(expect_file) as handle:
+        for line in handle:
+            fields = line.split()
+            if not fields or fields[0].startswith("#"):
+                continue
+            if len(fields) != 3 or fields[2] not in "+-":
+                raise Failure(f"{expect_file}: unreadable line: {line.strip()}")
+            expected += 1
+            if tuple(fields) in found:
+                print(f"PASS  {fields[0]} on {fields[1]} ({fields[2]})")
+            else:
+                print(f"FAIL  {fields[0]}: {fields[1]} ({fields[2]}) does not carry it")
+                missing += 1
+    if expected == 0:
+        raise Failure(f"{expect_file} expects nothing")
+    print(f"NET FUNCTIONS {'PASS' if missing == 0 else 'FAIL'}: {expected - missing} of {expected} nets carry their function")
+    return missing
 
 
 if __name__ == "__main__":
