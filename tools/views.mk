@@ -30,7 +30,7 @@ views_liberty_check = VIEWS_SS_LIB=$(1) VIEWS_TT_LIB=$(2) VIEWS_FF_LIB=$(3) VIEW
 
 .PHONY: views views-files views-check-bad views-compare views-compare-bad
 
-views: eco
+views: $(LEVEL_LAYOUT)
 	$(MAKE) --no-print-directory views-files
 
 views-files: $(VIEWS_FILES) $(VIEWS_CHECKS)
