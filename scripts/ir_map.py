@@ -280,7 +280,10 @@ def draw(options, design, net, power, outline, macros, sources, dbu, drop, point
 
     # Title, scale and notes
     title_ink = picture.layer(INK)
-    title = options.title or f"{design} {net}: static IR drop from {options.run_folder}"
+    named = options.level or design
+    if options.run:
+        named += f", run {options.run}"
+    title = options.title or f"{named}: static IR drop on {net}"
     picture.text(title_ink, 0, die_y1 + 1.2 * size, title, 1.3 * size)
     legend_ink = picture.layer(INK)
     y_legend = die_y1 - size
@@ -305,7 +308,7 @@ def draw(options, design, net, power, outline, macros, sources, dbu, drop, point
              f" {worst_mv / (REFERENCE_VOLTS * 1e3):.2%} of {REFERENCE_VOLTS:g} V.",
              f"The drop is {meaning}, at every cell's supply node. Each square of {pitch:g} um shows the worst"
              f" node in it.",
-             "Drawn by scripts/ir_map.py."]
+             f"Drawn by scripts/ir_map.py from the sign-off's voltage files of {named}."]
     y_legend -= 2.4 * size
     y_legend = write_notes(picture, legend_x, y_legend, notes, size, panel)
 
@@ -322,6 +325,8 @@ def main():
                         help="LEF files of the macros and cells (default: the kit's in $FLOW_HOME)")
     parser.add_argument("--out", required=True, help="PNG to write")
     parser.add_argument("--title")
+    parser.add_argument("--level", help="level named in the title and notes (default: the DEF's design)")
+    parser.add_argument("--run", help="layout run named in the title and notes")
     parser.add_argument("--scale-mv", type=float, help="drop at the top of the color scale (default: the worst)")
     parser.add_argument("--pitch", type=float, default=0.54, help="square size of the map in um")
     parser.add_argument("--width", type=int, default=1400)

@@ -270,7 +270,8 @@ def main():
                         help="technology, cell and macro LEF files (default: the kit's in $FLOW_HOME)")
     parser.add_argument("--out", required=True, help="PNG to write")
     parser.add_argument("--title")
-    parser.add_argument("--run", help="run that made the DEF (default: the folder under build/)")
+    parser.add_argument("--level", help="level named in the title and notes (default: the DEF's design)")
+    parser.add_argument("--run", help="layout run named in the title and notes (default: the folder under build/)")
     parser.add_argument("--width", type=int, default=1000)
     parser.add_argument("--threads", type=int, default=1)
     options = parser.parse_args()
@@ -279,6 +280,7 @@ def main():
     if not run:
         print(f"unit_picture: no run is named for {options.def_file}, give --run")
         return 1
+    options.level = options.level or design_name(options.def_file)
     lefs = options.lef or sorted(glob.glob(os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"),
                                                         "platforms", "asap7", "lef", "*.lef")))
     try:
@@ -458,8 +460,8 @@ def main():
 
     # Title, legend and notes
     state = "routed" if options.stage == "final" else "placed"
-    title = options.title or (f"{design_name(options.def_file)}: cells by unit, {state}"
-                              f" (run {run}, {os.path.basename(options.def_file)})")
+    title = options.title or (f"{options.level}, run {run}: cells by unit, {state}"
+                              f" ({os.path.basename(options.def_file)})")
     title_ink = picture.layer(INK)
     picture.text(title_ink, 0, die_y1 + 1.2 * size, title, 1.3 * size)
 
@@ -494,7 +496,7 @@ def main():
              f" Budgets: {budgets}.",
              "Registers carry their unit in their names. Synthesis logic takes the unit of the registers it"
              " drives, or else of its drivers.",
-             f"Drawn by scripts/unit_picture.py."]
+             f"Drawn by scripts/unit_picture.py from the {state} DEF of {options.level}, run {run}."]
     y -= 1.6 * row
     y = write_notes(picture, legend_x, y, notes, size, panel)
 
