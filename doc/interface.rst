@@ -253,8 +253,9 @@ that is not in the table. Such an access reads zero and writes nothing.
    * - 0x000
      - ``ID``
      - RO
-     - 0x524D0001, final revision 0x524D0002
-     - block identifier and revision (1 for the base revision, 2 for the final revision)
+     - 0x524D0001, final revision 0x524D0002, release 1.2 0x524D0003
+     - block identifier and revision (1 for the base revision, 2 for the final revision, 3 for
+       release 1.2)
    * - 0x004
      - ``CTRL``
      - RW
@@ -312,12 +313,13 @@ that is not in the table. Such an access reads zero and writes nothing.
      - RW1C
      - 0
      - 0: ``frame_done``; 1: ``sof_early``; 2: ``sof_missing``; 3: ``eol_early``;
-       4: ``eol_missing``
+       4: ``eol_missing``; release 1.2 only, 5: ``fcs_pulled``, the frame had a pixel pulled
+       by the false-color suppression
    * - 0x04C
      - ``IRQ_ENABLE``
      - RW
      - 0
-     - 4:0: one enable per status bit
+     - 4:0 (release 1.2: 5:0): one enable per status bit
    * - 0x050
      - ``FCS_THRESH``
      - reserved, final revision RW
@@ -342,8 +344,10 @@ reads back the value that was written.
 
 ``frame_done`` is set when the last beat of a frame leaves on ``m_axis``. A read returns the
 register's value from before the clock edge that ends the access, also when a status bit or
-``fetch_due`` changes on that edge. The four error bits are
-set as described under Framing errors. ``irq`` is high while ``IRQ_STATUS & IRQ_ENABLE`` is not
+``fetch_due`` changes on that edge. The four error bits are set as described under Framing errors.
+In release 1.2 ``fcs_pulled`` is set before or with the ``frame_done`` of a frame in which the
+suppression pulled a pixel, and never for a frame with ``FCS_THRESH`` at 0 or the bypass set
+(specification, section Release 1.2). ``irq`` is high while ``IRQ_STATUS & IRQ_ENABLE`` is not
 zero, one ``pclk`` cycle after the status or enable changes.
 
 Where requests meet
@@ -377,11 +381,13 @@ Where requests meet
        for the acknowledge to fall before it requests again
    * - ``presetn`` while an event transfer is open
      - the bank acknowledges the open transfer without setting any status bit, so those events
-       are lost; later events are delivered
+       are lost; later events are delivered. In release 1.2 a pulled frame's ``fcs_pulled`` and
+       ``frame_done`` can travel in two transfers, so ``frame_done`` can arrive alone
    * - ``rst_n`` while an event transfer is open
      - the core drops its request and its pending events; the bank closes the handshake; the
        events of that transfer are either all set in ``IRQ_STATUS`` or all lost, depending on
-       whether the bank saw the request before it fell
+       whether the bank saw the request before it fell. In release 1.2 a pulled frame then
+       leaves ``fcs_pulled`` alone, with ``frame_done``, or nothing
    * - Two events of one class before the bank has taken the first
      - they merge into one status bit; none is lost or cancelled
    * - APB write of 1 to an ``IRQ_STATUS`` bit in the cycle in which the bank sets the same bit
@@ -416,15 +422,17 @@ logic takes its reset.
    * - ``rst_n`` alone
      - ``s_axis_tready``, ``m_axis_tvalid`` and ``pdaf_valid`` low from the second ``clk`` edge
        after ``rst_n`` falls (the third if the synchronizer's first stage misses the fall)
-     - pipeline empty, output buffer empty, pending events dropped; the core fetches the
+     - pipeline empty, output buffer empty, pending events and (release 1.2) the suppression's
+       frame flag dropped; the core fetches the
        committed copy and raises ``s_axis_tready`` once it has it; the next input beat must
        start a frame
    * - ``presetn`` alone
      - ``apb_pready`` low from the second ``pclk`` edge after ``presetn`` falls (the third if
        the first stage misses), ``irq`` low one cycle later
-     - every register at its reset value and committed, ``fetch_due`` set; the core keeps
-       running the frame in flight, fetches the reset values, and uses them from the first frame
-       whose first beat it accepts after that fetch
+     - every register at its reset value and committed, ``fetch_due`` set, ``IRQ_STATUS`` and
+       ``IRQ_ENABLE`` (bits 0 to 5 in release 1.2) clear; the core keeps running the frame in
+       flight, whose ``fcs_pulled`` still arrives, fetches the reset values, and uses them
+       from the first frame whose first beat it accepts after that fetch
    * - both
      - as above
      - as above; the first frame after both resets uses the reset values

@@ -343,6 +343,7 @@ Events
 ------
 
 The core keeps a sticky pending bit per event class (``frame_done`` and the four framing errors).
+Release 1.2 adds a sixth class, ``fcs_pulled`` (section Release 1.2).
 When any bit is pending and no transfer is open, it moves the bits into a held word, clears them
 and raises a request. The bank ORs the word into ``IRQ_STATUS`` when it sees the request and
 acknowledges. Events that happen meanwhile collect in the pending bits for the next transfer.
@@ -956,6 +957,110 @@ and the window former never waits for ``m_axis_tready`` while a credit is free (
 The stages never stall, so the throughput is that of the base revision, and each output pair
 leaves later by the added stages. The phase-detect tap comes from the corrector and keeps its
 timing.
+
+Release 1.2
+-----------
+
+Release 1.2 (level ``rmsc_final_m1``) is a metal-only change of the final revision. It adds a
+frame-level status of the false-color suppression, so that software can tell whether a frame
+had any pixel pulled without comparing images. Everything that this section does not name is
+as in the final revision, and its RTL is the final's with one more patch applied to a copy.
+
+Pulled-frame event
+~~~~~~~~~~~~~~~~~~
+
+The suppression keeps a frame flag in the ``clk`` domain, which resets to 0. Every pixel that
+it pulls in a valid pair sets the flag (section False-color suppression). With the pair that
+carries ``out_eof`` it sends the flag to the core as a one-cycle event, ``fcs_pulled``, and
+clears it. The flag sent then already holds a pull in that last pair. A pull in the next
+frame's first pair on the same edge would start the new flag, but this cannot happen through
+the ports, because the next frame's prefill lines lie between the two pairs (section Frame
+sequence).
+
+The event is a sixth event class beside ``frame_done`` and the four framing errors (section
+Events). The core keeps pending bit 5 for it, the held event word is six bits wide, and the
+word crosses to the bank by the same handshake. The bank ORs word bit 5 into ``IRQ_STATUS``
+bit 5, which is sticky and cleared by writing 1, like bits 0 to 4. A write of 1 in the cycle in
+which the bank sets the bit leaves it set. ``IRQ_ENABLE`` bit 5 enables it, and ``irq`` is the
+registered OR of ``IRQ_STATUS & IRQ_ENABLE`` over bits 0 to 5.
+
+A frame sets the bit exactly when at least one of its pixels is pulled. A frame whose copy holds
+``K`` = 0 or the bypass, or in which no pixel lies over the threshold, never sets it. With
+``K`` = 0 the image and ``IRQ_STATUS`` are therefore those of release 1.1, and only ``ID``
+differs.
+
+Order against frame_done
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+A frame's bit 5 reaches ``IRQ_STATUS`` before its ``frame_done`` or with it. The frame's last
+pair passes the suppression before it leaves on ``m_axis``, so ``fcs_pulled`` enters the
+pending bits first. With ``m_axis_tready`` held high it comes five ``clk`` cycles before
+``frame_done``. It then usually moves in a transfer of its own, and ``frame_done`` follows in
+the next one, since pending bits collect while a transfer is open. If a transfer is already
+open when ``fcs_pulled`` comes, both bits move together in the next. The next frame's bit 5
+cannot come before this frame's ``frame_done``, because at least 94 of the next frame's pairs
+must still pass the suppression when this frame's last beat leaves (a frame has at least 128
+pairs and the output buffer holds 34).
+
+Special cases
+~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Case
+     - Bit 5
+   * - Frame repaired after a framing error
+     - The frame keeps its size (interface, Framing errors), and its zero fill passes the
+       suppression like any other pixel, so the bit is set when a pixel of the repaired frame,
+       fill included, is pulled. The testbench runs framing errors only with ``K`` = 0 so far,
+       where the bit stays clear.
+   * - ``K`` or bypass changed between frames
+     - The suppression takes ``K`` and the bypass per frame, from the frame copy at the frame's
+       first output pair, so each frame's bit follows its own copy, also with frames back to
+       back.
+   * - ``rst_n`` alone in mid-frame
+     - The frame is cut and its flag and pending bits are cleared, so neither bit 5 nor
+       ``frame_done`` comes from it. The next frame starts with a clear flag.
+   * - ``rst_n`` alone during the event transfers of a pulled frame
+     - The open transfer's bits are all set or all lost (section Events), and the pending bits
+       are dropped. ``IRQ_STATUS`` then holds 0, bit 5 alone or bits 5 and 0, never
+       ``frame_done`` without bit 5.
+   * - ``presetn`` alone in mid-frame
+     - ``IRQ_STATUS`` and ``IRQ_ENABLE`` reset to 0. The core finishes the frame with its own
+       copy, so a pulled frame still sets bits 5 and 0 after the reset.
+   * - ``presetn`` alone during the event transfers of a pulled frame
+     - The bank acknowledges a request that it finds open without setting status bits, and
+       the bits set before the reset are cleared by it. ``IRQ_STATUS`` then holds 0, bits 5
+       and 0, or ``frame_done`` alone when the reset fell in bit 5's own transfer.
+
+Registers
+~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 16 14 60
+
+   * - Address
+     - Register
+     - Reset
+     - Fields in release 1.2
+   * - 0x000
+     - ``ID``
+     - 0x524D0003
+     - block identifier and revision 3
+   * - 0x048
+     - ``IRQ_STATUS``
+     - 0
+     - bits 0 to 4 as before, 5: ``fcs_pulled``
+   * - 0x04C
+     - ``IRQ_ENABLE``
+     - 0
+     - 5:0, one enable per status bit
+
+Releases 1.0 and 1.1 are unchanged. The base revision reads 0x524D0001 and the final revision
+0x524D0002 in ``ID``, and both have five status bits.
 
 Internal interfaces
 -------------------

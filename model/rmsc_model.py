@@ -249,10 +249,17 @@ def suppress_false_color(value, green, quad, thresh: int):
     value = np.asarray(value, dtype=np.int64)
     green = np.asarray(green, dtype=np.int64)
     quad = np.asarray(quad, dtype=np.int64)
-    spread = quad.max(axis=-1) - quad.min(axis=-1)
     average = (quad.sum(axis=-1) + 2) >> 2
-    pull = (thresh != 0) & (16 * np.abs(value - green) > thresh * spread)
-    return np.where(pull, (value + average + 1) >> 1, value)
+    return np.where(pull_mask(value, green, quad, thresh), (value + average + 1) >> 1, value)
+
+
+def pull_mask(value, green, quad, thresh: int):
+    """Whether each pixel is pulled, with the inputs of suppress_false_color."""
+    value = np.asarray(value, dtype=np.int64)
+    green = np.asarray(green, dtype=np.int64)
+    quad = np.asarray(quad, dtype=np.int64)
+    spread = quad.max(axis=-1) - quad.min(axis=-1)
+    return (thresh != 0) & (16 * np.abs(value - green) > thresh * spread)
 
 
 # Borders
@@ -439,8 +446,9 @@ def replace_raw_sites(values, sites):
 
 
 def remosaic_frame(raw, cfg: Config, grad_terms: int = GRAD_TERMS_DEFAULT,
-                   restarts=None) -> tuple[list[list[int]], list[int]]:
-    """Bayer output and tap words of one frame.
+                   restarts=None, count_pulls: bool = False):
+    """Bayer output and tap words of one frame, and with count_pulls the number of pixels
+    that the suppression pulled as a third value.
 
     raw is H x W of the frame copy's size. The chain restarts at column 0, at RESTART and
     at every column in `restarts`; a restart column must be even to take effect.
@@ -474,6 +482,7 @@ def remosaic_frame(raw, cfg: Config, grad_terms: int = GRAD_TERMS_DEFAULT,
     pixel_offset = np.arange(2)[None, :]
 
     output = np.zeros((height, width), dtype=np.int64)
+    pulls = 0
     up_direction = None
     up_conf = None
     for row in range(height):
@@ -525,9 +534,14 @@ def remosaic_frame(raw, cfg: Config, grad_terms: int = GRAD_TERMS_DEFAULT,
                           + 4 + pixel_offset[..., None] + quad_offset[..., 1])
             quad = flat[pair_index[..., None], quad_index]
             pulled = suppress_false_color(value, green, quad, frame.fcs_thresh)
+            if count_pulls:
+                mask = pull_mask(value, green, quad, frame.fcs_thresh)
+                pulls += int((mask & SUPPRESSED[row_phase, column_phase]).sum())
             value = np.where(SUPPRESSED[row_phase, column_phase], pulled, value)
         output[row] = value.reshape(width)
 
+    if count_pulls:
+        return output.tolist(), taps, pulls
     return output.tolist(), taps
 
 
@@ -543,11 +557,13 @@ def _frame_beats(output):
     return beats
 
 
-def run_stream(beats, cfgs, grad_terms: int = GRAD_TERMS_DEFAULT) -> dict:
+def run_stream(beats, cfgs, grad_terms: int = GRAD_TERMS_DEFAULT,
+               fcs_event: bool = False) -> dict:
     """Output beats, taps and events of the beats accepted on the input, with framing repairs.
 
     Events that come after the last frame has started and belong to no frame (a trailing
-    run of beats without a frame start) are returned in "pending_events".
+    run of beats without a frame start) are returned in "pending_events". With fcs_event
+    (release 1.2) a frame in which the suppression pulled a pixel also has "fcs_pulled".
     """
     result = {
         "out": [],
@@ -565,10 +581,12 @@ def run_stream(beats, cfgs, grad_terms: int = GRAD_TERMS_DEFAULT) -> dict:
     beat = 0
 
     def finish():
-        output, taps = remosaic_frame(frame, frame_cfg, grad_terms)
+        output, taps, pulls = remosaic_frame(frame, frame_cfg, grad_terms, count_pulls=True)
         result["out"].extend(_frame_beats(output))
         result["taps"].extend(taps)
         events.add("frame_done")
+        if fcs_event and pulls:
+            events.add("fcs_pulled")
 
     for data, user, last in beats:
         # early frame start: the rest of the frame stays zero
