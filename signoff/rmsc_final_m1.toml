@@ -98,8 +98,8 @@ reason = "committed copy, held while the fetch acknowledge is high and captured 
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_cdc.event_word"]
-reason = "event word, held while the event request is high and captured when its synchronized copy is seen"
+from = ["u_cdc.event_word", "spare_north_3_flop_0"]
+reason = "event word, held while the event request is high and captured when its synchronized copy is seen; bit 5 is the spare flop of north set 3"
 
 # Scan
 [[inserted]]
