@@ -29,11 +29,11 @@ Run in a clone of ``d2b13aa`` with these files added, from the project root::
 
     scripts/apply_patches.sh build/final_m1/src eco/rtl eco/tb eco/rtl_m1 eco/tb_m1
     signoff run signoff/rmsc_final_m1.toml --only lock,design,bench,coverage,mutants \
-        --out /var/cache/helper-bench/sf -j 4
+        --out OUT -j 4
 
 .. code-block:: text
 
-    N/A   lock         there is no ../shared/lock, so nothing was compared
+    N/A   lock         (the clone had no copy of the lock to compare with)
     PASS  design       14 of 14 items passed, 10 s
     PASS  bench        16 of 16 items passed, 295 s
     PASS  coverage     3 of 3 items passed, 302 s
