@@ -139,6 +139,7 @@ if {[info exists ::env(ECO_UNLISTED_MOVE)] && $::env(ECO_UNLISTED_MOVE) ne ""} {
     if {$net eq "NULL"} {
         set net [odb::dbNet_create $block $net_name]
     }
+    [$iterm getNet] setDoNotTouch 0
     $iterm disconnect
     $iterm connect $net
     puts "eco_m1: bad case, $inst_name/$pin_name moved to $net_name without a row"
