@@ -21,7 +21,15 @@ diff -ru a/rtl/rmsc.sv b/rtl/rmsc.sv
    logic        apb_pready_q;
  
    rmsc_apb_regs u_regs (
-@@ -181,6 +181,7 @@
+@@ -139,6 +139,7 @@
+   logic        ev_sof_missing;
+   logic        ev_eol_early;
+   logic        ev_eol_missing;
++  logic        ev_fcs_pulled;
+ 
+   rmsc_axis_in u_axis_in (
+     .clk            (clk),
+@@ -181,6 +182,7 @@
    assign events[EV_SOF_MISSING] = ev_sof_missing;
    assign events[EV_EOL_EARLY] = ev_eol_early;
    assign events[EV_EOL_MISSING] = ev_eol_missing;
@@ -29,14 +37,6 @@ diff -ru a/rtl/rmsc.sv b/rtl/rmsc.sv
  
    // line buffer
    logic         bank_read;
-@@ -414,6 +415,7 @@
-   logic        out_sof;
-   logic        out_eol;
-   logic        out_eof;
-+  logic        ev_fcs_pulled;
- 
-   assign win_cfg_fcs = {cfg_frame.fcs_bypass, cfg_frame.fcs_thresh};
- 
 @@ -438,7 +440,8 @@
      .out_data    (out_data),
      .out_sof     (out_sof),
