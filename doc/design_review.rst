@@ -624,3 +624,197 @@ cases below were found, and the flow was built to the fixes.
      - the plan's section on later releases, until release 1.2 is made; its release signs off
        three levels
      - open until release 1.2
+
+Review of the plan for release 1.2
+----------------------------------
+
+The plan's section on release 1.2, the metal-only change of the final revision, was reviewed
+against the requirements before the change list was made. The stage and the change list were
+built to the fixes below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 15 12
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - M1
+     - The change as planned only moves spare pins off their tie nets. The spare gates then
+       drive no existing pin, so no output of the block changes and bit 5 never reaches
+       ``IRQ_STATUS``, ``irq`` or the read data.
+     - serious
+     - The change list also cuts named input pins of existing cells onto new nets that spare
+       gates drive: input A of the event move's OR gate (``_45433_``) and the D pins of
+       ``u_regs.irq``, ``u_regs.apb_prdata[5]`` and ``u_regs.apb_prdata[0]``. The stage fails on
+       any pin that changes net without a row in the list.
+     - the cut rows of ``flow/final_m1/changes.tsv``; the stage's own check after the moves
+       (``flow/final_m1/eco_stage.tcl``); ``make eco-m1-bad``, case ``unlisted_move``;
+       ``make m1-functions`` and its bad case on the final's netlist; the sign-off's equiv and
+       rtl checks on ``rmsc_final_m1`` (run ``m1_2``)
+     - 106 pins moved as listed in runs ``m1_1`` and ``m1_2``; ``make eco-m1-bad`` stops the
+       stage in all four cases (``57f0595``); 12 of 12 nets carry the 1.2 RTL's functions, and
+       the bad case fails; equiv and rtl of run ``m1_2`` open
+   * - M2
+     - The spares are don't-touch in the start database (every spare gate and each set's tie
+       net), so the stage cannot connect or route them.
+     - minor
+     - The stage clears don't-touch on the listed spares and on the nets that their pins leave
+       or join, and sets it again on every tie net that still holds spare pins.
+     - ``flow/final_m1/eco_stage.tcl`` and its log line on the tie nets
+     - done: "don't-touch set again on 55 spare tie nets" in the stage log of runs ``m1_1``
+       and ``m1_2``
+   * - M3
+     - ``SDFHx1`` has no Q output, and the integration notes told users to take a spare
+       flip-flop's Q into the new logic.
+     - minor
+     - The integration notes are corrected. The change list reads every used spare flip-flop on
+       QN, which is also its chain link, and puts the inversion in the gates before its D pin,
+       so four flip-flops store their register inverted. Event word bit 5 stores its value as
+       it is and its QN is read as the complement, because the sign-off's register matching
+       paired the inverted copy of that reset-less register with nothing in run ``m1_1``.
+     - ``flow/final_m1/changes.tsv``; Gigue-RMSC integration notes, section Spare cells and
+       decap of the final revision; the sign-off's equiv and rtl checks on ``rmsc_final_m1``
+       (run ``m1_2``)
+     - notes corrected; equiv and rtl failed in run ``m1_1`` on ``irq`` and read data bit 5
+       through the inverted word bit 5, list changed at ``2f95b53``; equiv and rtl of run
+       ``m1_2`` open
+
+Review of release 1.2
+---------------------
+
+The release 1.2 change was reviewed against the requirements: the specification's section
+Release 1.2, the RTL patch of the pulled-frame status on the final revision, and the metal-only
+change list. Each block of the change list was worked through gate by gate with the net
+functions it quotes and the unlisted spare pins on a tie-low net, and each block gives the
+function of its RTL. The cases below remain. Sign-off was not run for this review.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 15 12
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - R1
+     - In the patched ``rmsc``, ``ev_fcs_pulled`` is read by the events assignment about 230
+       lines before it is declared with the suppression's outputs. The language requires a
+       declaration before use. The flow's synthesis and simulator accept it, but a strict
+       compiler does not. A reduced module with the same order fails in Icarus Verilog with
+       "Unable to bind wire" and "Check for declaration after use", so an integrator who
+       compiles the 1.2 RTL in another simulator stops there.
+     - minor
+     - Declare ``ev_fcs_pulled`` with the other event signals, ahead of the events
+       assignment. The netlist does not change, so the change list stays as it is.
+     - a lint of the 1.2 sources that checks declaration order; equivalence of the 1.2 level
+       after the edit
+     - fixed: the declaration stands with the other event signals in the RTL patch; the release run repeats equiv and rtl on it
+   * - R2
+     - Bit 5 usually moves in a transfer of its own, one transfer ahead of ``frame_done``, and
+       ``irq`` rises for it alone when it is enabled. With ``IRQ_ENABLE`` = 0x21 and a handler
+       that clears every bit it reads, a pulled frame gives a first interrupt that reads and
+       clears 0x20, and a second that reads 0x01. The ``frame_done`` handler then counts the
+       frame as not pulled, which defeats the purpose of the bit.
+     - minor
+     - The interface states the rule for software: bit 5 is read and cleared together with bit
+       0 in the ``frame_done`` handler, and is left disabled in ``IRQ_ENABLE`` unless software
+       wants an early warning. If the bit must travel with ``frame_done`` instead, that is a
+       change of the output stage and cannot be made by metal only.
+     - a bench case with ``IRQ_ENABLE`` = 0x21 and a clear-all handler model that checks the
+       documented outcome
+     - fixed in the interface (section on status bits): read and clear bits 5 and 0 together at frame_done
+   * - R3
+     - Either reset alone can leave bit 5 on the wrong frame. With ``m_axis_tready`` low,
+       ``rst_n`` after the pulled frame's bit 5 transfer but before its last beat leaves gives
+       ``IRQ_STATUS`` = 0x20 with no ``frame_done``. The next frame, with no pull, then ends
+       with 0x21 and reads as pulled. With ``presetn`` in bit 5's own transfer, a pulled frame
+       ends with ``frame_done`` alone. The specification lists both outcomes but gives
+       software no rule.
+     - minor
+     - The interface states that bit 5 is valid only for a frame that starts after software
+       has cleared bits 0 and 5 following the end of either reset, and that the frame in
+       flight at a reset has no valid bit 5.
+     - a reset case with ``m_axis_tready`` low over the pulled frame's last beats, then a
+       frame with no pull, which ends with 0x21 without a clear after the reset and with 0x01
+       after one
+     - fixed in the interface: bit 5 is valid for frames that start after bits 0 and 5 are cleared following a reset
+   * - R4
+     - A frame repaired after a framing error passes its zero fill through the suppression,
+       and a fill edge against real pixels is a likely pull. The specification says that the
+       fill sets bit 5, but the testbench runs framing errors only with ``K`` = 0, so the
+       case is not checked. Software also cannot tell a pull of real pixels from a pull of
+       fill.
+     - minor
+     - Run the framing errors also with ``K`` = 0x50 and compare bit 5 with the reference
+       model. The interface states that bit 5 of a frame with any framing error bit set says
+       nothing about the image.
+     - the framing-error cases at ``K`` = 0x50 on the 1.2 RTL and netlist
+     - open: the interface states it; no bench run has a framing error with K other than 0
+   * - R5
+     - "With ``K`` = 0 ... only ``ID`` differs" is not exact. After a write of 0xFFFFFFFF to
+       0x04C, release 1.1 reads 0x1F and release 1.2 reads 0x3F. A release 1.1 driver that
+       enables every bit in this way also gets bit 5 interrupts once it sets ``K``.
+     - note
+     - The sentence says that ``ID`` and the read-back of ``IRQ_ENABLE`` bit 5 differ, and that
+       a driver written for release 1.1 must write 0 to ``IRQ_ENABLE`` bit 5.
+     - the register read-back case on the 1.2 RTL
+     - fixed in the specification (section Release 1.2)
+   * - R6
+     - The move is cut onto bit 5 at one pin only (``_45433_`` A), and the change list does not
+       show that ``_17027_`` has no other load. If the event state machine's next-state logic
+       also reads ``_17027_``, then bit 5 alone moves into the word but opens no transfer,
+       and the ``frame_done`` move five cycles later overwrites it. Every pulled frame with
+       ``m_axis_tready`` high then loses bit 5.
+     - note
+     - The change list's comment names every load of ``_17027_`` in the 1.1 netlist, and the
+       D nets of ``event_req`` and the event state flops join the nets checked against the
+       1.2 RTL's functions.
+     - equivalence of the 1.2 netlist with the 1.2 RTL; a gate-level run of a pulled frame
+       with ``m_axis_tready`` high
+     - answered: _17027_ has one load, the cut pin (net finder cones, run f11_9); make m1-functions proves the move nets _17032_ and _17031_ exactly over their 8 inputs, and they alone feed event_req and the state flops
+   * - R7
+     - Existing nets gain loads in other sets and are routed again, while the metal-only stage
+       can neither resize nor buffer. These nets include ``_20673_`` and ``_20686_`` (the pull
+       select of the suppression's result muxes, in the most crowded region), ``_16628_``
+       (``valid_p1``, the enable of ``out_data``), ``_17031_`` and ``_17032_`` (the move,
+       now also routed to north set 3), three reset nets and the APB input net ``net1923``.
+       The change list gives no slack of their 1.1 endpoints before and after.
+     - note
+     - The 1.2 run record compares setup and hold slack at SS and FF, with extracted
+       parasitics, for the endpoints of every net that gained a load (``out_data``, the event
+       word and pending bits, ``irq``, ``apb_prdata``) with the 1.1 figures, and records slew
+       and capacitance on those nets.
+     - the 1.2 level's timing in ``make signoff``
+     - answered in the run record: worst setup through the changed nets 341.6 ps and hold 20.5 ps (stage estimate, run m1_2); the sign-off slack of run m1_2 equals 1.1's
+   * - R8
+     - The QN of every used spare flop is also its scan chain net, so each chain net is
+       routed again with functional loads. ``IRQ_STATUS`` bit 5 and ``IRQ_ENABLE`` bit 5 each
+       drive three new gates in three sets, and pending bit 5 runs from middle set 7 to north
+       set 3. This lengthens the chain hops and loads the small spare flops' outputs. The
+       chain listing keeps the flops, and after the change they hold the inverted register
+       value (the event word bit 5 flop excepted), which the test patterns must follow.
+     - note
+     - Run the scan shift simulation through every chain on the 1.2 netlist, check slew and
+       capacitance on the five chain nets, and generate the 1.2 test patterns from the 1.2
+       netlist.
+     - the scan shift check and the slew and capacitance checks of the 1.2 level
+     - partly: the scan shift check runs on the 1.2 netlist in make signoff, and the sign-off electrical check passes; test patterns are not generated by the project
+   * - R9
+     - The event net from the suppression to the crossing unit is about 100 um through three
+       spare buffers, and pending bit 5 and the move reach north set 3 over a similar length.
+       A metal-only change cannot add antenna diodes, so an antenna violation on these new
+       nets can only be fixed by a change of layer. The change list gives no setup figure
+       for the event path, which runs from ``out_eof`` through seven spare cells to pending
+       bit 5 in one ``clk`` cycle. Hold is not at risk on this path.
+     - note
+     - The 1.2 run record gives the antenna result and the setup slack at SS of the event path
+       and the move path into the word bit 5 flop. A violation is repaired by a layer change on
+       the same spare cells.
+     - the antenna and timing checks of the 1.2 level
+     - answered: the stage's antenna check finds none (the kit has no antenna rules), the event path has 578 ps of setup slack at SS (stage estimate, run m1_2)

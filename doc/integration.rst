@@ -549,11 +549,16 @@ spare is named ``spare_SET_CELL``, where ``SET`` is ``middle_N``, ``north_N``, `
 ``bank_B_N`` or ``port_PORT``. Each set has one tie cell (``spare_SET_tie``, net
 ``spare_SET_low``) on every gate input and on the D pins of its flip-flops, and the gates' outputs
 are open. A spare flip-flop (``spare_SET_flop_K``, an ``SDFHx1``) hangs on a leaf clock buffer of
-its region and is a link of a scan chain of its clock. To use it, take D off the tie net and Q
-into the new logic. Its QN output stays on the chain, so the tester's chain listing does not
-change. ``make spares LEVEL=rmsc_final`` writes the listing of every spare
-(``spare_cells.tsv`` in the run's results: set, instance, cell, region, place, clock, leaf
-driver, chain and position).
+its region and is a link of a scan chain of its clock. An ``SDFHx1`` has no Q output. Its only
+output is QN, and that net is also the chain's link to the next flop. A change therefore takes D
+off the tie net and adds the new loads to the QN net, whose driver and chain stay as they are,
+so the tester's chain listing does not change. The flop then normally stores the inverted value
+of its register, so that QN reads the register, and the gates before D give the inverted next
+value. A register without a reset is stored as it is instead, and its QN is read as the
+complement, because the sign-off's register matching found no partner for the inverted copy of
+such a register (release 1.2, event word bit 5). ``make spares LEVEL=rmsc_final`` writes the
+listing of every spare (``spare_cells.tsv`` in the run's results: set, instance, cell, region,
+place, clock, leaf driver, chain and position).
 
 .. list-table::
    :header-rows: 1
@@ -608,6 +613,119 @@ gates and densest logic: 6,476 in the middle, 623 in the north strip and 19 in t
 10.4, 1.0 and 0.03 pF by the specification's estimate (section Decoupling capacitance). They
 carry only VDD and VSS. A later change of all layers may take them out first to make room. They
 are not in the netlist, as fill is not.
+
+Release 1.2, a metal-only change of the final revision
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.2 (level ``rmsc_final_m1``) adds a status bit that tells software whether the
+false-color suppression pulled any pixel of a frame. It is made on release 1.1's routed final
+block in metal only. Every cell keeps its master, place and orientation, and the fill stays.
+Spare cells are connected into the logic, four input pins of existing cells are cut onto new
+nets that spare gates drive, and only the nets that changed are routed again. The registers
+change as follows (Gigue-RMSC interface, section Register map, and Gigue-RMSC specification,
+section Release 1.2):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 16 14 60
+
+   * - Address
+     - Register
+     - Reset
+     - Change in release 1.2
+   * - 0x000
+     - ``ID``
+     - 0x524D0003
+     - revision 3, where release 1.1 reads 0x524D0002
+   * - 0x048
+     - ``IRQ_STATUS``
+     - 0
+     - bit 5, ``fcs_pulled``, set by a frame in which the suppression pulled a pixel, cleared by
+       writing 1 like bits 0 to 4
+   * - 0x04C
+     - ``IRQ_ENABLE``
+     - 0
+     - bit 5 enables ``fcs_pulled``, and ``irq`` is the OR of ``IRQ_STATUS & IRQ_ENABLE`` over
+       bits 0 to 5
+
+Nothing else changes in function. With ``FCS_THRESH`` at 0 or the bypass set, bit 5 stays clear
+and the image and ``IRQ_STATUS`` are those of release 1.1. A driver written for 1.1 must accept
+revision 3 in ``ID``. It leaves ``IRQ_ENABLE`` bit 5 at 0, so ``irq`` behaves as before, but it
+can read bit 5 set in ``IRQ_STATUS`` after a frame with a pulled pixel. Note that a driver which
+writes ones to the unused bits of ``IRQ_ENABLE`` now enables bit 5 as well.
+
+``make views LEVEL=rmsc_final_m1`` writes the views into ``build/final_m1/views/``, with file
+names that begin with ``rmsc_final_m1``. The Liberty cell, the LEF macro, the netlist module and
+the GDS cell are still ``rmsc``. Since no port and no cell moves, the abstract is expected to stay
+that of release 1.1. ``make signoff`` compares the two releases' views with ``make views-compare``
+(``VIEWS_COMPARE_BASE=build/final/views/rmsc_final``,
+``VIEWS_COMPARE_OTHER=build/final_m1/views/rmsc_final_m1``). The comparison requires the same
+outline, the same 226 pins with the same names, directions, layers and places, the same
+obstructions outside the access strips, and the same pins and arcs in the models. It reports the
+timing differences in ``build/final_m1/views/work/compare.rpt`` without holding them. The APB
+inputs' setup and hold arcs can move, because new logic now lies between them and the read data
+and the new bits, so a top timed with 1.1's models should be timed again with 1.2's.
+
+The five spare flip-flops that the change uses keep their chain places, so the chain listing of
+release 1.2 is that of 1.1, and they shift like any other link. Their captured values and those
+of the cut registers follow the new logic, so the tester's patterns must be made again from the
+1.2 netlist.
+
+The change uses 32 spare gates and 5 spare flip-flops. What remains for the next metal-only
+change is given below by region and clock (``scripts/spares_used.py`` on release 1.1's spare
+listing and the change list). The middle counts include the input stage's corner and the port sets
+of ``s_axis_tready`` and ``m_axis_tvalid``, and the north strip includes the port set of ``irq``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 13 13 13 13 13 13
+
+   * - Region
+     - Gates used
+     - Gates left
+     - ``clk`` flip-flops used
+     - ``clk`` flip-flops left
+     - ``pclk`` flip-flops used
+     - ``pclk`` flip-flops left
+   * - middle
+     - 14
+     - 214
+     - 2
+     - 24
+     - 
+     - 
+   * - north strip
+     - 18
+     - 46
+     - 1
+     - 2
+     - 2
+     - 3
+   * - channels
+     - 0
+     - 144
+     - 0
+     - 24
+     - 
+     - 
+   * - all
+     - 32
+     - 404
+     - 3
+     - 50
+     - 2
+     - 3
+
+The change takes its cells from sets ``middle_18``, ``middle_14``, ``middle_10`` and ``middle_7``
+beside the suppression and the crossing unit, from ``north_0`` to ``north_4``, and the NAND2 of
+``port_irq``. The flip-flops used are those of ``middle_18``, ``middle_7`` and ``north_3`` on
+``clk`` and of ``north_0`` and ``north_4`` on ``pclk``. The north strip keeps the ``pclk``
+flip-flops of ``north_2`` and ``port_irq`` (two) and the ``clk`` flip-flops of ``north_1`` and
+``north_5``. For its one status bit, 1.2 took two ``pclk`` flip-flops, one ``clk`` flip-flop and
+18 gates there, so the strip still holds the flip-flops that one more such bit needs. Every set
+keeps its tie cell, and every tie net still holds spare pins, so all 55 tie nets stay
+don't-touch. ``make spares-used`` writes the listing with a use column for each spare into
+``build/final_m1/spares_used.tsv``.
 
 Checks
 ------

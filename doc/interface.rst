@@ -347,7 +347,12 @@ register's value from before the clock edge that ends the access, also when a st
 ``fetch_due`` changes on that edge. The four error bits are set as described under Framing errors.
 In release 1.2 ``fcs_pulled`` is set before or with the ``frame_done`` of a frame in which the
 suppression pulled a pixel, and never for a frame with ``FCS_THRESH`` at 0 or the bypass set
-(specification, section Release 1.2). ``irq`` is high while ``IRQ_STATUS & IRQ_ENABLE`` is not
+(specification, section Release 1.2). The bit usually arrives in a transfer of its own, one
+ahead of ``frame_done``, so software reads and clears bits 5 and 0 together at ``frame_done``
+rather than clearing bit 5 on its own interrupt. After a reset of either domain, bit 5 is valid
+only for frames that start after software has cleared bits 0 and 5, since a reset can split a
+frame's two bits (section Resets). Pulls of a repaired frame's fill also set it, so with a
+framing error bit set in the same frame it says nothing about the image. ``irq`` is high while ``IRQ_STATUS & IRQ_ENABLE`` is not
 zero, one ``pclk`` cycle after the status or enable changes.
 
 Where requests meet

@@ -986,8 +986,8 @@ registered OR of ``IRQ_STATUS & IRQ_ENABLE`` over bits 0 to 5.
 
 A frame sets the bit exactly when at least one of its pixels is pulled. A frame whose copy holds
 ``K`` = 0 or the bypass, or in which no pixel lies over the threshold, never sets it. With
-``K`` = 0 the image and ``IRQ_STATUS`` are therefore those of release 1.1, and only ``ID``
-differs.
+``K`` = 0 the image and ``IRQ_STATUS`` are therefore those of release 1.1. Only ``ID`` differs,
+and ``IRQ_ENABLE`` bit 5, which now holds what is written to it.
 
 Order against frame_done
 ~~~~~~~~~~~~~~~~~~~~~~~~
