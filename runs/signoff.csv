@@ -29,3 +29,18 @@ rmsc_final,setup_slack_ns,0.070869
 rmsc_final,synth_cells,39945
 rmsc_final,timed_endpoints,56390
 rmsc_final,wire_length_um,359692
+rmsc_final_m1,bench_cycles,18894
+rmsc_final_m1,bench_pixels_per_cycle,1.9977
+rmsc_final_m1,cell_area_um2,8384.96
+rmsc_final_m1,core_area_um2,30448.2
+rmsc_final_m1,die_area_um2,33774.1
+rmsc_final_m1,excepted_endpoints,1384
+rmsc_final_m1,exceptions,18
+rmsc_final_m1,hold_slack_ns,0.005058
+rmsc_final_m1,max_delays_ns,15.943
+rmsc_final_m1,period_ns,0.943
+rmsc_final_m1,power_mw,77.0092
+rmsc_final_m1,setup_slack_ns,0.07087
+rmsc_final_m1,synth_cells,40045
+rmsc_final_m1,timed_endpoints,56400
+rmsc_final_m1,wire_length_um,360565
