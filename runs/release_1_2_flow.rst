@@ -186,6 +186,6 @@ the base's (run ``pnr``):
      - 35.3 ps, 15.0 ps
      - 35.3 ps, 15.0 ps
 
-The FF hold margin fell by 0.3 ps, on paths that the change does not touch (the rerouted
-neighbours of the changed nets). The gate-level runs took longest on run 12, whose
+The FF hold margin fell by 0.3 ps. Its worst path runs from ``s_axis_tvalid`` to
+``u_axis_in.port_valid``, on which no changed net lies; why it moved was not traced further. The gate-level runs took longest on run 12, whose
 ``m1_resets`` test alone is 447,293 cycles: 623 s per start on the final netlist.
