@@ -197,7 +197,7 @@ UNITS_PICTURE ?= doc/units_$(LEVEL).png
 # Released layout runs, named in the pictures' titles and notes in place of the build folder
 RUN_NAME_rmsc ?= pnr
 RUN_NAME_rmsc_final ?= f11_9
-RUN_NAME_rmsc_final_m1 ?= m1
+RUN_NAME_rmsc_final_m1 ?= m1_2
 
 units-picture: $(UNITS_DEF)
 	$(PYTHON) scripts/unit_picture.py --def $< --stage final --level $(LEVEL) --run $(RUN_NAME_$(LEVEL)) \
