@@ -12,42 +12,52 @@ suppression; both are signed off.
 
 ## Targets and results
 
-Both revisions are delivered: the base revision `rmsc` and the final revision `rmsc_final`, which
-adds false-color suppression and is laid out inside the base's outline, pins and macro placement.
-The base is released at 1.0 and held to that build. The final revision is released at 1.1, ready
-for tapeout, with spare cells for metal-only changes and decap. Figures come from the whole
+Three levels are delivered: the base revision `rmsc`, the final revision `rmsc_final`, which
+adds false-color suppression and is laid out inside the base's outline, pins and macro placement,
+and `rmsc_final_m1`, a metal-only change of the final that adds the frame status bit `fcs_pulled`
+(`IRQ_STATUS` and `IRQ_ENABLE` bit 5) and `ID` revision 3 on the final's spare cells. The base is
+released at 1.0 and the final at 1.1, and each is held to that build. Figures come from the whole
 sign-off runs recorded in `runs/signoff.csv`: the base's at commit `e9610b7` on run `pnr`
-(repeated with SIGNOFF PASS and the same figures at `644f5e2` and in release 1.0), and the
-final's on run `f11_9`, recorded at `5f9bec5` (`runs/release_1_1_flow.rst`), unless a row names
-another source.
+(repeated with SIGNOFF PASS and the same figures at `644f5e2` and in release 1.0), the final's
+on run `f11_9`, recorded at `5f9bec5` (`runs/release_1_1_flow.rst`), and the metal-only change's
+on run `m1_2`, recorded at `4883206` (`runs/release_1_2_flow.rst`), unless a row names another
+source.
 
-| Target | Specification | Base (1.0) | Final (1.1) | Source |
-|---|---|---|---|---|
-| Core clock at SS with 5% OCV, 30 ps uncertainty | 943 ps | setup +57.1 ps | setup +70.9 ps | sign-off |
-| APB clock | 5 ns | met | met | sign-off |
-| Hold at SS and FF, 8 ps uncertainty | >= 0 | +23.4 ps SS, +8.8 ps FF | +21.7 ps SS, +5.4 ps FF | sign-off |
-| Scan shift at 100 MHz | met | setup +6.83 ns | setup +6.92 ns | sign-off |
-| Port budgets (380, 470, 330 ps, 2.25 ns) | met from the mean arrival | met; port skew 11.0 ps | met; port skew 15.0 ps | sign-off |
-| Throughput, full-width workload | >= 1.99 pixels/cycle | 1.9977 | 1.9977 | bench `workload` |
-| SLVT share | <= 25% of cells | 7.8% | 6.1% | `scripts/cell_mix.py` |
-| Utilization on the L less macros | 44% base, about 48% final | 43.9% | 48.9% | floorplan check |
-| Placed cells | about 47,000 and 51,000 | 42,992 | 47,253 | sign-off |
-| Static IR drop per rail at SS | <= 3% | 2.00% | 0.66% | sign-off (SRAM power an estimate) |
-| Signal routing | M1 to M7 | 0 router violations, 0 DRC markers | 0, 0 | sign-off |
-| Coverage, lines and branches | >= 90% | 99.5%, 99.5% | 99.5%, 99.6% | sign-off |
-| Mutants caught, all and control | 85% and 70% | 96.7%, 95.0% | 96.7%, 95.0% | sign-off |
-| Outline, pins and pin order as the base's | frozen | | passes | sign-off `frozen` |
-| Macro names, places and orientations as the base's | frozen | | 9 of 9 | `checks/macro_check.py` |
-| Mean `clk` arrival at the port registers against the base's | within 10 ps at SS and FF | | +4.0 ps SS, +3.0 ps FF | sign-off figures |
-| Base held to its 1.0 build | no difference | 205 of 205 digests | | `make base-digests` |
-| Spare cells for metal-only changes | about 1%, every region with logic | | 549 (436 gates, 58 scan flops, 55 ties) | `make spares` |
-| Decap by region, after the ECO round | the specification's amounts | | 10.4, 1.0, 0.03 pF (estimates) | `make spares` |
-| Four-state run of every case on the final netlist | no unknown on a valid port | 18 of 18 runs | 26 of 26 runs | `make signoff`, release 1.1 run |
+| Target | Specification | Base (1.0) | Final (1.1) | Metal-only (1.2) | Source |
+|---|---|---|---|---|---|
+| Core clock at SS with 5% OCV, 30 ps uncertainty | 943 ps | setup +57.1 ps | setup +70.9 ps | setup +70.9 ps | sign-off |
+| APB clock | 5 ns | met | met | met | sign-off |
+| Hold at SS and FF, 8 ps uncertainty | >= 0 | +23.4 ps SS, +8.8 ps FF | +21.7 ps SS, +5.4 ps FF | +21.7 ps SS, +5.1 ps FF | sign-off |
+| Scan shift at 100 MHz | met | setup +6.83 ns | setup +6.92 ns | setup +6.91 ns | sign-off |
+| Port budgets (380, 470, 330 ps, 2.25 ns) | met from the mean arrival | met; port skew 11.0 ps | met; port skew 15.0 ps | met; port skew 15.0 ps | sign-off |
+| Throughput, full-width workload | >= 1.99 pixels/cycle | 1.9977 | 1.9977 | 1.9977 | bench `workload` |
+| SLVT share | <= 25% of cells | 7.8% | 6.1% | 6.1% | `scripts/cell_mix.py` |
+| Utilization on the L less macros | 44% base, about 48% final | 43.9% | 48.9% | 48.9% | floorplan check |
+| Placed cells | about 47,000 and 51,000 | 42,992 | 47,253 | 47,253 | sign-off |
+| Power at SS, workload | | | 77.0 mW | 77.0 mW | sign-off |
+| Static IR drop per rail at SS | <= 3% | 2.00% | 0.66% | 0.66% | sign-off (SRAM power an estimate) |
+| Signal routing | M1 to M7 | 0 router violations, 0 DRC markers | 0, 0 | 0, 0 | sign-off |
+| Coverage, lines and branches | >= 90% | 99.5%, 99.5% | 99.5%, 99.6% | 99.5%, 99.6% | sign-off |
+| Mutants caught, all and control | 85% and 70% | 96.7%, 95.0% | 96.7%, 95.0% | 96.7%, 95.0% | sign-off |
+| Outline, pins and pin order as the base's | frozen | | passes | passes | sign-off `frozen` |
+| Cells and fill of the 1.1 final in their places (metal only) | frozen | | | passes: 0 added, moved, resized or removed | sign-off `frozen` |
+| Macro names, places and orientations as the base's | frozen | | 9 of 9 | 9 of 9 | `checks/macro_check.py` |
+| Mean `clk` arrival at the port registers against the base's | within 10 ps at SS and FF | | +4.0 ps SS, +3.0 ps FF | +3.9 ps SS, +2.9 ps FF | sign-off figures |
+| Mean `pclk` arrival at the port registers against the base's | within 10 ps at SS and FF | | -1.6 ps SS, -1.0 ps FF | -1.0 ps SS, -0.7 ps FF | sign-off figures |
+| Base held to its 1.0 build | no difference | 205 of 205 digests | | | `make base-digests` |
+| Final held to its 1.1 build | no difference | | 284 of 284 digests | | `make final-digests` |
+| Spare cells for metal-only changes | about 1%, every region with logic | | 549 (436 gates, 58 scan flops, 55 ties) | 37 used, 457 left | `make spares`, `make spares-used` |
+| Decap by region, after the ECO round | the specification's amounts | | 10.4, 1.0, 0.03 pF (estimates) | unchanged | `make spares` |
+| The change's nets carry the 1.2 RTL's functions | all | | | 12 of 12 | `make m1-functions` |
+| Four-state run of every case on the final netlist | no unknown on a valid port | 18 of 18 runs | 26 of 26 runs | not yet run | `make signoff`, release 1.1 run |
 
 All paths through the SRAMs rest on their typical-only timing views and are estimates, as are the
 SRAMs' share of power and the IR drop.
 
 ![Cells by unit with the density regions, final revision (run f11_9)](doc/units_rmsc_final.png)
+
+The metal-only change keeps every cell of the final in its place; `doc/units_rmsc_final_m1.png`
+and `doc/ir_rmsc_final_m1_{VDD,VSS}.png` are its pictures from run `m1_2`.
 
 The static IR drop of each rail is drawn by `make ir-maps` from the sign-off's voltage files:
 `doc/ir_rmsc_VDD.png` and `doc/ir_rmsc_VSS.png` from the base's release 1.0 run, and
@@ -114,8 +124,48 @@ Release 1.1 readies the final revision for tapeout (`runs/release_1_1_flow.rst`)
   word ever waits in a bank's second staging entry (26 cycles). The probe stays out of the
   sign-off's bench, which must not reach inside the design.
 
+Release 1.2 adds level `rmsc_final_m1` by metal only (`runs/release_1_2_flow.rst`):
+
+- The RTL change is a patch folder of its own (`eco/rtl_m1`, `eco/tb_m1`) applied on top of the
+  final's patches to a copy; the specification's section Release 1.2 and the interface give the
+  bit, its order against `frame_done` and its behaviour around resets and framing errors. The
+  bench's runs `m1_frames` and `m1_resets` were written from the specification
+  (`runs/m1_bench.rst`).
+- `make eco-m1 LEVEL=rmsc_final_m1` applies the committed change list
+  `flow/final_m1/changes.tsv` (instance, pin, net) to the final's routed block: spare pins leave
+  their tie nets, four input pins of existing cells are cut onto new nets that spare gates drive,
+  and only the changed nets are routed again. The stage fails on a row that names a missing
+  instance, pin or net and on any pin that changes net without a row (`make eco-m1-bad`). It
+  clears don't-touch on the listed spares and sets it again on the tie nets that remain, and it
+  chooses its inputs by content digests (`scripts/stage_inputs.py`), never by dates.
+- `scripts/net_functions.py` found the 1.1 netlist's nets that the change reads, and `make
+  m1-functions` checks that the change's nets carry the 1.2 RTL's functions (12 of 12; it fails
+  on the final's unchanged netlist).
+- Run `m1_2` ended SIGNOFF PASS with `--record`: `frozen` keeps the final's cells and fill in
+  place with its outline, pins and pin order, and `equiv` and `rtl` compare the changed netlist
+  with the 1.2 RTL. The final is held to its 1.1 build by `make final-digests` (284 digests,
+  `signoff/final_1.1.digests`), which fails as it must on a moved cell and an added box
+  (`make final-digests-bad`). The spare hook's text was put back to 1.1's for it
+  (the refactor of `154a487` had given the same DEF).
+
+Known weaknesses of the frozen flows, kept as they are because the base and the final are held
+to their releases: the base's and the final's ECO rounds read the sign-off's parasitics where
+they are newer than the DEF (file dates), and `tools/pnr.mk` redoes pictures by file dates. The
+releases rest on clean clones, where nothing is older than its inputs. The new level's stage and
+GDS are redone by content, and its start is the final's routed block, checked by the final's
+digests.
+
 Open:
 
+- Release 1.2 from a clean clone (`make signoff` over three levels, `signoff run --release` on
+  each, `.ci/run`) was started at `f934ec5` and had not ended when this was written; the
+  four-state runs and the views comparison of the new level are part of it.
+- A hand-applied mutant in the change (pending bit 5 not cleared by a `clk` reset) survives the
+  bench, and five more hand mutants of the change were not run (`runs/m1_bench.rst`). The
+  sign-off's own draw put no mutant into the changed lines.
+- No bench run has a framing error with `K` other than 0, so bit 5 on a repaired frame is
+  stated but not tested (review row R4).
+- The new runs make run 12 long on a netlist: 623 s a start in the sign-off's gate-level runs.
 - The final revision's equivalence with the RTL in the team's checker ends without an answer
   (`tools/README.rst`). CI proves the final's placed netlist equal to its synthesized netlist
   instead, and the comparison with the RTL rests on the sign-off's own `equiv` and `rtl` checks,
@@ -138,7 +188,7 @@ Open:
   analysed.
 
 Runs and their records are in `runs/`, the design review's findings and what covers each in
-`doc/design_review.rst`, and the integration notes for both revisions in `doc/integration.rst`.
+`doc/design_review.rst`, and the integration notes for all three levels in `doc/integration.rst`.
 
 ## Building and testing
 
@@ -149,13 +199,17 @@ checks every flop against the chain order, proves the placed netlist equal to th
 sign-off's early check and the floorplan check. For the final revision it applies the patches of
 `eco/`, runs the same function checks, synthesis and placement, proves the placed netlist equal to
 the synthesized one (with a bad case), and runs the early check, the floorplan check, and the macro
-placement check and its bad case. `make signoff` rebuilds both levels from a clean checkout to
-GDS, the ECO stage included, the base first, and then runs the whole sign-off and the project's
-own checks of both levels side by side (cell mix, scan shift, floorplan, four-state runs, the
-views and their checks, and for the final the macro placement, the spare and decap listing and
-the second staging entry run), then compares the two revisions' views and holds the base to its
-1.0 digests (`make base-digests` and its bad case). `LEVEL=rmsc_final` selects the
-final revision for any target. `make views` writes the hand-off views, `make units-picture` the
+placement check and its bad case, and for release 1.2 it runs the same function checks on the
+sources with the patches of `eco/rtl_m1` and `eco/tb_m1`. `make signoff` rebuilds the base and
+the final from a clean checkout to GDS, the ECO stage included, then the metal-only change on the
+final's routed block, and runs the whole sign-off and the project's own checks of the three
+levels side by side (cell mix, scan shift, floorplan, four-state runs, the views and their
+checks; for the final the spare and decap listing and the second staging entry run; for both
+later levels the macro placement; for release 1.2 the spare listing, the spares used, the net
+functions, the stage's bad cases and that of the net functions). It then holds the base to its
+1.0 digests and the final to its 1.1 digests, each with its bad case, and compares the base's
+views with the final's and the final's with the metal-only change's. `LEVEL=rmsc_final` or
+`LEVEL=rmsc_final_m1` selects a later level for any target. `make views` writes the hand-off views, `make units-picture` the
 floorplan pictures by unit, `make figures` the port clock arrival and hold buffers by class, and
 `make picture` draws `doc/layout.png`, and `make ir-maps` the static drop of each rail from the
 sign-off's voltage files. `make spares LEVEL=rmsc_final` lists the final's spare cells and counts
@@ -176,14 +230,14 @@ steps that each runs. The router is taken from `PNR_ROUTER`.
 | `klayout` | the GDS merge inside the flow scripts |
 | Verilator | `make sim` and the sign-off's own bench runs |
 | GNU make, bash, coreutils, sed, grep, awk, find, `cmp` and GNU `time` | the Makefile, the make includes and the flow scripts |
-| `patch` and `rsync` | `scripts/apply_eco.sh`, which builds the final revision's sources |
+| `patch` and `rsync` | `scripts/apply_eco.sh` and `scripts/apply_patches.sh`, which build the later levels' sources |
 
 The project's Python scripts run in the interpreter that `PYTHON` names (`python3` by default).
 Besides the standard library it must have these modules:
 
 | Module | Imported by |
 |---|---|
-| NumPy | the reference model in `model/`, and so its tests and both case generators |
+| NumPy | the reference model in `model/`, and so its tests and the three case generators; `scripts/net_functions.py` (`make m1-functions`) |
 | pytest | the model's tests (`make model-test`) |
 | `klayout` (KLayout's Python package) | `flow/abstract_outline.py` and `checks/views_check.py` in the views step of `make signoff`, and `scripts/unit_picture.py` |
 
