@@ -7,7 +7,7 @@ hold slack at the flow's fast corner. Cells are placed standard cells without ta
 decap. From the clock tree on, slack and hold are the flow's own figures on extracted
 parasitics, and the sign-off row is the sign-off's. Run folders are under ``build/`` and are not
 kept; the records (``integration.rst``, ``synthesis.rst``, ``placement.rst``, ``routing.rst``,
-``signoff.rst``, ``freeze.rst``, ``make-signoff.rst``, ``standin.rst``, ``final_flow.rst``, ``fourstate.rst``, ``triage.rst``, ``views.rst``, ``scan_order.rst``, ``release.rst``, ``release_1_1_flow.rst``) give what each run
+``signoff.rst``, ``freeze.rst``, ``make-signoff.rst``, ``standin.rst``, ``final_flow.rst``, ``fourstate.rst``, ``triage.rst``, ``views.rst``, ``scan_order.rst``, ``release.rst``, ``release_1_1_flow.rst``, ``release_1_2_flow.rst``, ``m1_bench.rst``) give what each run
 decided. CI (``make ci`` from a clean clone) passed at ``e4ebb5a``, ``86598c5``, ``e72b17d``, ``537d09f``, ``c197dbf``, ``7dd7a7e``, ``edb1b2b``, ``57c8003``, ``09704d4``, ``a185496``, ``bd75796`` and ``1c12770``.
 
 .. list-table::
@@ -698,3 +698,57 @@ decided. CI (``make ci`` from a clean clone) passed at ``e4ebb5a``, ``86598c5``,
      - 
      - 
      - CI PASS, 18 steps in 952 s, alone on the machine
+   * - m1_0
+     - release 1.2 stage trial: three moves; a list naming a missing instance
+     - metal-only stage
+     - +67.3
+     - 0
+     - +3.9
+     - 
+     - 0
+     - trial routed in 32 s with GDS; the bad list stopped the stage before any change
+   * - m1_1
+     - change list of ``7a8ed39`` (5 flops stored inverted, 32 gates, 4 cut pins)
+     - metal-only stage, sign-off without the bench checks
+     - +70.9
+     - 0
+     - +5.1
+     - 
+     - 0
+     - frozen, routing, DRC, LVS, slack, IR passed; equiv and rtl failed (event word and status bit 5 unpaired); crossings: the word's spare flop unlisted
+   * - m1_2
+     - change list of ``2f95b53`` (event word bit 5 stored as it is)
+     - metal-only stage
+     - +67.3
+     - 0
+     - +3.9
+     - 
+     - 0
+     - 106 pin moves, 0 router markers, 0 antenna; make m1-functions 12 of 12; DEF sha256 e8240152...
+   * - signoff rmsc_final_m1 (whole)
+     - run m1_2, recorded at ``4883206``
+     - sign-off
+     - +70.9
+     - 0
+     - +5.1
+     - 
+     - 0
+     - SIGNOFF PASS, 29 passed; IR 0.66%; clk arrival +3.9 / +2.9 ps against the base; no cell added, moved, resized or removed
+   * - m1 bad cases
+     - working copy after ``57f0595``
+     - make eco-m1-bad, m1-functions-bad, final-digests and its bad case
+     - 
+     - 
+     - 
+     - 
+     - 
+     - the stage stopped on a missing instance, pin and net and on an unlisted move; the net check failed on the final's netlist; 284 of 284 final digests, both bad copies caught
+   * - scan shift m1_2
+     - routed netlist of run m1_2
+     - make scan-shift
+     - 
+     - 
+     - 
+     - 
+     - 
+     - SCAN SHIFT PASS: 16 chains, 12,647 flops, the spare flops at their listed places
