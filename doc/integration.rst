@@ -656,15 +656,40 @@ writes ones to the unused bits of ``IRQ_ENABLE`` now enables bit 5 as well.
 
 ``make views LEVEL=rmsc_final_m1`` writes the views into ``build/final_m1/views/``, with file
 names that begin with ``rmsc_final_m1``. The Liberty cell, the LEF macro, the netlist module and
-the GDS cell are still ``rmsc``. Since no port and no cell moves, the abstract is expected to stay
-that of release 1.1. ``make signoff`` compares the two releases' views with ``make views-compare``
+the GDS cell are still ``rmsc``. No port and no cell moves, and the LEF of run ``m1_2`` is byte
+for byte release 1.1's (run ``f11_9``). ``make signoff`` compares the two releases' views with ``make views-compare``
 (``VIEWS_COMPARE_BASE=build/final/views/rmsc_final``,
 ``VIEWS_COMPARE_OTHER=build/final_m1/views/rmsc_final_m1``). The comparison requires the same
 outline, the same 226 pins with the same names, directions, layers and places, the same
 obstructions outside the access strips, and the same pins and arcs in the models. It reports the
 timing differences in ``build/final_m1/views/work/compare.rpt`` without holding them. The APB
-inputs' setup and hold arcs can move, because new logic now lies between them and the read data
-and the new bits, so a top timed with 1.1's models should be timed again with 1.2's.
+inputs' setup and hold arcs move, because new logic now lies between them and the read data
+and the new bits, so a top timed with 1.1's models should be timed again with 1.2's. Against 1.1,
+run ``m1_2``'s comparison passed with these largest differences:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 26 26 26
+
+   * - Arc
+     - SS
+     - TT
+     - FF
+   * - setup, ``apb_pwrite``
+     - +86.4 ps
+     - +50.3 ps
+     - +30.9 ps
+   * - hold, ``apb_pwdata[5]``
+     - +44.7 ps
+     - 
+     - +26.2 ps
+   * - clock to output, ``apb_prdata[23]``
+     - +0.6 ps
+     - 
+     - +0.3 ps
+
+Every other arc moved by less, and the clock tree's delay by 0.23 ps at most. The block's own
+sign-off holds these ports within their budgets of 2.25 ns.
 
 The five spare flip-flops that the change uses keep their chain places, so the chain listing of
 release 1.2 is that of 1.1, and they shift like any other link. Their captured values and those
