@@ -657,7 +657,7 @@ built to the fixes below.
        rtl checks on ``rmsc_final_m1`` (run ``m1_2``)
      - 106 pins moved as listed in runs ``m1_1`` and ``m1_2``; ``make eco-m1-bad`` stops the
        stage in all four cases (``57f0595``); 12 of 12 nets carry the 1.2 RTL's functions, and
-       the bad case fails; equiv and rtl of run ``m1_2`` open
+       the bad case fails; equiv (6 of 6) and rtl (6 of 6) passed in run ``m1_2``, SIGNOFF PASS
    * - M2
      - The spares are don't-touch in the start database (every spare gate and each set's tie
        net), so the stage cannot connect or route them.
@@ -681,7 +681,7 @@ built to the fixes below.
        (run ``m1_2``)
      - notes corrected; equiv and rtl failed in run ``m1_1`` on ``irq`` and read data bit 5
        through the inverted word bit 5, list changed at ``2f95b53``; equiv and rtl of run
-       ``m1_2`` open
+       ``m1_2`` passed (SIGNOFF PASS)
 
 Review of release 1.2
 ---------------------
