@@ -230,3 +230,38 @@ the base (-2.2 / -2.4). The base's figures did not change.
 
 CI alone on the machine passed at ``bd75796``, whose changes since the release are records and
 documents only, in 988 s.
+
+Release 1.2
+===========
+
+Release 1.2 adds level ``rmsc_final_m1``, the metal-only change of the final revision, and keeps
+the base and the final as released. Its release run is commit ``f934ec5`` in a clean clone with
+an empty HOME: ``make signoff CORES=5`` from 15:04 UTC, the three ``signoff run --release`` runs
+with ``-j 3`` from 16:18, beside the four-state runs, and ``.ci/run`` in its own clone beside
+both. The three layouts came out with the working build's DEFs: base ``7689171a...`` (1.0's),
+final ``9d2d1547...`` (1.1's, run ``f11_9``), metal-only ``e8240152...`` (run ``m1_2``).
+Verdict lines of ``make signoff`` as far as they had come at 17:14::
+
+    SIGNOFF PASS rmsc: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    FOURSTATE PASS: 18 of 18 runs pass (15413 s of runs, build/fourstate)
+    OWN CHECKS PASS (rmsc)
+    SIGNOFF PASS rmsc_final: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    CELL MIX PASS: 47253 standard cells, SLVT 6.1%
+    SCAN SHIFT PASS: 16 chains, 12647 flops, simulation 5 s, 7 s in all
+    MACRO CHECK PASSED: 9 macros at the base's places and orientations
+    second staging entry: 26 cycles with a word waiting, 8 banks probed
+    SIGNOFF PASS rmsc_final_m1: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    CELL MIX PASS: 47253 standard cells, SLVT 6.1%
+    SCAN SHIFT PASS: 16 chains, 12647 flops, simulation 5 s, 7 s in all
+    MACRO CHECK PASSED: 9 macros at the base's places and orientations
+    spares_used: 37 cells used, 457 left
+    NET FUNCTIONS PASS: 12 of 12 nets carry their function
+    m1-functions-bad: the check failed on the final's unchanged netlist, as it must
+    eco-m1-bad: missing_instance stopped the stage, as it must: no instance spare_middle_18_nand2_missing
+    eco-m1-bad: missing_pin stopped the stage, as it must: has no pin ZN9
+    eco-m1-bad: missing_net stopped the stage, as it must: no net rmsc_missing_net, and none declared
+    eco-m1-bad: unlisted_move stopped the stage, as it must: spare_middle_0_flop_0/D moved from net
+
+The metal-only level's sign-off passed ``record`` against run ``m1_2``'s figures, recorded at
+``4883206``. CI passed 19 steps in 2,057 s beside the release; the new level's function checks
+took 706 s of that under the release's load.
