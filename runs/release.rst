@@ -265,3 +265,21 @@ Verdict lines of ``make signoff`` as far as they had come at 17:14::
 The metal-only level's sign-off passed ``record`` against run ``m1_2``'s figures, recorded at
 ``4883206``. CI passed 19 steps in 2,057 s beside the release; the new level's function checks
 took 706 s of that under the release's load.
+
+By 17:53 UTC the run had gone further::
+
+    SIGNOFF PASS rmsc: 29 passed; ...                  (--release)
+    SIGNOFF PASS rmsc_final: 30 passed; ...            (--release)
+    FOURSTATE PASS: 26 of 26 runs pass (22769 s of runs, build/final/fourstate)
+    OWN CHECKS PASS (rmsc_final)
+    FAIL  run11-7  6000.0 s  +test=m1_resets +pclk_ns=13 +seed=12  timed out; no BENCH PASS or BENCH FAIL line
+    FOURSTATE FAIL: 29 of 30 runs pass (31354 s of runs, build/final_m1/fourstate)
+
+The metal-only level's four-state check failed: test ``m1_resets`` at a 13 ns ``pclk`` ran past
+the check's 6,000 s limit on the netlist, under the load of three levels and the ``--release``
+runs at once (447,293 cycles; 623 s a start in the sign-off's two-state gate runs). So ``make
+signoff`` ends ``A LEVEL FAILED``, and release 1.2 is not signed off by this run. The
+``--release`` run of ``rmsc_final_m1``, the views of the new level, the digests of the base and
+the final with their bad cases and the view comparisons had not ended when the session closed;
+in the working build, the new level's views passed their checks and compared equal in outline,
+pins and arcs with 1.1's, and the final's digests passed.

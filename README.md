@@ -49,7 +49,7 @@ source.
 | Spare cells for metal-only changes | about 1%, every region with logic | | 549 (436 gates, 58 scan flops, 55 ties) | 37 used, 457 left | `make spares`, `make spares-used` |
 | Decap by region, after the ECO round | the specification's amounts | | 10.4, 1.0, 0.03 pF (estimates) | unchanged | `make spares` |
 | The change's nets carry the 1.2 RTL's functions | all | | | 12 of 12 | `make m1-functions` |
-| Four-state run of every case on the final netlist | no unknown on a valid port | 18 of 18 runs | 26 of 26 runs | not yet run | `make signoff`, release 1.1 run |
+| Four-state run of every case on the final netlist | no unknown on a valid port | 18 of 18 runs | 26 of 26 runs | 29 of 30 (`m1_resets` at 13 ns timed out) | `make signoff`, release 1.1 and 1.2 runs |
 
 All paths through the SRAMs rest on their typical-only timing views and are estimates, as are the
 SRAMs' share of power and the IR drop.
@@ -157,9 +157,15 @@ digests.
 
 Open:
 
-- Release 1.2 from a clean clone (`make signoff` over three levels, `signoff run --release` on
-  each, `.ci/run`) was started at `f934ec5` and had not ended when this was written; the
-  four-state runs and the views comparison of the new level are part of it.
+- Release 1.2 is not signed off. Its run from a clean clone of `f934ec5` passed the sign-off on
+  all three levels (SIGNOFF PASS 29, 30, 30), `signoff run --release` on the base and the final,
+  the base's and the final's own checks, and `.ci/run` (19 steps, 2,057 s beside it). The new
+  level's four-state check failed: test `m1_resets` at a 13 ns `pclk` ran past the 6,000 s limit
+  on the netlist (29 of 30 runs passed), so `make signoff` fails; the new level's `--release`
+  run had not ended (`runs/release.rst`). The test needs splitting or shortening for the
+  four-state runs, without losing what it checks.
+- CI alone has not been timed with the new level's function checks; beside the release they
+  took 706 s of 2,057.
 - A hand-applied mutant in the change (pending bit 5 not cleared by a `clk` reset) survives the
   bench, and five more hand mutants of the change were not run (`runs/m1_bench.rst`). The
   sign-off's own draw put no mutant into the changed lines.
