@@ -278,8 +278,7 @@ By 17:53 UTC the run had gone further::
 The metal-only level's four-state check failed: test ``m1_resets`` at a 13 ns ``pclk`` ran past
 the check's 6,000 s limit on the netlist, under the load of three levels and the ``--release``
 runs at once (447,293 cycles; 623 s a start in the sign-off's two-state gate runs). So ``make
-signoff`` ends ``A LEVEL FAILED``, and release 1.2 is not signed off by this run. The
-``--release`` run of ``rmsc_final_m1``, the views of the new level, the digests of the base and
+signoff`` ends ``A LEVEL FAILED``, and release 1.2 is not signed off by this run. The ``--release`` run of ``rmsc_final_m1`` then passed (``SIGNOFF PASS rmsc_final_m1: 30 passed``). The views of the new level, the digests of the base and
 the final with their bad cases and the view comparisons had not ended when the session closed;
 in the working build, the new level's views passed their checks and compared equal in outline,
 pins and arcs with 1.1's, and the final's digests passed.

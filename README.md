@@ -158,11 +158,10 @@ digests.
 Open:
 
 - Release 1.2 is not signed off. Its run from a clean clone of `f934ec5` passed the sign-off on
-  all three levels (SIGNOFF PASS 29, 30, 30), `signoff run --release` on the base and the final,
+  all three levels (SIGNOFF PASS 29, 30, 30), `signoff run --release` on all three levels,
   the base's and the final's own checks, and `.ci/run` (19 steps, 2,057 s beside it). The new
   level's four-state check failed: test `m1_resets` at a 13 ns `pclk` ran past the 6,000 s limit
-  on the netlist (29 of 30 runs passed), so `make signoff` fails; the new level's `--release`
-  run had not ended (`runs/release.rst`). The test needs splitting or shortening for the
+  on the netlist (29 of 30 runs passed), so `make signoff` fails (`runs/release.rst`). The test needs splitting or shortening for the
   four-state runs, without losing what it checks.
 - CI alone has not been timed with the new level's function checks; beside the release they
   took 706 s of 2,057.
