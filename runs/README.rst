@@ -752,3 +752,21 @@ decided. CI (``make ci`` from a clean clone) passed at ``e4ebb5a``, ``86598c5``,
      - 
      - 
      - SCAN SHIFT PASS: 16 chains, 12,647 flops, the spare flops at their listed places
+   * - release 1.2
+     - clean clone of ``f934ec5``, empty HOME
+     - make signoff, signoff run --release
+     - +70.9
+     - 0
+     - +5.1
+     - 
+     - 0
+     - SIGNOFF PASS on all three levels and --release PASS on all three; DEFs equal the working build's; base and final own checks PASS; rmsc_final_m1 four-state 29 of 30 (m1_resets at 13 ns past 6,000 s), so make signoff fails
+   * - CI
+     - clean clone of ``f934ec5``, empty HOME, beside the release
+     - make ci
+     - 
+     - 
+     - 
+     - 
+     - 
+     - CI PASS, 19 steps in 2,057 s (signoff-function@rmsc_final_m1 706 s under the release's load)
