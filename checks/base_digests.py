@@ -23,6 +23,9 @@ GDS_FILE = "6_final.gds"
 # folder fails, because make takes rtl/models/*.sv, constraints/*, eco/rtl/*.patch and
 # eco/tb/*.patch by wildcard. The bench's test cases that the design file names are closed folders
 # as well. Elsewhere a new file passes, since a new hook is read only once config.mk names it.
+# The bench's own sources (the testbench, its patches and the design file's bench section) make no
+# layout result, and release 1.2 split their long tests into parts, so they are recorded as bench
+# items: a change there is listed, and fails nothing.
 LEVELS = {
     "rmsc": {
         "name": "base",
@@ -32,7 +35,8 @@ LEVELS = {
         "results": "pnr/results/asap7/rmsc/base",
         "design": "design.json",
         "closed": ["rtl", "tb", "constraints"],
-        "patterns": ["design.json", "flow/*.tcl", "flow/*.mk", "flow/*.py", "tools/synth.tcl",
+        "bench": ["tb/rmsc_tb.sv"],
+        "patterns": ["flow/*.tcl", "flow/*.mk", "flow/*.py", "tools/synth.tcl",
                      "signoff/rmsc.toml", "signoff/rmsc.limits.toml",
                      "scripts/design.py", "scripts/run_bench.py", "scripts/def_to_verilog.tcl"],
     },
@@ -47,7 +51,8 @@ LEVELS = {
         "results": "pnr_final/results/asap7/rmsc/base",
         "design": "design_final.json",
         "closed": ["rtl", "tb", "constraints", "eco/rtl", "eco/tb"],
-        "patterns": ["design_final.json", "flow/*.tcl", "flow/*.mk", "flow/*.py", "flow/final/*",
+        "bench": ["tb/rmsc_tb.sv", "eco/tb/*.patch"],
+        "patterns": ["flow/*.tcl", "flow/*.mk", "flow/*.py", "flow/final/*",
                      "tools/synth.tcl", "signoff/rmsc_final.toml", "signoff/rmsc_final.limits.toml",
                      "scripts/design.py", "scripts/run_bench.py", "scripts/def_to_verilog.tcl",
                      "scripts/apply_eco.sh"],
@@ -78,10 +83,24 @@ def bench_cases(root, design_file):
     for plusargs in design["bench"]["plusargs"]:
         for word in plusargs.split():
             if word.startswith("+test="):
-                cases.update(word[len("+test="):].split(","))
+                cases.update(re.sub(r"_part\d+$", "", name) for name in word[len("+test="):].split(","))
     if not cases:
         raise ValueError(f"{design_file} names no bench test")
     return sorted(f"tests/cases/{case}" for case in cases)
+
+
+def design_items(root, design_file):
+    """The design file less its bench section, and the bench section alone."""
+    with open(root / design_file) as source:
+        design = json.load(source)
+    bench = design.pop("bench")
+    text = lambda value: json.dumps(value, sort_keys=True, separators=(",", ":")).encode()
+    return {f"design {design_file} less bench": "sha256 " + hashlib.sha256(text(design)).hexdigest(),
+            f"bench {design_file} bench section": "sha256 " + hashlib.sha256(text(bench)).hexdigest()}
+
+
+def is_bench(name, level):
+    return any(fnmatch.fnmatch(name, pattern) for pattern in level["bench"])
 
 
 def folder_files(root, folder):
@@ -109,7 +128,9 @@ def record_sources(root, level):
             raise ValueError(f"{folder}/ holds files that are not committed")
         items[f"folder {folder}"] = f"{len(files)} files"
         for name in files:
-            items[f"source {name}"] = "sha256 " + sha256_file(root / name)[1]
+            kind = "bench" if is_bench(name, level) else "source"
+            items[f"{kind} {name}"] = "sha256 " + sha256_file(root / name)[1]
+    items.update(design_items(root, level["design"]))
     for pattern in level["patterns"]:
         folder = Path(pattern).parent
         files = [name for name in tracked if Path(name).parent == folder and fnmatch.fnmatch(name, pattern)]
@@ -120,12 +141,16 @@ def record_sources(root, level):
     return items
 
 
-def check_sources(root, recorded, release):
+def check_sources(root, recorded, release, level):
     results = []
-    sources = {key[len("source "):] for key in recorded if key.startswith("source ")}
+    sources = {key.split(" ", 1)[1] for key in recorded if key.startswith(("source ", "bench "))}
+    designs = design_items(root, level["design"])
     for key, value in recorded.items():
-        if key.startswith("source "):
-            path = root / key[len("source "):]
+        if key in designs:
+            current = designs[key]
+            results.append((key, None if current == value else f"{short(current)} against {release}'s {short(value)}"))
+        elif key.startswith(("source ", "bench ")):
+            path = root / key.split(" ", 1)[1]
             if not path.is_file():
                 results.append((key, f"missing, {release} has {short(value)}"))
                 continue
@@ -361,14 +386,19 @@ def run(args, level, verdict):
                 current.update(byte_items(results / name))
         except Exception as error:
             errors[f"{name} "] = f"{type(error).__name__}: {error}"
+    source_kinds = ("source ", "folder ", "design ", "bench ")
     checked = check_sources(root, {key: value for key, value in recorded.items()
-                                   if key.startswith(("source ", "folder "))}, release)
+                                   if key.startswith(source_kinds)}, release, level)
     checked += compare({key: value for key, value in recorded.items()
-                        if not key.startswith(("source ", "folder "))}, current, errors, release)
+                        if not key.startswith(source_kinds)}, current, errors, release)
 
     faults = 0
+    changed = 0
     for key, fault in checked:
-        if fault:
+        if fault and key.startswith("bench "):
+            changed += 1
+            print(f"BENCH {key}: {fault}")
+        elif fault:
             faults += 1
             print(f"FAIL  {key}: {fault}")
         else:
@@ -376,7 +406,7 @@ def run(args, level, verdict):
     if faults or not checked:
         print(f"{verdict} FAIL: {faults} differences")
         return 1
-    print(f"{verdict} PASS")
+    print(f"{verdict} PASS" + (f" ({changed} bench sources changed since {release}, no layout input)" if changed else ""))
     return 0
 
 
