@@ -201,8 +201,10 @@ refuses the connection (PDN-0006).
 The IR-drop limit of 3% per rail at SS is shared between the block and the top, because their
 drops add. The block's own drop on the frozen outline, fed at the M8 supply pins on the workload,
 comes from the whole sign-off of this layout (see the run records). That figure is an estimate,
-because the sign-off counts 3 mW for each 256x128 SRAM and 2 mW for the 256x64 one instead of the
-SRAMs' own power. The top's share is what the limit leaves of it.
+because the SRAMs' power rests on their typical-only views, and the sign-off adds a fixed 3 mW for
+each 256x128 SRAM and 2 mW for the 256x64 one on top of what those views give (26 mW of the
+77.0 mW in run ``m1_2``, see the power record of release 1.2). The top's share is what the limit
+leaves of it.
 
 Clocks and timing
 -----------------
