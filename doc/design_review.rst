@@ -754,8 +754,10 @@ function of its RTL. The cases below remain. Sign-off was not run for this revie
      - Run the framing errors also with ``K`` = 0x50 and compare bit 5 with the reference
        model. The interface states that bit 5 of a frame with any framing error bit set says
        nothing about the image.
-     - the framing-error cases at ``K`` = 0x50 on the 1.2 RTL and netlist
-     - open: the interface states it; no bench run has a framing error with K other than 0
+     - ``m1_framing_pulls`` (seed 11 and seed 12 entries): early line ends, early frame starts
+       and a missing line end at ``K`` = 0x50, with pulls before the error, in the fill alone
+       and none
+     - fixed on the RTL: the RTL and the model agree on every frame's bit 5 and its order against frame_done; not yet run on the 1.2 netlist
    * - R5
      - "With ``K`` = 0 ... only ``ID`` differs" is not exact. After a write of 0xFFFFFFFF to
        0x04C, release 1.1 reads 0x1F and release 1.2 reads 0x3F. A release 1.1 driver that

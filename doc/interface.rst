@@ -186,7 +186,7 @@ repairs every framing error so that the frame keeps its size. Each error sets it
    * - ``sof_missing``
      - the first beat of a frame arrives without TUSER
      - beats are accepted and dropped until a beat with TUSER arrives, which starts the frame;
-       the bit is set once for the run of dropped beats
+       the bit is set once for the run of dropped beats, when the first of them is taken
    * - ``sof_early``
      - a beat with TUSER arrives before the frame has all its beats
      - the input stage takes the beat and holds it; the rest of the frame is filled with

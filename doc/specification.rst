@@ -1014,8 +1014,8 @@ Special cases
    * - Frame repaired after a framing error
      - The frame keeps its size (interface, Framing errors), and its zero fill passes the
        suppression like any other pixel, so the bit is set when a pixel of the repaired frame,
-       fill included, is pulled. The testbench runs framing errors only with ``K`` = 0 so far,
-       where the bit stays clear.
+       fill included, is pulled. The testbench runs each framing error with ``K`` at 0, where
+       the bit stays clear, and with ``K`` above 0, with and without pulls before the error.
    * - ``K`` or bypass changed between frames
      - The suppression takes ``K`` and the bypass per frame, from the frame copy at the frame's
        first output pair, so each frame's bit follows its own copy, also with frames back to
@@ -1026,7 +1026,9 @@ Special cases
    * - ``rst_n`` alone during the event transfers of a pulled frame
      - The open transfer's bits are all set or all lost (section Events), and the pending bits
        are dropped. ``IRQ_STATUS`` then holds 0, bit 5 alone or bits 5 and 0, never
-       ``frame_done`` without bit 5.
+       ``frame_done`` without bit 5. When another event's transfer is still open as the frame
+       ends, bits 5 and 0 wait in the pending bits and travel together, so bit 5 never appears
+       without bit 0.
    * - ``presetn`` alone in mid-frame
      - ``IRQ_STATUS`` and ``IRQ_ENABLE`` reset to 0. The core finishes the frame with its own
        copy, so a pulled frame still sets bits 5 and 0 after the reset.

@@ -2,6 +2,8 @@
 """Writes release 1.2's testbench cases into tests/cases/m1_*/ from the reference model."""
 
 import dataclasses
+import functools
+import operator
 import pathlib
 import shutil
 import sys
@@ -158,6 +160,113 @@ def m1_resets():
     return case
 
 
+def m1_pending_reset():
+    case = M1Case("m1_pending_reset", 303)
+    plain = config(height=4)
+    image = final.levels_for(case.rng, 4, 64, 0x40)
+    pulling = dataclasses.replace(plain, fcs_thresh=0x40)
+
+    # a pulled frame, beats of no frame to send at its end, and a quiet frame
+    first = case.register_set(pulling)
+    case.frame_of(image, pulling, first, True)
+    stray = [(data, 0, 0) for data, _, _ in base.frame_beats(image)[7:10]]
+    case.segment(stray, pulling, events={"sof_missing"}, frames=0, trailing=True)
+    case.frame_of(image, plain, case.register_set(plain, first), False)
+    return case
+
+
+# Frames repaired after a framing error, with K other than 0
+
+def early_line_end(raw, row, cut):
+    beats = base.frame_beats(raw)
+    first, end = base.line_range(len(raw[0]), row)
+    data, user, _ = beats[first + cut]
+    beats[first + cut] = (data, user, 1)
+    del beats[first + cut + 1:end]
+    return beats
+
+
+def missing_line_end(raw, row):
+    beats = base.frame_beats(raw)
+    index = base.line_range(len(raw[0]), row)[1] - 1
+    data, user, _ = beats[index]
+    beats[index] = (data, user, 0)
+    return beats
+
+
+def early_frame_start(raw, lines, following):
+    return base.frame_beats(raw)[:lines * len(raw[0]) // 2] + base.frame_beats(following)
+
+
+def repaired(raw, beats, cfg):
+    """The frame that the first frame of `beats` becomes, zero fill included."""
+    frame = cfg.effective()
+    found = []
+
+    def capture(original):
+        def wrapper(raw_frame, frame_cfg, *arguments, **keywords):
+            found.append(np.array(raw_frame))
+            return original(raw_frame, frame_cfg, *arguments, **keywords)
+        return wrapper
+
+    with final.patched("remosaic_frame", capture):
+        model.run_stream(beats, [cfg] * 2)
+    require(found and found[0].shape == (frame.height, frame.width),
+            "the model did not repair the frame")
+    return found[0]
+
+
+def m1_framing_pulls():
+    """Framing errors at K = 0x50: pulls before the error, pulls in the zero fill alone, and
+    none. Parameter i holds the IRQ_STATUS bits of segment i's frames, 8 bits each."""
+    case = M1Case("m1_framing_pulls", 304)
+    thresh = 0x50
+    cfg = config(fcs_thresh=thresh)
+    grey_frame = grey(16, 64)
+    set_index = case.register_set(cfg)
+    require(not final.Probe(grey_frame, cfg).pulled(thresh).any(),
+            f"{case.name}: the grey frame pulls without an error")
+
+    def pulled_image(rows):
+        for _ in range(20):
+            raw = final.levels_for(case.rng, 16, 64, thresh)
+            if final.Probe(raw, cfg).pulled(thresh)[:rows].any():
+                return raw
+        require(False, f"{case.name}: no image pulls in its first {rows} rows")
+
+    # Each run names the output rows that must pull, counted from the top, or 0 for none. The
+    # error row less four is the first that the fill can reach, and a missing line end has no fill.
+    runs = [
+        ("eol_early", pulled_image(8), lambda raw: early_line_end(raw, 12, 10), 8, True),
+        ("eol_early", grey_frame, lambda raw: early_line_end(raw, 9, 10), 0, True),
+        ("eol_early", grey_frame, lambda raw: early_line_end(raw, 9, 30), 0, False),
+        ("sof_early", pulled_image(6), lambda raw: early_frame_start(raw, 10, grey_frame), 6,
+         True),
+        ("sof_early", grey_frame, lambda raw: early_frame_start(raw, 13, grey_frame), 0, False),
+        ("eol_missing", pulled_image(16), lambda raw: missing_line_end(raw, 11), 16, True),
+    ]
+    for number, (error, raw, make_beats, clean_rows, pulled) in enumerate(runs):
+        beats = make_beats(raw)
+        frames = 2 if error == "sof_early" else 1
+        fixed = repaired(raw, beats, cfg)
+        mask = final.Probe(fixed.tolist(), cfg).pulled(thresh)
+        require(bool(mask.any()) == pulled,
+                f"{case.name}: segment {number} {'pulls nothing' if pulled else 'pulls'}")
+        require(bool(mask[:clean_rows].any()) == (clean_rows > 0),
+                f"{case.name}: segment {number} pulls before the error, against its plan")
+        case.segment(beats, cfg, set_index if number == 0 else None,
+                     events={error, "frame_done"}, frames=frames)
+        stream = model.run_stream(beats, [cfg] * frames, fcs_event=True)
+        bits = [base.event_bits(events - {"fcs_pulled"}) |
+                (PULLED_BIT if "fcs_pulled" in events else 0) for events in stream["events"]]
+        require(bits[0] & PULLED_BIT == PULLED_BIT * pulled and bits[1:] in ([], [1]),
+                f"{case.name}: segment {number} frame bits {bits}")
+        require(functools.reduce(operator.or_, bits) == case.segments[-1][7],
+                f"{case.name}: segment {number} frame bits disagree with the segment")
+        case.parameters[number] = sum(value << 8 * index for index, value in enumerate(bits))
+    return case
+
+
 def status_tables():
     """The IRQ_STATUS bits of every segment of the base and final cases with the fcs_pulled
     event on, generated again from their own makers."""
@@ -180,7 +289,7 @@ def main():
     original = base.Case.segment
     base.Case.segment = with_pull_event(original)
     try:
-        cases = [m1_frames(), m1_resets()]
+        cases = [m1_frames(), m1_resets(), m1_pending_reset(), m1_framing_pulls()]
         others = status_tables()
     finally:
         base.Case.segment = original
