@@ -46,7 +46,7 @@
       "+test=reset_apb +seed=9",
       "+test=reset_both,reset_sweep +seed=10",
       "+test=narrow +seed=11",
-      "+test=reset_both,reset_sweep,reset_core,reset_apb,config,framing +pclk_ns=13 +seed=12"
+      "+test=reset_both,reset_sweep_part1,reset_sweep_part2,reset_sweep_part3,reset_core,reset_apb,config,framing +pclk_ns=13 +seed=12"
     ]
   },
   "spec": "doc/specification.rst",
