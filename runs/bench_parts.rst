@@ -352,9 +352,10 @@ Patches
 ``eco/tb/01-final-cases.patch`` and ``eco/tb_m1/01-fcs-pulled-status.patch`` were refreshed to
 apply to the new bench with no offset, and the second adds the parts of ``m1_resets``. Their
 other hunks are unchanged. The first had applied with offsets of 4 to 9 lines before. The other
-two patches of ``eco/tb`` apply unchanged. ``eco/tb_m1/02-pending-reset-framing.patch`` applies
-after them with offsets of 54 and 64 lines and no fuzz, because the bench and its document grew
-above its hunks.
+two patches of ``eco/tb`` apply unchanged. ``eco/tb_m1/02-pending-reset-framing.patch``, which
+had applied after them with offsets of 54 and 64 lines, was written again from the trees with
+and without it, so that every patch now applies with no offset and no fuzz. The sources that it
+gives are the same, file for file.
 
 Sign-off function checks
 ------------------------
