@@ -757,7 +757,9 @@ function of its RTL. The cases below remain. Sign-off was not run for this revie
      - ``m1_framing_pulls`` (seed 11 and seed 12 entries): early line ends, early frame starts
        and a missing line end at ``K`` = 0x50, with pulls before the error, in the fill alone
        and none
-     - fixed on the RTL: the RTL and the model agree on every frame's bit 5 and its order against frame_done; not yet run on the 1.2 netlist
+     - fixed: the RTL and the model agree on every frame's bit 5 and its order against
+       ``frame_done``; the run passes on the 1.2 netlist in release 1.2's run of ``6a5b933``
+       (gate-level and four-state)
    * - R5
      - "With ``K`` = 0 ... only ``ID`` differs" is not exact. After a write of 0xFFFFFFFF to
        0x04C, release 1.1 reads 0x1F and release 1.2 reads 0x3F. A release 1.1 driver that

@@ -770,3 +770,30 @@ decided. CI (``make ci`` from a clean clone) passed at ``e4ebb5a``, ``86598c5``,
      - 
      - 
      - CI PASS, 19 steps in 2,057 s (signoff-function@rmsc_final_m1 706 s under the release's load)
+   * - bench parts
+     - RTL at ``6a5b933`` (Verilator, whole tests against their parts)
+     - signoff run --only design,bench,coverage,mutants, three levels
+     - 
+     - 
+     - 
+     - 
+     - 
+     - function checks PASS on all three levels; the parts' cases joined equal the whole tests' (``runs/bench_parts.rst``)
+   * - m1 hand mutants
+     - RTL of the metal-only level with patches 01 and 02 of ``eco/tb_m1``
+     - every run of the design file against each of ten mutants
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 10 of 10 caught; the pending-bit mutant by ``m1_pending_reset`` alone (``runs/m1_bench.rst``)
+   * - release 1.2 (signed off)
+     - clean clone of ``6a5b933`` (tag ``v1.2``), empty HOME
+     - make signoff, signoff run --release
+     - +70.9
+     - 0
+     - +5.1
+     - 
+     - 0
+     - ALL THREE LEVELS PASS in 3 h 0 min; --release PASS on all three; four-state 20/20, 30/30, 50/50; DEFs equal the working build's; power tables as ``runs/power_1_2.rst``

@@ -74,163 +74,169 @@ part's share of its cycles. For ``m1_resets`` at 13 ns, whose time is unknown, i
      - fetch offsets 0 to 66
      - 131,365
      - 1,359
-     -
+     - 1,369
    * - base
      - ``reset_sweep_part2``
      - fetch offsets 67 to 98, event offsets 0 to 34
      - 145,481
      - 1,505
-     -
+     - 1,996
    * - base
      - ``reset_sweep_part3``
      - event offsets 35 to 101
      - 158,247
      - 1,637
-     -
+     - 2,288
    * - final
      - ``reset_sweep_part1``
      - fetch offsets 0 to 66
      - 131,365
      - 1,567
-     -
+     - 2,031
    * - final
      - ``reset_sweep_part2``
      - fetch offsets 67 to 98, event offsets 0 to 34
      - 145,536
      - 1,736
-     -
+     - 2,438
    * - final
      - ``reset_sweep_part3``
      - event offsets 35 to 101
      - 158,385
      - 1,889
-     -
+     - 2,918
    * - final
      - ``reset_core_part1``
      - both mid-frame resets, fetch offsets 0 to 99
      - 69,921
      - 1,827
-     -
+     - 1,895
    * - final
      - ``reset_core_part2``
      - frame end offsets 0 to 84 (41 cases)
      - 52,193
      - 1,364
-     -
+     - 1,302
    * - final
      - ``framing_part1``
      - segments 0 to 13
      - 48,360
      - 1,131
-     -
+     - 1,109
    * - final
      - ``framing_part2``
      - event sweep offsets 0 to 106
      - 72,444
      - 1,695
-     -
+     - 1,757
    * - metal-only
      - ``reset_sweep_part1`` to ``part3``
      - as at the final level
      - 131,365, 145,536 and 158,385
      - 1,487, 1,648 and 1,793
-     -
+     - 790, 1,087 and 1,454
    * - metal-only
      - ``reset_core_part1`` and ``part2``
      - as at the final level
      - 69,921 and 52,193
      - 1,731 and 1,292
-     -
+     - 1,302 and 1,036
    * - metal-only
      - ``framing_part1`` and ``part2``
      - as at the final level
      - 48,360 and 72,444
      - 1,081 and 1,620
-     -
+     - 1,057 and 1,588
    * - metal-only
      - ``m1_resets_part1``
      - both mid-frame resets, ``rst_n`` offsets 0 to 27
      - 57,790
      - 1,550
-     -
+     - 1,612
    * - metal-only
      - ``m1_resets_part2``
      - ``rst_n`` offsets 28 to 85 (28 cases)
      - 54,206
      - 1,454
-     -
+     - 1,769
    * - metal-only
      - ``m1_resets_part3``
      - ``rst_n`` offsets 88 to 169 (28 cases)
      - 56,384
      - 1,512
-     -
+     - 1,754
    * - metal-only
      - ``m1_resets_part4``
      - ``presetn`` offsets 0 to 69 (24 cases)
      - 67,316
      - 1,805
-     -
+     - 1,736
    * - metal-only
      - ``m1_resets_part5``
      - ``presetn`` offsets 72 to 144 (25 cases)
      - 71,259
      - 1,911
-     -
+     - 1,791
    * - metal-only
      - ``m1_resets_part6``
      - ``presetn`` offsets 147 to 216 (24 cases)
      - 70,197
      - 1,883
-     -
+     - 1,719
    * - metal-only
      - ``m1_resets_part7``
      - ``presetn`` offsets 219 to 291 (25 cases)
      - 74,939
      - 2,010
-     -
+     - 1,846
    * - metal-only, seed 11
      - ``m1_resets_part1``
      - both mid-frame resets, ``rst_n`` offsets 0 to 15
      - 23,342
      - 626
-     -
+     - 479
    * - metal-only, seed 11
      - ``m1_resets_part2``
      - ``rst_n`` offsets 16 to 32
      - 21,868
      - 586
-     -
+     - 445
    * - metal-only, seed 11
      - ``m1_resets_part3``
      - ``rst_n`` offsets 33 to 67 (17 cases)
      - 22,255
      - 597
-     -
+     - 462
    * - metal-only, seed 11
      - ``m1_resets_part4``
      - ``presetn`` offsets 0 to 28 (15 cases)
      - 24,260
      - 651
-     -
+     - 390
    * - metal-only, seed 11
      - ``m1_resets_part5``
      - ``presetn`` offsets 30 to 60
      - 26,052
      - 699
-     -
+     - 446
    * - metal-only, seed 11
      - ``m1_resets_part6``
      - ``presetn`` offsets 62 to 92
      - 26,555
      - 712
-     -
+     - 438
    * - metal-only, seed 11
      - ``m1_resets_part7``
      - ``presetn`` offsets 94 to 124
      - 27,070
      - 726
-     -
+     - 446
+
+The last column is from the four-state check of release 1.2's run of ``6a5b933`` (three levels
+side by side with the ``--release`` runs, 15 cores): every part passed, and the longest took
+2,918 s (``reset_sweep_part3`` at the final level). The longest whole tests of that run were the
+base's ``reset_core`` and ``framing`` at 13 ns, at 2,991 s and 2,581 s, and ``reset_sweep`` at
+5 ns, at 2,448 s. They stayed under half of the limit, but with little room under a heavier load.
 
 Every row but the seed 11 ones is in the seed 12 entry at 13 ns. The parts stand in their
 tests' places in the entries, so the seed 12 entry has 8 runs at the base level, 10 at the

@@ -1,10 +1,11 @@
 Power breakdown of release 1.2's new level
 ==========================================
 
-Gigue-RMSC draws 77.01 mW at SS on the workload in release 1.2's run of f934ec5, level
-rmsc_final_m1 sign-off. We broke that figure down by the sign-off's own groups, by unit, by kind
-of cell, by threshold voltage and per SRAM, and looked at what the SRAMs' timing views charge.
-Nothing in the design changed for this record.
+Gigue-RMSC draws 77.01 mW at SS on the workload in the sign-off of level rmsc_final_m1 in
+release 1.2's run of ``6a5b933`` (tag ``v1.2``), as in the earlier run of ``f934ec5``. We broke
+that figure down by the sign-off's own groups, by unit, by kind of cell, by threshold voltage
+and per SRAM, and looked at what the SRAMs' timing views charge. Nothing in the design changed
+for this record.
 
 Inputs
 ------
@@ -30,7 +31,8 @@ sign-off's figures. From the root of a release clone:
 
 It reads no other data, needs only Python's standard library, and exits non-zero when an input
 or a report section is missing, a line of ``instances.tsv`` cannot be read, or a check fails.
-The lead will rerun it on release 1.2's final run and update the figures here.
+The tables were made from the run of ``f934ec5``. The script's output on the release run of
+``6a5b933`` is the same, line for line.
 
 Breakdown
 ---------

@@ -282,3 +282,49 @@ signoff`` ends ``A LEVEL FAILED``, and release 1.2 is not signed off by this run
 the final with their bad cases and the view comparisons had not ended when the session closed;
 in the working build, the new level's views passed their checks and compared equal in outline,
 pins and arcs with 1.1's, and the final's digests passed.
+
+Release 1.2, signed off
+-----------------------
+
+Release 1.2 is commit ``6a5b933`` (tag ``v1.2``). It adds to ``f934ec5`` the bench's parts for
+the long tests (``runs/bench_parts.rst``), the runs ``m1_pending_reset`` and
+``m1_framing_pulls`` (``runs/m1_bench.rst``), the digests' bench items and the power breakdown
+script. No file that a layout reads changed. The run was a clean clone with an empty HOME:
+``make signoff CORES=6`` from 21:33 to 00:34 UTC (3 h 0 min), and ``signoff run --release -j 3``
+on each level as soon as that level's own sign-off had ended, beside the four-state runs. The
+three layouts came out with the same DEFs as before: base ``7689171a...``, final
+``9d2d1547...``, metal-only ``e8240152...``. ``make signoff`` ended::
+
+    SIGNOFF PASS rmsc: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    FOURSTATE PASS: 20 of 20 runs pass (21741 s of runs, build/fourstate)
+    OWN CHECKS PASS (rmsc)
+    SIGNOFF PASS rmsc_final: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    FOURSTATE PASS: 30 of 30 runs pass (24368 s of runs, build/final/fourstate)
+    OWN CHECKS PASS (rmsc_final)
+    SIGNOFF PASS rmsc_final_m1: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    FOURSTATE PASS: 50 of 50 runs pass (33625 s of runs, build/final_m1/fourstate)
+    NET FUNCTIONS PASS: 12 of 12 nets carry their function
+    OWN CHECKS PASS (rmsc_final_m1)
+    BASE DIGESTS PASS (3 bench sources changed since 1.0, no layout input)
+    base-digests-bad: the check failed on the moved cell and on the added box, as it must
+    FINAL DIGESTS PASS (4 bench sources changed since 1.1, no layout input)
+    final-digests-bad: the check failed on the moved cell and on the added box, as it must
+    VIEWS COMPARE PASSED: ... build/views/rmsc and build/final/views/rmsc_final ...
+    VIEWS COMPARE PASSED: ... build/final/views/rmsc_final and build/final_m1/views/rmsc_final_m1 ...
+    ALL THREE LEVELS PASS
+
+The ``--release`` runs::
+
+    SIGNOFF PASS rmsc: 29 passed; ...           22:16 to 23:41
+    SIGNOFF PASS rmsc_final: 30 passed; ...     22:26 to 23:56
+    SIGNOFF PASS rmsc_final_m1: 30 passed; ...  22:43 to 00:25
+
+The bench sources that the digests list as changed are the testbench, its README and the design
+file's bench section (and, for the final, ``eco/tb/01-final-cases.patch``); every layout input
+and result of the base and the final matches its release. Each level's sign-off passed
+``record`` (17 of 17), and its figures are those of ``runs/signoff.csv``: setup +57.1, +70.9 and
++70.9 ps, hold at FF +8.8, +5.4 and +5.1 ps, power 75.4, 77.0 and 77.0 mW. The longest four-state
+run was the base's whole ``reset_core`` at 13 ns (2,991 s), and the longest part
+``reset_sweep_part3`` of the final (2,918 s). The sign-off's gate-level runs of the metal-only
+level took 3,691 s under this load. ``scripts/power_breakdown.py`` on the metal-only level's
+sign-off printed the same tables as on the run of ``f934ec5`` (``runs/power_1_2.rst``).
