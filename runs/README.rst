@@ -797,3 +797,12 @@ decided. CI (``make ci`` from a clean clone) passed at ``e4ebb5a``, ``86598c5``,
      - 
      - 0
      - ALL THREE LEVELS PASS in 3 h 0 min; --release PASS on all three; four-state 20/20, 30/30, 50/50; DEFs equal the working build's; power tables as ``runs/power_1_2.rst``
+   * - CI 1.2
+     - clean clone of ``6a5b933``, empty HOME, alone after the release run
+     - .ci/run (make ci)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - CI PASS, 19 steps in 1,548 s (1,559 s with set-up); signoff-function 236 s, @rmsc_final 350 s, @rmsc_final_m1 553 s

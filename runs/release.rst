@@ -328,3 +328,11 @@ run was the base's whole ``reset_core`` at 13 ns (2,991 s), and the longest part
 ``reset_sweep_part3`` of the final (2,918 s). The sign-off's gate-level runs of the metal-only
 level took 3,691 s under this load. ``scripts/power_breakdown.py`` on the metal-only level's
 sign-off printed the same tables as on the run of ``f934ec5`` (``runs/power_1_2.rst``).
+
+After the release run, with nothing else running, ``.ci/run`` in its own clean clone of
+``6a5b933`` (empty HOME) passed::
+
+    CI PASS: 19 steps (...) in 1548 s
+
+It took 1,559 s with its set-up. The function checks took 236 s for the base, 350 s for the
+final and 553 s for the metal-only level.

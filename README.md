@@ -5,8 +5,9 @@ Quad-Bayer raw stream on AXI4-Stream, two 10-bit pixels a cycle at 1.06 GHz, kee
 lines of a stripe of up to 3,072 pixels in eight SRAMs, corrects the phase-detect pixels, scores
 eight edge directions per pixel, chooses one under a one-cycle consistency rule and rebuilds each
 pixel at its Bayer color. It is one flat ASAP7 block with an L-shaped outline and nine SRAM
-macros. This repository holds the base revision and the final revision with false-color
-suppression; both are signed off.
+macros. This repository holds the base revision, the final revision with false-color
+suppression, and a metal-only change of the final that adds a frame status bit; all three are
+signed off (releases 1.0, 1.1 and 1.2).
 
 ![Routed block: the SRAM wall on the west, the direction SRAM in the north strip, the notch in the north-east; clock nets shown](doc/layout.png)
 
@@ -21,7 +22,8 @@ sign-off runs recorded in `runs/signoff.csv`: the base's at commit `e9610b7` on 
 (repeated with SIGNOFF PASS and the same figures at `644f5e2` and in release 1.0), the final's
 on run `f11_9`, recorded at `5f9bec5` (`runs/release_1_1_flow.rst`), and the metal-only change's
 on run `m1_2`, recorded at `4883206` (`runs/release_1_2_flow.rst`), unless a row names another
-source.
+source. Release 1.2's run of `6a5b933` (tag `v1.2`) repeated every sign-off figure of all three
+levels (`record`, 17 of 17 each).
 
 | Target | Specification | Base (1.0) | Final (1.1) | Metal-only (1.2) | Source |
 |---|---|---|---|---|---|
@@ -39,6 +41,7 @@ source.
 | Signal routing | M1 to M7 | 0 router violations, 0 DRC markers | 0, 0 | 0, 0 | sign-off |
 | Coverage, lines and branches | >= 90% | 99.5%, 99.5% | 99.5%, 99.6% | 99.5%, 99.6% | sign-off |
 | Mutants caught, all and control | 85% and 70% | 96.7%, 95.0% | 96.7%, 95.0% | 96.7%, 95.0% | sign-off |
+| Hand mutants of the change's lines caught | all | | | 10 of 10 | `runs/m1_bench.rst` |
 | Outline, pins and pin order as the base's | frozen | | passes | passes | sign-off `frozen` |
 | Cells and fill of the 1.1 final in their places (metal only) | frozen | | | passes: 0 added, moved, resized or removed | sign-off `frozen` |
 | Macro names, places and orientations as the base's | frozen | | 9 of 9 | 9 of 9 | `checks/macro_check.py` |
@@ -49,7 +52,7 @@ source.
 | Spare cells for metal-only changes | about 1%, every region with logic | | 549 (436 gates, 58 scan flops, 55 ties) | 37 used, 457 left | `make spares`, `make spares-used` |
 | Decap by region, after the ECO round | the specification's amounts | | 10.4, 1.0, 0.03 pF (estimates) | unchanged | `make spares` |
 | The change's nets carry the 1.2 RTL's functions | all | | | 12 of 12 | `make m1-functions` |
-| Four-state run of every case on the final netlist | no unknown on a valid port | 18 of 18 runs | 26 of 26 runs | 29 of 30 (`m1_resets` at 13 ns timed out) | `make signoff`, release 1.1 and 1.2 runs |
+| Four-state run of every case on the final netlist | no unknown on a valid port | 20 of 20 runs | 30 of 30 runs | 50 of 50 runs | `make signoff`, release 1.2 run of `6a5b933` |
 
 All paths through the SRAMs rest on their typical-only timing views and are estimates, as are the
 SRAMs' share of power and the IR drop.
@@ -124,13 +127,36 @@ Release 1.1 readies the final revision for tapeout (`runs/release_1_1_flow.rst`)
   word ever waits in a bank's second staging entry (26 cycles). The probe stays out of the
   sign-off's bench, which must not reach inside the design.
 
+Release 1.2 is commit `6a5b933` (tag `v1.2`). From a clean clone of it with an empty HOME,
+`make signoff CORES=6` ended `ALL THREE LEVELS PASS` in 3 h 0 min: SIGNOFF PASS on the three
+levels (29, 30 and 30 checks), every own check, four-state runs 20 of 20, 30 of 30 and 50 of 50
+(the longest 2,991 s against the 6,000 s limit), the net functions 12 of 12, the base's and the
+final's digests with their bad cases, and the views and both comparisons. `signoff run
+--release` passed on all three levels beside it (`runs/release.rst`). `.ci/run` alone, in
+its own clean clone of `6a5b933` after the release run, passed 19 steps in 1,548 s (the new
+level's function checks 553 s). The three layouts are the
+same DEFs as before, byte for byte. An earlier release run, of `f934ec5`, had failed only on the
+four-state run of `m1_resets` at 13 ns, past the limit; that test now runs in seven parts.
+
 Release 1.2 adds level `rmsc_final_m1` by metal only (`runs/release_1_2_flow.rst`):
 
 - The RTL change is a patch folder of its own (`eco/rtl_m1`, `eco/tb_m1`) applied on top of the
   final's patches to a copy; the specification's section Release 1.2 and the interface give the
   bit, its order against `frame_done` and its behaviour around resets and framing errors. The
-  bench's runs `m1_frames` and `m1_resets` were written from the specification
-  (`runs/m1_bench.rst`).
+  bench's runs `m1_frames`, `m1_resets`, `m1_pending_reset` and `m1_framing_pulls` were written
+  from the specification, and every one of ten hand mutants of the changed lines fails at least
+  one of them (`runs/m1_bench.rst`).
+- Tests whose four-state run took more than half of its 6,000 s limit run in parts
+  (`+test=NAME_partK`, a contiguous range of the test's cases): `reset_sweep` at a 13 ns `pclk`
+  on every level, `reset_core` and `framing` at 13 ns on the final and the metal-only level, and
+  `m1_resets` at both periods. The parts' cases joined equal the whole test's, and the design
+  files' seed 11 and seed 12 entries run the parts (`runs/bench_parts.rst`). The base's and the
+  final's digests therefore list their bench sources apart: a changed bench is reported and
+  fails nothing, while every layout input stays held to its release.
+- `scripts/power_breakdown.py` breaks the sign-off's power down by group, unit, kind, threshold
+  voltage and SRAM (`runs/power_1_2.rst`): of the metal-only level's 77.0 mW, 26 mW is the fixed
+  SRAM figure that the sign-off adds, and 25.7 mW is the SRAMs' clock pins, which their views
+  charge on every edge whether a memory is selected or not.
 - `make eco-m1 LEVEL=rmsc_final_m1` applies the committed change list
   `flow/final_m1/changes.tsv` (instance, pin, net) to the final's routed block: spare pins leave
   their tie nets, four input pins of existing cells are cut onto new nets that spare gates drive,
@@ -157,20 +183,12 @@ digests.
 
 Open:
 
-- Release 1.2 is not signed off. Its run from a clean clone of `f934ec5` passed the sign-off on
-  all three levels (SIGNOFF PASS 29, 30, 30), `signoff run --release` on all three levels,
-  the base's and the final's own checks, and `.ci/run` (19 steps, 2,057 s beside it). The new
-  level's four-state check failed: test `m1_resets` at a 13 ns `pclk` ran past the 6,000 s limit
-  on the netlist (29 of 30 runs passed), so `make signoff` fails (`runs/release.rst`). The test needs splitting or shortening for the
-  four-state runs, without losing what it checks.
-- CI alone has not been timed with the new level's function checks; beside the release they
-  took 706 s of 2,057.
-- A hand-applied mutant in the change (pending bit 5 not cleared by a `clk` reset) survives the
-  bench, and five more hand mutants of the change were not run (`runs/m1_bench.rst`). The
-  sign-off's own draw put no mutant into the changed lines.
-- No bench run has a framing error with `K` other than 0, so bit 5 on a repaired frame is
-  stated but not tested (review row R4).
-- The new runs make run 12 long on a netlist: 623 s a start in the sign-off's gate-level runs.
+- The base's whole `reset_core` at 13 ns took 2,991 s in the four-state check of the release run
+  and its `framing` at 13 ns 2,581 s, just under the half of the limit at which a test is split.
+  A heavier load could take them over half, though not near the limit.
+- Parts start at other times than their whole test, so in the four-state and gate-level runs an
+  offset can meet `pclk` at another phase than in the whole test (`runs/bench_parts.rst`); the
+  outcomes stay within those that the specification allows.
 - The final revision's equivalence with the RTL in the team's checker ends without an answer
   (`tools/README.rst`). CI proves the final's placed netlist equal to its synthesized netlist
   instead, and the comparison with the RTL rests on the sign-off's own `equiv` and `rtl` checks,
@@ -185,7 +203,7 @@ Open:
   the simulator's pessimism in AND-OR multiplexers with an unknown select and equal inputs
   (`runs/fourstate.rst`). The check starts the 60 flops of the word above at random values, and
   simulates each test of a run's list on its own.
-- Mutant survivors: the base's two (argued in `tb/README.rst`), in both revisions.
+- Mutant survivors: the base's two (argued in `tb/README.rst`), at all three levels.
 - `make second-entry` checks the RTL only; on a netlist the probe finds no bank.
 - The base has 42,992 placed cells against the planned 47,000 (clock gating removed the enable
   multiplexers; `GRAD_TERMS` is at its top).
@@ -219,7 +237,9 @@ floorplan pictures by unit, `make figures` the port clock arrival and hold buffe
 `make picture` draws `doc/layout.png`, and `make ir-maps` the static drop of each rail from the
 sign-off's voltage files. `make spares LEVEL=rmsc_final` lists the final's spare cells and counts
 its decap. `scripts/timing_triage.py` sorts a sign-off run's paths by class and unit, and
-`scripts/region_charge.py` sums a sign-off run's power by floorplan region.
+`scripts/region_charge.py` sums a sign-off run's power by floorplan region, and
+`scripts/power_breakdown.py` by the sign-off's groups, unit, kind, threshold voltage and SRAM. A
+bench test named `NAME_partK` in a design file runs part K of test `NAME` (`tb/README.rst`).
 
 The project needs the programs below on the `PATH`. The team's synthesis, place-and-route,
 simulation and equivalence tools are listed in `tools/README.rst` with their versions and the
