@@ -806,3 +806,30 @@ decided. CI (``make ci`` from a clean clone) passed at ``e4ebb5a``, ``86598c5``,
      - 
      - 
      - CI PASS, 19 steps in 1,548 s (1,559 s with set-up); signoff-function 236 s, @rmsc_final 350 s, @rmsc_final_m1 553 s
+   * - power breakdown 1.2
+     - sign-off of rmsc_final_m1 in the release runs of ``f934ec5`` and ``6a5b933``
+     - scripts/power_breakdown.py
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 77.01 mW, of it 26.00 mW fixed SRAM figure and 25.67 mW SRAM clock pins; all 14 sums agree; same output on both runs (``runs/power_1_2.rst``)
+   * - digests re-recorded
+     - clean clones of ``57c8003`` (1.0) and ``a185496`` (1.1) with their builds
+     - checks/base_digests.py --record
+     - 
+     - 
+     - 
+     - 
+     - 
+     - only the bench items' lines changed (testbench, its README, eco/tb patches, design file split into less-bench and bench section); base and final pass on the working build; a changed clock period in a scratch copy fails
+   * - final's RTL equivalence again
+     - placed netlist of the final in the CI clone of ``6a5b933``
+     - make equiv-placed LEVEL=rmsc_final
+     - 
+     - 
+     - 
+     - 
+     - 
+     - no answer again (exit 2, no relation between the registers, 194 clock gates and 1,951 registers without partner) after about 4 min; pending row ci_equiv_final stays
