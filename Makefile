@@ -39,8 +39,18 @@ PNR_RUN ?= pnr_final_m1
 PNR_CONFIG := flow/final_m1/config.mk
 SIGNOFF_CONFIG := signoff/rmsc_final_m1.toml
 LEVEL_LAYOUT := eco-m1
+else ifeq ($(LEVEL),rmsc_lp)
+DESIGN_FILE := design_lp.json
+LEVEL_BUILD := build/lp
+SYNTH_DIR := build/lp/synth
+PNR_RUN ?= pnr_lp
+PNR_CONFIG := flow/lp/config.mk
+PNR_STAGES := flow/final/stages.mk flow/lp/stages.mk
+PNR_ECO_SCRIPT := flow/final/eco.tcl
+SIGNOFF_CONFIG := signoff/rmsc_lp.toml
+LEVEL_LAYOUT := eco
 else
-$(error LEVEL is rmsc, rmsc_final or rmsc_final_m1, not $(LEVEL))
+$(error LEVEL is rmsc, rmsc_final, rmsc_final_m1 or rmsc_lp, not $(LEVEL))
 endif
 export DESIGN_FILE
 
@@ -76,6 +86,19 @@ $(FINAL_M1_SRC)/applied.txt: $(FINAL_M1_INPUTS)
 	scripts/apply_patches.sh $(FINAL_M1_SRC) $(FINAL_M1_PATCHES)
 
 $(filter $(FINAL_M1_SRC)/%,$(RTL_FILES) $(BENCH_FILES)): | $(FINAL_M1_SRC)/applied.txt
+
+# Release 1.3's sources: those of release 1.2 with the patches of eco/rtl_lp
+LP_SRC := build/lp/src
+LP_PATCHES := $(FINAL_M1_PATCHES) eco/rtl_lp
+LP_INPUTS := $(wildcard rtl/*.sv rtl/models/*.sv tb/*.sv tb/*.rst $(addsuffix /*.patch,$(LP_PATCHES))) \
+	scripts/apply_patches.sh
+
+lp-src: $(LP_SRC)/applied.txt
+
+$(LP_SRC)/applied.txt: $(LP_INPUTS)
+	scripts/apply_patches.sh $(LP_SRC) $(LP_PATCHES)
+
+$(filter $(LP_SRC)/%,$(RTL_FILES) $(BENCH_FILES)): | $(LP_SRC)/applied.txt
 
 # A step fails at once where one of its tools is missing.
 need = @for tool in $(1); do command -v $$tool >/dev/null || { echo "$@: $$tool is not installed"; exit 1; }; done
