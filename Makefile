@@ -288,6 +288,8 @@ signoff:
 	$(MAKE) --no-print-directory base-digests-bad || status=1; \
 	$(MAKE) --no-print-directory final-digests || status=1; \
 	$(MAKE) --no-print-directory final-digests-bad || status=1; \
+	$(MAKE) --no-print-directory m1-digests || status=1; \
+	$(MAKE) --no-print-directory m1-digests-bad || status=1; \
 	$(MAKE) --no-print-directory views-compare || status=1; \
 	$(MAKE) --no-print-directory views-compare-bad || status=1; \
 	$(MAKE) --no-print-directory views-compare VIEWS_COMPARE_BASE=build/final/views/rmsc_final \
@@ -375,6 +377,45 @@ final-digests-bad:
 	@echo "final-digests-bad: the check failed on the moved cell and on the added box, as it must"
 
 .PHONY: final-digests final-digests-bad
+
+# The metal-only level held to its release 1.2 build, against signoff/final_m1_1.2.digests
+M1_DIGESTS_BUILD ?= build
+M1_DIGESTS_BAD ?= build/m1-digests-bad
+M1_DIGESTS_RESULTS := pnr_final_m1/results/asap7/rmsc/base
+
+m1-digests:
+	$(PYTHON) checks/base_digests.py --level rmsc_final_m1 --build $(M1_DIGESTS_BUILD) --jobs $(CORES)
+
+# Bad copies of the metal-only block: spare cell spare_bank_0_0_nand2, which the change leaves on
+# its tie net, one site (0.054 um) to the right in the routed DEF, and an M2 box added to the GDS
+m1_digests_bad = status=0; $(PYTHON) checks/base_digests.py --level rmsc_final_m1 --build $(M1_DIGESTS_BAD)/$(1) \
+	    --jobs $(CORES) > $(M1_DIGESTS_BAD)/$(1).log 2>&1 || status=$$?; \
+	grep -h -e '^FAIL' -e '^METAL-ONLY DIGESTS' $(M1_DIGESTS_BAD)/$(1).log || true; \
+	if [ $$status -eq 1 ] && grep -q '^FAIL  $(2):' $(M1_DIGESTS_BAD)/$(1).log && \
+	    ! grep -q -E '^FAIL  ($(3)) ' $(M1_DIGESTS_BAD)/$(1).log; then \
+	    echo "m1-digests-bad: the check failed on the $(1) copy at $(2), as it must"; \
+	else echo "m1-digests-bad: the check did not catch the $(1) copy at $(2) alone (exit $$status)"; exit 1; fi
+
+m1-digests-bad:
+	rm -rf $(M1_DIGESTS_BAD)
+	for case in moved added; do \
+	    mkdir -p $(M1_DIGESTS_BAD)/$$case/$(M1_DIGESTS_RESULTS); \
+	    for file in 6_final.def 6_final.v scan_chains.tsv 6_final.gds; do \
+	        original=$(M1_DIGESTS_BUILD)/$(M1_DIGESTS_RESULTS)/$$file; \
+	        test -f $$original || { echo "m1-digests-bad: no $$original"; exit 1; }; \
+	        ln -s $$(realpath $$original) $(M1_DIGESTS_BAD)/$$case/$(M1_DIGESTS_RESULTS)/$$file; \
+	    done; \
+	done
+	rm $(M1_DIGESTS_BAD)/moved/$(M1_DIGESTS_RESULTS)/6_final.def $(M1_DIGESTS_BAD)/added/$(M1_DIGESTS_RESULTS)/6_final.gds
+	$(PYTHON) tests/cases/digests/alter_base.py move $(M1_DIGESTS_BUILD)/$(M1_DIGESTS_RESULTS)/6_final.def \
+	    $(M1_DIGESTS_BAD)/moved/$(M1_DIGESTS_RESULTS)/6_final.def --name spare_bank_0_0_nand2 --dx 54
+	$(PYTHON) tests/cases/digests/alter_base.py add-box $(M1_DIGESTS_BUILD)/$(M1_DIGESTS_RESULTS)/6_final.gds \
+	    $(M1_DIGESTS_BAD)/added/$(M1_DIGESTS_RESULTS)/6_final.gds --layer 20/0 --box 150 50 150.2 50.018
+	$(call m1_digests_bad,moved,6_final.def COMPONENTS,6_final\.v|scan_chains\.tsv|6_final\.gds)
+	$(call m1_digests_bad,added,6_final.gds layer 20/0,6_final\.def|6_final\.v|scan_chains\.tsv)
+	@echo "m1-digests-bad: the check failed on the moved cell and on the added box, as it must"
+
+.PHONY: m1-digests m1-digests-bad
 
 signoff-level: synth $(LEVEL_LAYOUT)
 	$(call need,signoff)

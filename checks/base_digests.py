@@ -57,6 +57,24 @@ LEVELS = {
                      "scripts/design.py", "scripts/run_bench.py", "scripts/def_to_verilog.tcl",
                      "scripts/apply_eco.sh"],
     },
+
+    # The metal-only stage starts from the final's routed block, which its make target rebuilds
+    # first, so the final's layout inputs and design file are recorded beside the stage's own.
+    "rmsc_final_m1": {
+        "name": "metal-only",
+        "digests": "signoff/final_m1_1.2.digests",
+        "options": "--level rmsc_final_m1 --record",
+        "origin": "from the release {release} build of rmsc_final_m1, commit {commit}",
+        "results": "pnr_final_m1/results/asap7/rmsc/base",
+        "design": "design_final_m1.json",
+        "start_designs": ["design_final.json"],
+        "closed": ["rtl", "tb", "constraints", "eco/rtl", "eco/tb", "eco/rtl_m1", "eco/tb_m1"],
+        "bench": ["tb/rmsc_tb.sv", "tb/README.rst", "eco/tb/*.patch", "eco/tb_m1/*.patch"],
+        "patterns": ["flow/*.tcl", "flow/*.mk", "flow/*.py", "flow/final/*", "flow/final_m1/*",
+                     "tools/synth.tcl", "signoff/rmsc_final_m1.toml", "signoff/rmsc_final_m1.limits.toml",
+                     "scripts/design.py", "scripts/run_bench.py", "scripts/def_to_verilog.tcl",
+                     "scripts/apply_eco.sh", "scripts/apply_patches.sh", "scripts/stage_inputs.py"],
+    },
 }
 SKIPPED = re.compile(r"(^|/)__pycache__(/|$)|\.pyc$")
 
@@ -99,6 +117,13 @@ def design_items(root, design_file):
             f"bench {design_file} bench section": "sha256 " + hashlib.sha256(text(bench)).hexdigest()}
 
 
+def level_design_items(root, level):
+    items = {}
+    for design_file in [level["design"]] + level.get("start_designs", []):
+        items.update(design_items(root, design_file))
+    return items
+
+
 def is_bench(name, level):
     return any(fnmatch.fnmatch(name, pattern) for pattern in level["bench"])
 
@@ -130,7 +155,7 @@ def record_sources(root, level):
         for name in files:
             kind = "bench" if is_bench(name, level) else "source"
             items[f"{kind} {name}"] = "sha256 " + sha256_file(root / name)[1]
-    items.update(design_items(root, level["design"]))
+    items.update(level_design_items(root, level))
     for pattern in level["patterns"]:
         folder = Path(pattern).parent
         files = [name for name in tracked if Path(name).parent == folder and fnmatch.fnmatch(name, pattern)]
@@ -144,7 +169,7 @@ def record_sources(root, level):
 def check_sources(root, recorded, release, level):
     results = []
     sources = {key.split(" ", 1)[1] for key in recorded if key.startswith(("source ", "bench "))}
-    designs = design_items(root, level["design"])
+    designs = level_design_items(root, level)
     for key, value in recorded.items():
         if key in designs:
             current = designs[key]

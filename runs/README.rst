@@ -833,3 +833,12 @@ decided. CI (``make ci`` from a clean clone) passed at ``e4ebb5a``, ``86598c5``,
      - 
      - 
      - no answer again (exit 2, no relation between the registers, 194 clock gates and 1,951 registers without partner) after about 4 min; pending row ci_equiv_final stays
+   * - metal-only digests recorded
+     - clean clone of ``6a5b933`` (1.2) with its release build of ``rmsc_final_m1``
+     - checks/base_digests.py --level rmsc_final_m1 --record, then make m1-digests and m1-digests-bad on the working build
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 324 of 324 digests pass; the moved spare cell fails at the DEF's COMPONENTS and the added M2 box at GDS layer 20/0, nothing else; a new eco/rtl_m1 patch and a changed change list in a scratch clone fail; base and final output unchanged
