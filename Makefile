@@ -197,6 +197,34 @@ figures: $(PNR_RESULTS)/6_final.odb
 	    FIGURES_STAGE=6_final
 	grep -h '^final:' $(PNR_LOGS)/figures_6_final.log
 
+# SRAM clocks of the low-power level's routed block: each SRAM clock pin on a gate of its own and
+# at least 37 ps ahead of its input registers at the fast corner, with the figures at both corners
+# (log sram_clocks.log of the run). The same figures of the final come with SRAM_GATES=0, and the
+# two bad cases, an SRAM pin taken off its gate and a gate hung late, must fail.
+SRAM_GATES ?= 1
+SRAM_ADVANCE_MIN ?= 37
+
+sram-clocks: $(PNR_RESULTS)/6_final.odb
+	$(PNR_FLOW) run RUN_SCRIPT=$(abspath flow/lp/sram_clocks.tcl) RUN_LOG_NAME_STEM=sram_clocks \
+	    SRAM_GATES=$(SRAM_GATES) SRAM_ADVANCE_MIN=$(SRAM_ADVANCE_MIN) > $(PNR_LOGS)/sram_clocks.out 2>&1 \
+	    || { grep -h '^sram clocks:\|^SRAM CLOCKS\|FLOW CHECK' $(PNR_LOGS)/sram_clocks.log; exit 1; }
+	grep -h '^sram clocks:\|^SRAM CLOCKS' $(PNR_LOGS)/sram_clocks.log
+
+sram-clocks-bad: $(PNR_RESULTS)/6_final.odb
+	@if [ "$(LEVEL)" != rmsc_lp ]; then echo "$@: run it with LEVEL=rmsc_lp"; exit 1; fi
+	for damage in ungated late; do \
+	    status=0; $(PNR_FLOW) run RUN_SCRIPT=$(abspath flow/lp/sram_clocks.tcl) RUN_LOG_NAME_STEM=sram_clocks_$$damage \
+	        SRAM_GATES=1 SRAM_ADVANCE_MIN=$(SRAM_ADVANCE_MIN) SRAM_CLOCK_DAMAGE=$$damage \
+	        > $(PNR_LOGS)/sram_clocks_$$damage.out 2>&1 || status=$$?; \
+	    grep -h 'FAIL' $(PNR_LOGS)/sram_clocks_$$damage.log || true; \
+	    case $$damage in ungated) expected='is not driven by a clock gate of its own';; late) expected='ahead of its input registers at the fast corner, under';; esac; \
+	    if [ $$status -ne 0 ] && grep -q "$$expected" $(PNR_LOGS)/sram_clocks_$$damage.log; then \
+	        echo "sram-clocks-bad: the check failed on the $$damage case, as it must"; \
+	    else echo "sram-clocks-bad: the check did not catch the $$damage case (exit $$status)"; exit 1; fi; \
+	done
+
+.PHONY: sram-clocks sram-clocks-bad
+
 # Spare cells and decap of the final revision's routed block: the listing of every spare in
 # spare_cells.tsv, tables by set, region and clock domain, and the decap by region against its
 # stated amount
