@@ -822,3 +822,80 @@ function of its RTL. The cases below remain. Sign-off was not run for this revie
        the same spare cells.
      - the antenna and timing checks of the 1.2 level
      - answered: the stage's antenna check finds none (the kit has no antenna rules), the event path has 578 ps of setup slack at SS (stage estimate, run m1_2)
+
+Review of the plan for release 1.3
+----------------------------------
+
+The plan's section on release 1.3, the SRAM clock gating of level ``rmsc_lp``, was reviewed
+against the requirements. Row L0 holds the change itself, with the checks that show it keeps
+the 1.2 function, and rows L1 to L4 the review's findings. The level was built to the fixes
+below. Its sign-off has not been run yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 15 12
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - L0
+     - The change itself. A gate in front of each SRAM must leave every output and every stored
+       SRAM word as in release 1.2. It would not if the gate's enable differed from ``ce_in``,
+       if a register loaded the read data after a deselected edge, or if shift or the gates'
+       unknown start reached the function.
+     - change
+     - The gate's enable is the wrapper's ``ce``, one net with ``ce_in``, from the registers
+       ``macro_ce`` and ``sram_ce``. The capture register and the word above load only after a
+       selected read. The test enable is ``scan_en``, and ``ID`` is unchanged (Gigue-RMSC
+       specification, section Release 1.3).
+     - ``make signoff-function LEVEL=rmsc_lp`` (lock, design, bench, coverage, mutants) on the
+       RTL; the level's sign-off checks ``gatesim``, ``equiv`` and ``rtl`` and the four-state
+       runs (``make fourstate``) on the ``rmsc_lp`` netlist
+     - RTL passes: ``signoff-function`` 5 of 5 checks on the patched RTL. Open: ``gatesim``,
+       ``equiv``, ``rtl`` and the four-state runs, in the level's sign-off run
+   * - L1
+     - The inherited tree steps take each SRAM clock pin off its net and hang it on an ungated
+       buffer of the free tree, so the gates drive nothing and nothing is saved.
+     - serious
+     - The level has its own steps before and after the tree (``flow/lp/cts.tcl``,
+       ``flow/lp/cts_done.tcl``). They leave the SRAM pin on its gate's output and move the
+       gate's clock input instead, and stop unless each of the nine SRAM clock pins is driven by
+       a gate of its own. The gates' test enable is ``scan_en``, as for every other gate.
+     - the tree steps; ``make sram-clocks LEVEL=rmsc_lp`` on the routed block;
+       ``make sram-clocks-bad LEVEL=rmsc_lp``, case ``ungated`` (an SRAM pin taken off its gate)
+     - passes in run ``pnr_lp``: each of the nine SRAM pins on its own gate; the ``ungated``
+       case fails as it must
+   * - L2
+     - The gate's delay lies between the tree and the SRAM clock pin and takes away the early
+       SRAM clock that meets macro input hold, so hold repair would put buffers before the SRAM
+       inputs instead.
+     - serious
+     - Each gate is an ``ICGx5`` beside its SRAM's clock pin. Its clock input hangs on the free
+       register tree, never behind another gate, through one ``BUFx12f`` or ``BUFx16f`` at the
+       net whose arrival puts the SRAM pin about 48 ps ahead of its input registers at FF. That
+       buffer drives an early branch where the bank has no tree net near the gate.
+       ``make sram-clocks`` fails below 37 ps at FF and reports the advance at SS and FF.
+     - ``flow/lp/cts_done.tcl``; ``make sram-clocks LEVEL=rmsc_lp``;
+       ``make sram-clocks-bad LEVEL=rmsc_lp``, case ``late`` (a gate hung on a leaf net); hold
+       at FF in the level's sign-off
+     - passes in run ``pnr_lp``: 48.5 to 69.3 ps ahead at FF and 76.7 to 117.6 ps at SS, 613
+       hold buffers before SRAM inputs (the final's routed block 19.9 to 59.4 ps at FF and
+       1,084); the ``late`` case fails as it must. Open: hold in the level's sign-off
+   * - L3
+     - With a fourth level, CI would take about 2,300 s.
+     - minor
+     - The levels' function checks run side by side, so that CI stays within about 40 minutes.
+     - ``.ci/run``, through ``make signoff-functions`` (the four levels' function checks side
+       by side)
+     - open: ``.ci/run`` is being changed, and its time with four levels is still to be measured
+   * - L4
+     - The SRAM gates alone bring the block to about 56.3 mW, above the power goal of 55.0 mW,
+       and a small further saving would meet the goal with almost no margin.
+     - minor
+     - Aim at 2 mW or more from standard cells, chosen from the breakdown by instance of the
+       first routed ``rmsc_lp``.
+     - the power record of release 1.3; the sign-off's power figure against the goal
+     - open: the breakdown of run ``pnr_lp`` and the standard-cell savings are still to come

@@ -1064,6 +1064,81 @@ Registers
 Releases 1.0 and 1.1 are unchanged. The base revision reads 0x524D0001 and the final revision
 0x524D0002 in ``ID``, and both have five status bits.
 
+Release 1.3
+-----------
+
+Release 1.3 (level ``rmsc_lp``) has the function of release 1.2 bit for bit and draws less
+power. Each SRAM's clock passes through a clock gate of its own, so a macro is clocked only in
+the cycles that select it. The level is synthesized and laid out again from the 1.2 RTL with one
+more patch. Its registers are those of release 1.2, and ``ID`` still reads 0x524D0003.
+
+The saving rests on the SRAM timing views, which charge the clock pin's internal power at every
+edge, whether ``ce_in`` is high or not. A memory that gated its clock by its select inside would
+draw little on a deselected edge, and a gate in front of it would save far less.
+
+SRAM clock gates
+~~~~~~~~~~~~~~~~
+
+Each SRAM wrapper (``rmsc_line_sram``, ``rmsc_dir_sram``) holds an ``rmsc_clock_gate``,
+``u_clock_gate``, whose output drives the macro's clock pin and nothing else. The gate's enable
+is the wrapper's ``ce``, the same net as the macro's ``ce_in``. A line bank drives it from the
+register ``macro_ce``, loaded with ``read | write``, and the direction unit from the register
+``sram_ce``, which is set for a read request or a waiting write. The gate's latch is open while
+the clock is low, so the macro sees a rising edge exactly at the edges at which ``ce_in`` is
+high.
+
+The RTL names an ``ICGx1``. The layout sizes it to ``ICGx5``, which drives the SRAM clock pin and
+its wire within the view's transition limit, and places it beside that pin. The enable is then a
+short wire without logic from the flip-flop that also drives ``ce_in``. It must settle before the
+gate's clock rises, and that clock comes early (section Early SRAM clock), but the path still
+keeps about half the cycle to spare at SS.
+
+Function against release 1.2
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In release 1.2 every SRAM took every edge of ``clk``, and an edge with ``ce_in`` low changed no
+stored word. In release 1.3 the edges with ``ce_in`` high still reach the macro, with the same
+address, data and ``we_in``, and the others do not. Every write therefore lands at the same edge
+as in 1.2, every stored word equals 1.2's after every edge, and every read returns the same word
+at the same edge.
+
+Only the read data after a deselected edge differ. The SRAM model makes them unknown (section
+Macro model), while a gated SRAM keeps its last output word. No register loads them then. A line
+bank's capture register loads only in the cycle after a read (``capture_enable``), and the
+direction unit's word above only when ``read_returning`` shows that the last edge was a selected
+read. Every register of the block, and so every output, follows release 1.2 bit for bit.
+
+Test and start-up
+~~~~~~~~~~~~~~~~~
+
+The gates' test enable is tied low in the RTL and moves to ``scan_en`` after the floorplan, as
+for every other gate (section Scan and clock gating). In ``shift`` mode the SRAMs are therefore
+clocked at every edge, while ``ce_in`` and ``we_in`` come from registers on the chains, so a shift
+can write into them. Release 1.2, whose SRAM clocks had no gate, did the same. No test reads the
+SRAMs after a scan test.
+
+Each gate's latch starts unknown, like that of every other clock gate. Until the reset has
+cleared ``macro_ce`` and ``sram_ce``, the gated clock is unknown in each high phase, and the SRAM
+models see edges with an unknown ``ce_in``, which write nothing, as the ungated clock of release
+1.2 gave them. In the low phase after a select register is cleared the latch takes 0, and that
+SRAM's clock then stays low until the first cycle that selects it.
+
+Early SRAM clock
+~~~~~~~~~~~~~~~~
+
+The SRAM clock pins are clocked early so that macro input hold is met by skew (section Clocks and
+timing budgets). Each pin must be at least 37 ps ahead of its input registers at FF, and the tree
+aims at 45 ps. The gate puts its own delay between the tree and the pin, so in release 1.3 the
+gate's clock input is hung early instead of the pin. It is taken from the part of the register
+tree that no other gate drives, through a buffer of its own, at the net whose arrival puts the
+SRAM pin the aimed advance ahead through the gate. The buffer stands beside that net and drives
+the wire to the gate, which makes an early branch where a bank has no tree net of that arrival
+nearby. The tree does not balance the gates as sinks, and repair keeps their size and place.
+
+The tree steps stop when an SRAM clock pin is not on a gate of its own. On the routed block,
+``make sram-clocks`` fails when a pin is not driven by a gate of its own or is less than 37 ps
+ahead of its input registers at FF, and it reports the advance at SS and FF.
+
 Internal interfaces
 -------------------
 
