@@ -17,5 +17,9 @@ export SRAM_GATE_DELAY = 25
 export SRAM_GATE_TRIES = 12
 export SRAM_CLOCK_BUFFERS = BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L
 export SRAM_CLOCK_ADVANCE = 48
+
+# Clock gates of one enable, merged within a tile up to a number of registers
+export CLOCK_GATE_TILE = 25
+export CLOCK_GATE_MERGE_LOADS = 48
 export PRE_CTS_TCL = $(LP_SETTINGS)/cts.tcl
 export POST_CTS_TCL = $(LP_SETTINGS)/cts_done.tcl
