@@ -501,6 +501,53 @@ def main():
     check("SRAM macros + fixed figure = sign-off macro group", by_kind["SRAM macros"][4] + fixed_total,
           figures["macro_power_mw"])
 
+    # Clock gating
+    if netlist:
+        cells, nets = netlist
+        driver_of = {}
+        for net, connections in nets.items():
+            for owner, pin in connections:
+                if pin in outputs.get(cells.get(owner), ()):
+                    driver_of[net] = owner
+        inputs_of = defaultdict(dict)
+        for net, connections in nets.items():
+            for owner, pin in connections:
+                if pin not in outputs.get(cells.get(owner), ()):
+                    inputs_of[owner][pin] = net
+
+        def gated(name, pin):
+            """Whether a clock gate lies above this cell's clock or input pin."""
+            for _ in range(64):
+                net = inputs_of[name].get(pin)
+                name = driver_of.get(net)
+                if name is None:
+                    return False
+                if cells[name].startswith("ICG"):
+                    return True
+                pin = "A"
+            fail(f"no end to the clock path above {name}")
+
+        def gating(name, cell):
+            if cell in macro_cells:
+                return "SRAM macros"
+            if groups.get(name) == "clock":
+                if cell.startswith("ICG"):
+                    return "clock gates"
+                return "clock buffers below a gate" if gated(name, "A") else "clock buffers of the free tree"
+            if groups.get(name) == "sequential":
+                return "flip-flops behind a gate" if gated(name, "CLK") else "flip-flops on the free tree"
+            return "logic and physical cells"
+
+        by_gating = summed(gating)
+        order = ["clock buffers of the free tree", "clock gates", "clock buffers below a gate",
+                 "flip-flops on the free tree", "flip-flops behind a gate", "logic and physical cells", "SRAM macros"]
+        rows = [[name, str(by_gating[name][0])] + by_gating[name][1:] for name in order if name in by_gating]
+        rows.append(["all instances", str(len(instances))] + timer)
+        table("Power by clock gating", headers, rows,
+              "The free tree is the part of the clock tree that no clock gate drives. A cell is behind a gate"
+              f" where a clock gate lies on the path up from its clock or input pin in {options.netlist.name}.")
+        check("clock gating groups = instances", sum(entry[4] for entry in by_gating.values()), timer[3])
+
     # Threshold voltages
     def threshold(name, cell):
         if cell in macro_cells:
