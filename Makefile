@@ -183,9 +183,10 @@ floorplan-check: place
 
 # The README's picture of the routed block, drawn by the open layout viewer
 ASAP7_LEF := $(FLOW_HOME)/platforms/asap7/lef
+PICTURE_FILE ?= $(if $(filter rmsc_lp,$(LEVEL)),doc/layout_rmsc_lp.png,doc/layout.png)
 picture: $(PNR_RESULTS)/6_final.def
 	$(call need,openroad)
-	DEF=$< PICTURE=doc/layout.png LEFS="$(ASAP7_LEF)/asap7_tech_1x_201209.lef \
+	DEF=$< PICTURE=$(PICTURE_FILE) LEFS="$(ASAP7_LEF)/asap7_tech_1x_201209.lef \
 	    $(ASAP7_LEF)/asap7sc7p5t_28_L_1x_220121a.lef $(ASAP7_LEF)/asap7sc7p5t_28_SL_1x_220121a.lef \
 	    $(ASAP7_LEF)/fakeram_256x128.lef $(ASAP7_LEF)/fakeram_256x64.lef" QT_QPA_PLATFORM=offscreen \
 	    openroad -no_init -exit scripts/layout_picture.tcl > build/picture.log 2>&1 || { tail -20 build/picture.log; exit 1; }
@@ -249,6 +250,7 @@ UNITS_PICTURE ?= doc/units_$(LEVEL).png
 RUN_NAME_rmsc ?= pnr
 RUN_NAME_rmsc_final ?= f11_9
 RUN_NAME_rmsc_final_m1 ?= m1_2
+RUN_NAME_rmsc_lp ?= lp_2
 
 units-picture: $(UNITS_DEF)
 	$(PYTHON) scripts/unit_picture.py --def $< --stage final --level $(LEVEL) --run $(RUN_NAME_$(LEVEL)) \
@@ -265,10 +267,12 @@ units-picture: $(UNITS_DEF)
 IR_RUN_rmsc ?= build/signoff/rmsc/ir
 IR_RUN_rmsc_final ?= build/signoff/rmsc_final/ir
 IR_RUN_rmsc_final_m1 ?= build/signoff/rmsc_final_m1/ir
+IR_RUN_rmsc_lp ?= build/signoff/rmsc_lp/ir
 IR_DEF_rmsc ?= build/pnr/results/asap7/rmsc/base/6_final.def
 IR_DEF_rmsc_final ?= build/pnr_final/results/asap7/rmsc/base/6_final.def
 IR_DEF_rmsc_final_m1 ?= build/pnr_final_m1/results/asap7/rmsc/base/6_final.def
-IR_LEVELS ?= rmsc rmsc_final $(if $(wildcard $(IR_RUN_rmsc_final_m1)),rmsc_final_m1)
+IR_DEF_rmsc_lp ?= build/pnr_lp/results/asap7/rmsc/base/6_final.def
+IR_LEVELS ?= rmsc rmsc_final $(if $(wildcard $(IR_RUN_rmsc_final_m1)),rmsc_final_m1) $(if $(wildcard $(IR_RUN_rmsc_lp)),rmsc_lp)
 IR_MAPS ?= doc
 ir-maps:
 	$(if $(filter rmsc_final_m1,$(IR_LEVELS)),,@echo "ir-maps: $(IR_RUN_rmsc_final_m1) does not exist, rmsc_final_m1 not drawn")
@@ -303,14 +307,17 @@ signoff:
 	$(MAKE) --no-print-directory synth eco LEVEL=rmsc
 	$(MAKE) --no-print-directory synth eco LEVEL=rmsc_final
 	$(MAKE) --no-print-directory synth eco-m1 LEVEL=rmsc_final_m1
+	$(MAKE) --no-print-directory synth eco LEVEL=rmsc_lp
 	status=0; \
 	$(MAKE) --no-print-directory signoff-level LEVEL=rmsc > build/signoff-rmsc.log 2>&1 & base=$$!; \
 	$(MAKE) --no-print-directory signoff-level LEVEL=rmsc_final > build/signoff-rmsc_final.log 2>&1 & final=$$!; \
 	$(MAKE) --no-print-directory signoff-level LEVEL=rmsc_final_m1 M1_START_TARGET= > build/signoff-rmsc_final_m1.log 2>&1 & m1=$$!; \
+	$(MAKE) --no-print-directory signoff-level LEVEL=rmsc_lp > build/signoff-rmsc_lp.log 2>&1 & lp=$$!; \
 	wait $$base || status=1; \
 	wait $$final || status=1; \
 	wait $$m1 || status=1; \
-	for level in rmsc rmsc_final rmsc_final_m1; do echo "=== $$level (build/signoff-$$level.log)"; \
+	wait $$lp || status=1; \
+	for level in rmsc rmsc_final rmsc_final_m1 rmsc_lp; do echo "=== $$level (build/signoff-$$level.log)"; \
 	    grep -E '^(PASS|FAIL|ERROR|N/A|OPEN) |^SIGNOFF |PASS:|FAIL:|^OWN CHECKS|^FOURSTATE|^fourstate:' build/signoff-$$level.log || true; done; \
 	$(MAKE) --no-print-directory base-digests || status=1; \
 	$(MAKE) --no-print-directory base-digests-bad || status=1; \
@@ -322,7 +329,9 @@ signoff:
 	$(MAKE) --no-print-directory views-compare-bad || status=1; \
 	$(MAKE) --no-print-directory views-compare VIEWS_COMPARE_BASE=build/final/views/rmsc_final \
 	    VIEWS_COMPARE_OTHER=build/final_m1/views/rmsc_final_m1 || status=1; \
-	if [ $$status -eq 0 ]; then echo "ALL THREE LEVELS PASS"; else echo "A LEVEL FAILED"; fi; \
+	$(MAKE) --no-print-directory views-compare VIEWS_COMPARE_BASE=build/final/views/rmsc_final \
+	    VIEWS_COMPARE_OTHER=build/lp/views/rmsc_lp || status=1; \
+	if [ $$status -eq 0 ]; then echo "ALL FOUR LEVELS PASS"; else echo "A LEVEL FAILED"; fi; \
 	exit $$status
 
 # The base held to its release 1.0 build: the routed DEF, netlist and scan chains by their bytes,
@@ -460,6 +469,11 @@ signoff-level: synth $(LEVEL_LAYOUT)
 	    $(MAKE) --no-print-directory spares || status=1; \
 	    $(MAKE) --no-print-directory second-entry || status=1; \
 	fi; \
+	if [ $(LEVEL) = rmsc_lp ]; then \
+	    $(MAKE) --no-print-directory spares || status=1; \
+	    $(MAKE) --no-print-directory sram-clocks || status=1; \
+	    $(MAKE) --no-print-directory sram-clocks-bad || status=1; \
+	fi; \
 	if [ $(LEVEL) = rmsc_final_m1 ]; then \
 	    $(MAKE) --no-print-directory spares || status=1; \
 	    $(MAKE) --no-print-directory spares-used || status=1; \
@@ -519,12 +533,33 @@ macro-check-bad: $(BASE_PLACED_DEF)
 	    echo "macro-check-bad: the check failed on the moved macro, as it must"; \
 	else echo "macro-check-bad: the check did not catch the moved macro (exit $$status)"; exit 1; fi
 
+# The four levels' function checks side by side, each into its own log, so that CI takes about the
+# time of the longest
+FUNCTION_LEVELS := rmsc rmsc_final rmsc_final_m1 rmsc_lp
+FUNCTION_LOGS := build/functions
+
+signoff-functions:
+	mkdir -p $(FUNCTION_LOGS)
+	status=0; pids=(); \
+	for level in $(FUNCTION_LEVELS); do \
+	    $(MAKE) --no-print-directory signoff-function LEVEL=$$level > $(FUNCTION_LOGS)/$$level.log 2>&1 & pids+=($$!); \
+	done; \
+	for pid in "$${pids[@]}"; do wait $$pid || status=1; done; \
+	for level in $(FUNCTION_LEVELS); do \
+	    echo "=== $$level ($(FUNCTION_LOGS)/$$level.log)"; \
+	    grep -E '^(PASS|FAIL|ERROR|OPEN) |^SIGNOFF ' $(FUNCTION_LOGS)/$$level.log || tail -5 $(FUNCTION_LOGS)/$$level.log; \
+	done; \
+	exit $$status
+
+.PHONY: signoff-functions
+
 # CI: each step in order, stopping at the first that fails or runs over its time. A step
 # written TARGET@LEVEL runs at that level, the others at the base's.
 
-CI_STEPS := model-test cases signoff-function synth place scan-shift scan-shift-bad equiv-placed early floorplan-check \
-	signoff-function@rmsc_final synth@rmsc_final place@rmsc_final equiv-placed-gates@rmsc_final early@rmsc_final \
-	floorplan-check@rmsc_final macro-check@rmsc_final macro-check-bad signoff-function@rmsc_final_m1
+CI_STEPS := model-test cases signoff-functions synth place scan-shift scan-shift-bad equiv-placed early floorplan-check \
+	synth@rmsc_final place@rmsc_final equiv-placed-gates@rmsc_final early@rmsc_final \
+	floorplan-check@rmsc_final macro-check@rmsc_final macro-check-bad \
+	synth@rmsc_lp place@rmsc_lp equiv-placed-gates@rmsc_lp early@rmsc_lp floorplan-check@rmsc_lp macro-check@rmsc_lp
 CI_STEP_SECONDS ?= 1800
 
 ci:
