@@ -44,3 +44,18 @@ rmsc_final_m1,setup_slack_ns,0.07087
 rmsc_final_m1,synth_cells,40045
 rmsc_final_m1,timed_endpoints,56400
 rmsc_final_m1,wire_length_um,360565
+rmsc_lp,bench_cycles,18894
+rmsc_lp,bench_pixels_per_cycle,1.9977
+rmsc_lp,cell_area_um2,7962.21
+rmsc_lp,core_area_um2,30448.2
+rmsc_lp,die_area_um2,33774.1
+rmsc_lp,excepted_endpoints,1384
+rmsc_lp,exceptions,18
+rmsc_lp,hold_slack_ns,0.009264
+rmsc_lp,max_delays_ns,15.943
+rmsc_lp,period_ns,0.943
+rmsc_lp,power_mw,52.8201
+rmsc_lp,setup_slack_ns,0.082531
+rmsc_lp,synth_cells,39922
+rmsc_lp,timed_endpoints,53932
+rmsc_lp,wire_length_um,346362
