@@ -1,3 +1,7 @@
+     - passes in run ``lp_2``: 46.7 to 66.9 ps ahead at FF and 77.5 to 118.3 ps at SS, 255
+       hold buffers before SRAM inputs (the final's routed block 19.9 to 59.4 ps at FF and
+       1,084); the ``late`` case fails as it must; hold in the sign-off +26.0 ps at SS and
+       +9.3 ps at FF
 Design review
 =============
 
@@ -829,7 +833,7 @@ Review of the plan for release 1.3
 The plan's section on release 1.3, the SRAM clock gating of level ``rmsc_lp``, was reviewed
 against the requirements. Row L0 holds the change itself, with the checks that show it keeps
 the 1.2 function, and rows L1 to L4 the review's findings. The level was built to the fixes
-below. Its sign-off has not been run yet.
+below, and its sign-off of run ``lp_2`` with ``--record`` ended SIGNOFF PASS.
 
 .. list-table::
    :header-rows: 1
@@ -854,8 +858,9 @@ below. Its sign-off has not been run yet.
      - ``make signoff-function LEVEL=rmsc_lp`` (lock, design, bench, coverage, mutants) on the
        RTL; the level's sign-off checks ``gatesim``, ``equiv`` and ``rtl`` and the four-state
        runs (``make fourstate``) on the ``rmsc_lp`` netlist
-     - RTL passes: ``signoff-function`` 5 of 5 checks on the patched RTL. Open: ``gatesim``,
-       ``equiv``, ``rtl`` and the four-state runs, in the level's sign-off run
+     - passes: ``signoff-function`` 5 of 5 checks on the patched RTL; in the sign-off of run
+       ``lp_2``, ``gatesim`` 24 of 24, ``equiv`` 6 of 6 and ``rtl`` 6 of 6. Open: the four-state
+       runs
    * - L1
      - The inherited tree steps take each SRAM clock pin off its net and hang it on an ungated
        buffer of the free tree, so the gates drive nothing and nothing is saved.
@@ -866,7 +871,7 @@ below. Its sign-off has not been run yet.
        a gate of its own. The gates' test enable is ``scan_en``, as for every other gate.
      - the tree steps; ``make sram-clocks LEVEL=rmsc_lp`` on the routed block;
        ``make sram-clocks-bad LEVEL=rmsc_lp``, case ``ungated`` (an SRAM pin taken off its gate)
-     - passes in run ``pnr_lp``: each of the nine SRAM pins on its own gate; the ``ungated``
+     - passes in run ``lp_2``: each of the nine SRAM pins on its own gate; the ``ungated``
        case fails as it must
    * - L2
      - The gate's delay lies between the tree and the SRAM clock pin and takes away the early
@@ -897,5 +902,7 @@ below. Its sign-off has not been run yet.
      - minor
      - Aim at 2 mW or more from standard cells, chosen from the breakdown by instance of the
        first routed ``rmsc_lp``.
-     - the power record of release 1.3; the sign-off's power figure against the goal
-     - open: the breakdown of run ``pnr_lp`` and the standard-cell savings are still to come
+     - ``runs/power_1_3.rst``, ``runs/release_1_3_flow.rst``; the sign-off's ``goals``
+     - passes: the SRAM gates alone gave 55.86 mW (run ``lp_1``); merging the clock gates that
+       share an enable saved 3.04 mW more (run ``lp_2``, 52.82 mW), and the standard cells save
+       3.38 mW against release 1.2

@@ -754,6 +754,34 @@ keeps its tie cell, and every tie net still holds spare pins, so all 55 tie nets
 don't-touch. ``make spares-used`` writes the listing with a use column for each spare into
 ``build/final_m1/spares_used.tsv``.
 
+Release 1.3, the low-power level
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Level ``rmsc_lp`` is the function of release 1.2 bit for bit, ``ID`` 0x524D0003 included, so a
+1.2 driver runs it unchanged. It is synthesized and laid out again from the 1.2 RTL with each
+SRAM's clock behind a clock gate of its own (Gigue-RMSC specification, section Release 1.3), and
+it draws 52.8 mW at SS on the workload against 77.0 mW (``runs/power_1_3.rst``). Its views are
+written by ``make views LEVEL=rmsc_lp`` into ``build/lp/views/`` with names that begin with
+``rmsc_lp``. Its LEF equals the final's: ``make views-compare`` finds the same outline, the same
+226 pins and the same obstructions, and the same 392 arcs on 224 pins, so it drops into the top in
+the final's place. Its spare cells follow the final's plan (549 cells, ``make spares
+LEVEL=rmsc_lp``), but they stand at other places and on other nets, so the metal-only change of
+release 1.2 does not carry over to it.
+
+The arcs differ from the final's as follows (``build/lp/views/work/compare.rpt`` of the views of
+run ``lp_2``; each figure is the low-power level's value less the final's at the table point where
+the difference is largest, at SS and then FF). The latest ``clk`` tree delay is 16.9 and 8.3 ps
+shorter and that of ``pclk`` 8.1 and 5.6 ps longer; the mean ``clk`` arrival at the port registers
+that the budgets count from is 2.7 and 2.3 ps later than the final's (``make figures``). On the
+streaming ports setup moves by up to +70.2 and +34.2 ps and hold by -56.1 and -25.6 ps
+(``s_axis_tdata``), ``m_axis`` clock-to-output by up to +73.8 and +43.0 ps (``m_axis_tvalid``) and
+``m_axis_tready`` setup by +77.1 and +40.2 ps. The tap's latest clock-to-output moves by +133.9 and
++77.9 ps (``pdaf_valid``). The APB ports move by up to +155.0 ps on setup (``apb_paddr[5]``) and
++103.4 ps on clock-to-output (``apb_pready``) at SS, against a budget of 2.25 ns, and ``irq`` by
+-36.8 ps. The scan ports move by up to -139.5 ps on setup and +117.6 ps on hold (``scan_in[2]``)
+and -73.4 ps on clock-to-output at SS. Every port budget is met in the level's sign-off, but a top
+timed with the final's models must be timed again with these.
+
 Checks
 ------
 

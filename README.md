@@ -6,53 +6,61 @@ lines of a stripe of up to 3,072 pixels in eight SRAMs, corrects the phase-detec
 eight edge directions per pixel, chooses one under a one-cycle consistency rule and rebuilds each
 pixel at its Bayer color. It is one flat ASAP7 block with an L-shaped outline and nine SRAM
 macros. This repository holds the base revision, the final revision with false-color
-suppression, and a metal-only change of the final that adds a frame status bit; all three are
-signed off (releases 1.0, 1.1 and 1.2).
+suppression, a metal-only change of the final that adds a frame status bit, all three signed
+off (releases 1.0, 1.1 and 1.2), and a low-power implementation of the 1.2 function for release
+1.3, signed off as a level but not yet released.
 
 ![Routed block: the SRAM wall on the west, the direction SRAM in the north strip, the notch in the north-east; clock nets shown](doc/layout.png)
 
 ## Targets and results
 
-Three levels are delivered: the base revision `rmsc`, the final revision `rmsc_final`, which
+Four levels are built: the base revision `rmsc`, the final revision `rmsc_final`, which
 adds false-color suppression and is laid out inside the base's outline, pins and macro placement,
-and `rmsc_final_m1`, a metal-only change of the final that adds the frame status bit `fcs_pulled`
-(`IRQ_STATUS` and `IRQ_ENABLE` bit 5) and `ID` revision 3 on the final's spare cells. The base is
+`rmsc_final_m1`, a metal-only change of the final that adds the frame status bit `fcs_pulled`
+(`IRQ_STATUS` and `IRQ_ENABLE` bit 5) and `ID` revision 3 on the final's spare cells, and
+`rmsc_lp`, the 1.2 function bit for bit, synthesized and laid out again inside the final's outline,
+pins and macro placement with each SRAM's clock behind a clock gate of its own. The base is
 released at 1.0 and the final at 1.1, and each is held to that build. Figures come from the whole
 sign-off runs recorded in `runs/signoff.csv`: the base's at commit `e9610b7` on run `pnr`
 (repeated with SIGNOFF PASS and the same figures at `644f5e2` and in release 1.0), the final's
 on run `f11_9`, recorded at `5f9bec5` (`runs/release_1_1_flow.rst`), and the metal-only change's
 on run `m1_2`, recorded at `4883206` (`runs/release_1_2_flow.rst`), unless a row names another
 source. Release 1.2's run of `6a5b933` (tag `v1.2`) repeated every sign-off figure of all three
-levels (`record`, 17 of 17 each).
+levels (`record`, 17 of 17 each). The low-power level's figures come from its sign-off with
+`--record` of run `lp_2`, recorded at `42f939e` (`runs/release_1_3_flow.rst`,
+`runs/power_1_3.rst`); its release run is still to come.
 
-| Target | Specification | Base (1.0) | Final (1.1) | Metal-only (1.2) | Source |
-|---|---|---|---|---|---|
-| Core clock at SS with 5% OCV, 30 ps uncertainty | 943 ps | setup +57.1 ps | setup +70.9 ps | setup +70.9 ps | sign-off |
-| APB clock | 5 ns | met | met | met | sign-off |
-| Hold at SS and FF, 8 ps uncertainty | >= 0 | +23.4 ps SS, +8.8 ps FF | +21.7 ps SS, +5.4 ps FF | +21.7 ps SS, +5.1 ps FF | sign-off |
-| Scan shift at 100 MHz | met | setup +6.83 ns | setup +6.92 ns | setup +6.91 ns | sign-off |
-| Port budgets (380, 470, 330 ps, 2.25 ns) | met from the mean arrival | met; port skew 11.0 ps | met; port skew 15.0 ps | met; port skew 15.0 ps | sign-off |
-| Throughput, full-width workload | >= 1.99 pixels/cycle | 1.9977 | 1.9977 | 1.9977 | bench `workload` |
-| SLVT share | <= 25% of cells | 7.8% | 6.1% | 6.1% | `scripts/cell_mix.py` |
-| Utilization on the L less macros | 44% base, about 48% final | 43.9% | 48.9% | 48.9% | floorplan check |
-| Placed cells | about 47,000 and 51,000 | 42,992 | 47,253 | 47,253 | sign-off |
-| Power at SS, workload | | | 77.0 mW | 77.0 mW | sign-off |
-| Static IR drop per rail at SS | <= 3% | 2.00% | 0.66% | 0.66% | sign-off (SRAM power an estimate) |
-| Signal routing | M1 to M7 | 0 router violations, 0 DRC markers | 0, 0 | 0, 0 | sign-off |
-| Coverage, lines and branches | >= 90% | 99.5%, 99.5% | 99.5%, 99.6% | 99.5%, 99.6% | sign-off |
-| Mutants caught, all and control | 85% and 70% | 96.7%, 95.0% | 96.7%, 95.0% | 96.7%, 95.0% | sign-off |
-| Hand mutants of the change's lines caught | all | | | 10 of 10 | `runs/m1_bench.rst` |
-| Outline, pins and pin order as the base's | frozen | | passes | passes | sign-off `frozen` |
-| Cells and fill of the 1.1 final in their places (metal only) | frozen | | | passes: 0 added, moved, resized or removed | sign-off `frozen` |
-| Macro names, places and orientations as the base's | frozen | | 9 of 9 | 9 of 9 | `checks/macro_check.py` |
-| Mean `clk` arrival at the port registers against the base's | within 10 ps at SS and FF | | +4.0 ps SS, +3.0 ps FF | +3.9 ps SS, +2.9 ps FF | sign-off figures |
-| Mean `pclk` arrival at the port registers against the base's | within 10 ps at SS and FF | | -1.6 ps SS, -1.0 ps FF | -1.0 ps SS, -0.7 ps FF | sign-off figures |
-| Base held to its 1.0 build | no difference | 205 of 205 digests | | | `make base-digests` |
-| Final held to its 1.1 build | no difference | | 284 of 284 digests | | `make final-digests` |
-| Spare cells for metal-only changes | about 1%, every region with logic | | 549 (436 gates, 58 scan flops, 55 ties) | 37 used, 457 left | `make spares`, `make spares-used` |
-| Decap by region, after the ECO round | the specification's amounts | | 10.4, 1.0, 0.03 pF (estimates) | unchanged | `make spares` |
-| The change's nets carry the 1.2 RTL's functions | all | | | 12 of 12 | `make m1-functions` |
-| Four-state run of every case on the final netlist | no unknown on a valid port | 20 of 20 runs | 30 of 30 runs | 50 of 50 runs | `make signoff`, release 1.2 run of `6a5b933` |
+| Target | Specification | Base (1.0) | Final (1.1) | Metal-only (1.2) | Low-power (1.3) | Source |
+|---|---|---|---|---|---|---|
+| Core clock at SS with 5% OCV, 30 ps uncertainty | 943 ps | setup +57.1 ps | setup +70.9 ps | setup +70.9 ps | setup +82.5 ps | sign-off |
+| APB clock | 5 ns | met | met | met | met | sign-off |
+| Hold at SS and FF, 8 ps uncertainty | >= 0 | +23.4 ps SS, +8.8 ps FF | +21.7 ps SS, +5.4 ps FF | +21.7 ps SS, +5.1 ps FF | +26.0 ps SS, +9.3 ps FF | sign-off |
+| Scan shift at 100 MHz | met | setup +6.83 ns | setup +6.92 ns | setup +6.91 ns | setup +6.83 ns | sign-off |
+| Port budgets (380, 470, 330 ps, 2.25 ns) | met from the mean arrival | met; port skew 11.0 ps | met; port skew 15.0 ps | met; port skew 15.0 ps | met; port skew 14.5 ps | sign-off |
+| Throughput, full-width workload | >= 1.99 pixels/cycle | 1.9977 | 1.9977 | 1.9977 | 1.9977 | bench `workload` |
+| SLVT share | <= 25% of cells | 7.8% | 6.1% | 6.1% | 6.2% | `scripts/cell_mix.py` |
+| Utilization on the L less macros | 44% base, about 48% final | 43.9% | 48.9% | 48.9% | 46.4% | floorplan check |
+| Placed cells | about 47,000 and 51,000 | 42,992 | 47,253 | 47,253 | 44,804 | sign-off |
+| Power at SS, workload | <= 55.0 mW at 1.3 | | 77.0 mW | 77.0 mW | 52.8 mW | sign-off |
+| Static IR drop per rail at SS | <= 3% | 2.00% | 0.66% | 0.66% | 0.55% | sign-off (SRAM power an estimate) |
+| Signal routing | M1 to M7 | 0 router violations, 0 DRC markers | 0, 0 | 0, 0 | 0, 0 | sign-off |
+| Coverage, lines and branches | >= 90% | 99.5%, 99.5% | 99.5%, 99.6% | 99.5%, 99.6% | 99.5%, 99.6% | sign-off |
+| Mutants caught, all and control | 85% and 70% | 96.7%, 95.0% | 96.7%, 95.0% | 96.7%, 95.0% | 96.7%, 95.0% | sign-off |
+| Hand mutants of the change's lines caught | all | | | 10 of 10 | | `runs/m1_bench.rst` |
+| Outline, pins and pin order as the base's | frozen | | passes | passes | passes, against the 1.1 final | sign-off `frozen` |
+| Cells and fill of the 1.1 final in their places (metal only) | frozen | | | passes: 0 added, moved, resized or removed | | sign-off `frozen` |
+| Macro names, places and orientations as the base's | frozen | | 9 of 9 | 9 of 9 | 9 of 9 | `checks/macro_check.py` |
+| Mean `clk` arrival at the port registers against the base's | within 10 ps at SS and FF | | +4.0 ps SS, +3.0 ps FF | +3.9 ps SS, +2.9 ps FF | +5.9 ps SS, +4.5 ps FF | sign-off figures |
+| Mean `pclk` arrival at the port registers against the base's | within 10 ps at SS and FF | | -1.6 ps SS, -1.0 ps FF | -1.0 ps SS, -0.7 ps FF | -4.2 ps SS, -2.8 ps FF | sign-off figures; 1.3: `make figures` |
+| Base held to its 1.0 build | no difference | 205 of 205 digests | | | | `make base-digests` |
+| Final held to its 1.1 build | no difference | | 284 of 284 digests | | | `make final-digests` |
+| Metal-only level held to its 1.2 build | no difference | | | 324 of 324 digests | | `make m1-digests` |
+| SRAM clock pins each on a clock gate of its own | all nine (1.3) | | | | 9 of 9 | `make sram-clocks` |
+| SRAM clock ahead of its input registers at FF | >= 37 ps, aimed at 45 | | 19.9 to 59.4 ps (not judged) | as the final | 46.7 to 66.9 ps | `make sram-clocks` |
+| Spare cells for metal-only changes | about 1%, every region with logic | | 549 (436 gates, 58 scan flops, 55 ties) | 37 used, 457 left | 549, by the final's plan | `make spares`, `make spares-used` |
+| Decap by region, after the ECO round | the specification's amounts | | 10.4, 1.0, 0.03 pF (estimates) | unchanged | 10.4, 1.0, 0.03 pF (estimates) | `make spares` |
+| The change's nets carry the 1.2 RTL's functions | all | | | 12 of 12 | | `make m1-functions` |
+| Four-state run of every case on the final netlist | no unknown on a valid port | 20 of 20 runs | 30 of 30 runs | 50 of 50 runs | open: running | `make signoff`, release 1.2 run of `6a5b933` |
 
 All paths through the SRAMs rest on their typical-only timing views and are estimates, as are the
 SRAMs' share of power and the IR drop.
@@ -60,7 +68,9 @@ SRAMs' share of power and the IR drop.
 ![Cells by unit with the density regions, final revision (run f11_9)](doc/units_rmsc_final.png)
 
 The metal-only change keeps every cell of the final in its place; `doc/units_rmsc_final_m1.png`
-and `doc/ir_rmsc_final_m1_{VDD,VSS}.png` are its pictures from run `m1_2`.
+and `doc/ir_rmsc_final_m1_{VDD,VSS}.png` are its pictures from run `m1_2`. The low-power level's
+routed block is `doc/layout_rmsc_lp.png`, its units `doc/units_rmsc_lp.png` and its drop
+`doc/ir_rmsc_lp_{VDD,VSS}.png`, all from run `lp_2` and its sign-off.
 
 The static IR drop of each rail is drawn by `make ir-maps` from the sign-off's voltage files:
 `doc/ir_rmsc_VDD.png` and `doc/ir_rmsc_VSS.png` from the base's release 1.0 run, and
@@ -73,7 +83,7 @@ under a large clock buffer. The final revision adds M5 straps over both channels
 ### What the sign-off does not judge
 
 | Item | Why | What stands in |
-|---|---|---|
+|---|---|---|---|
 | Current density | the kit gives no limits | nothing; `ir/*.current.csv` of the sign-off holds the currents |
 | Dynamic drop | the sign-off's analysis is static | the decap amount by region and its argument (specification, section Decoupling capacitance), counted by the flow after the ECO round |
 | Antenna | the kit has no rules | the router's own antenna check on the platform's LEF values, which reports no violation |
@@ -174,6 +184,32 @@ Release 1.2 adds level `rmsc_final_m1` by metal only (`runs/release_1_2_flow.rst
   (`make final-digests-bad`). The spare hook's text was put back to 1.1's for it
   (the refactor of `154a487` had given the same DEF).
 
+Release 1.3 is in progress (`runs/release_1_3_flow.rst`, `runs/power_1_3.rst`). Level
+`rmsc_lp` ended SIGNOFF PASS with `--record` (29 checks, power 52.82 mW against the 55.0 mW
+goal, from 77.01 mW in release 1.2):
+
+- The RTL is the 1.2 RTL with one more patch (`eco/rtl_lp`): each SRAM wrapper puts the macro's
+  clock behind a clock gate enabled by the registered select that drives `ce_in`. The
+  specification's section Release 1.3 argues why every output and every stored word are those
+  of 1.2, and the sign-off's `equiv`, `rtl`, `bench`, `gatesim`, `coverage` and `mutants` pass on
+  the level with the metal-only level's bench entries unchanged.
+- 20.81 mW of the saving rests on the SRAM timing views, which charge their clock pin's internal
+  power (1.345 pJ) on every edge, selected or not. A memory that stopped its own clock when
+  deselected would save far less from a gate in front of it.
+- The level has its own steps around the clock tree (`flow/lp/`): they keep each SRAM pin on its
+  gate, size the gate to ICGx5 beside the pin and hang the gate's clock input early on the free
+  tree, so that the SRAM pins are 46.7 to 66.9 ps ahead of their input registers at FF with 255
+  hold buffers before SRAM inputs (the final: 1,084). `make sram-clocks` fails unless each SRAM
+  pin is on a gate of its own and 37 ps ahead at FF, and both failures were seen on bad inputs.
+- The standard cells save 3.38 mW, 3.04 mW of it from merging the clock gates that share an
+  enable by place (1,764 gates into 516), which shrinks the free clock tree.
+- Its LEF equals the final's, and `make views-compare` lists every Liberty arc's difference
+  against the final's (the largest at SS: `pdaf_valid` clock-to-output +134 ps, hold on
+  `scan_in[2]` +118 ps, setup on `apb_paddr[5]` +155 ps, all inside the port budgets that the
+  sign-off checks).
+- The metal-only level is held to its 1.2 build by `make m1-digests` (324 digests,
+  `signoff/final_m1_1.2.digests`), which fails as it must on a moved spare and an added box.
+
 Known weaknesses of the frozen flows, kept as they are because the base and the final are held
 to their releases: the base's and the final's ECO rounds read the sign-off's parasitics where
 they are newer than the DEF (file dates), and `tools/pnr.mk` redoes pictures by file dates. The
@@ -183,6 +219,9 @@ digests.
 
 Open:
 
+- Release 1.3 itself: the four-state runs of the low-power level, `make signoff` of all four
+  levels from a clean clone and `signoff run --release` are still to run, and tag `v1.3` is not
+  set.
 - The base's whole `reset_core` at 13 ns took 2,991 s in the four-state check of the release run
   and its `framing` at 13 ns 2,581 s, just under the half of the limit at which a test is split.
   A heavier load could take them over half, though not near the limit.
@@ -211,28 +250,30 @@ Open:
   analysed.
 
 Runs and their records are in `runs/`, the design review's findings and what covers each in
-`doc/design_review.rst`, and the integration notes for all three levels in `doc/integration.rst`.
+`doc/design_review.rst`, and the integration notes for the levels in `doc/integration.rst`.
 
 ## Building and testing
 
-`make ci` is the test command; `.ci/run` installs what it uses and calls it. For the base it runs
-the model's tests, regenerates the cases, runs `signoff` on lock, design, bench, coverage and
-mutants, synthesizes, places with the scan chains stitched, shifts every chain in simulation and
-checks every flop against the chain order, proves the placed netlist equal to the RTL, and runs the
-sign-off's early check and the floorplan check. For the final revision it applies the patches of
-`eco/`, runs the same function checks, synthesis and placement, proves the placed netlist equal to
-the synthesized one (with a bad case), and runs the early check, the floorplan check, and the macro
-placement check and its bad case, and for release 1.2 it runs the same function checks on the
-sources with the patches of `eco/rtl_m1` and `eco/tb_m1`. `make signoff` rebuilds the base and
-the final from a clean checkout to GDS, the ECO stage included, then the metal-only change on the
-final's routed block, and runs the whole sign-off and the project's own checks of the three
-levels side by side (cell mix, scan shift, floorplan, four-state runs, the views and their
-checks; for the final the spare and decap listing and the second staging entry run; for both
-later levels the macro placement; for release 1.2 the spare listing, the spares used, the net
-functions, the stage's bad cases and that of the net functions). It then holds the base to its
-1.0 digests and the final to its 1.1 digests, each with its bad case, and compares the base's
-views with the final's and the final's with the metal-only change's. `LEVEL=rmsc_final` or
-`LEVEL=rmsc_final_m1` selects a later level for any target. `make views` writes the hand-off views, `make units-picture` the
+`make ci` is the test command; `.ci/run` installs what it uses and calls it. It runs the model's
+tests and regenerates the cases, then the sign-off's lock, design, bench, coverage and mutants
+checks of all four levels side by side (`make signoff-functions`, each level's log in
+`build/functions/`). For the base it synthesizes, places with the scan chains stitched, shifts
+every chain in simulation and checks every flop against the chain order, proves the placed
+netlist equal to the RTL, and runs the sign-off's early check and the floorplan check. For the
+final revision and the low-power level it synthesizes their patched sources and places them,
+proves the placed netlist equal to the synthesized one (with a bad case), and runs the early
+check, the floorplan check and the macro placement check, with the latter's bad case once.
+`make signoff` rebuilds the base, the final and the low-power level from a clean checkout to
+GDS, the ECO stage included, then the metal-only change on the final's routed block, and runs
+the whole sign-off and the project's own checks of the four levels side by side (cell mix, scan
+shift, floorplan, four-state runs, the views and their checks; for the final the spare and decap
+listing and the second staging entry run; for every later level the macro placement; for
+release 1.2 the spare listing, the spares used, the net functions, the stage's bad cases and that
+of the net functions; for the low-power level the spare listing and the SRAM clock check with its
+bad cases). It then holds the base to its 1.0 digests, the final to its 1.1 digests and the
+metal-only level to its 1.2 digests, each with its bad case, and compares the base's views with
+the final's and the final's with the metal-only change's and the low-power level's. `LEVEL=rmsc_final`,
+`LEVEL=rmsc_final_m1` or `LEVEL=rmsc_lp` selects a later level for any target. `make views` writes the hand-off views, `make units-picture` the
 floorplan pictures by unit, `make figures` the port clock arrival and hold buffers by class, and
 `make picture` draws `doc/layout.png`, and `make ir-maps` the static drop of each rail from the
 sign-off's voltage files. `make spares LEVEL=rmsc_final` lists the final's spare cells and counts
@@ -246,7 +287,7 @@ simulation and equivalence tools are listed in `tools/README.rst` with their ver
 steps that each runs. The router is taken from `PNR_ROUTER`.
 
 | Program | Needed for |
-|---|---|
+|---|---|---|
 | `signoff` | the sign-off in `make signoff`, `make signoff-function` and `make early` |
 | the team's four tools | synthesis, layout, the scan shift and four-state simulations, the views' abstract and models, and equivalence in CI |
 | OpenROAD flow scripts with the ASAP7 platform, at `FLOW_HOME` (`/opt/orfs/flow` by default) | every layout stage, and the kit's Liberty files, LEFs and cell models that the scan shift and four-state runs read |
@@ -261,7 +302,7 @@ The project's Python scripts run in the interpreter that `PYTHON` names (`python
 Besides the standard library it must have these modules:
 
 | Module | Imported by |
-|---|---|
+|---|---|---|
 | NumPy | the reference model in `model/`, and so its tests and the three case generators; `scripts/net_functions.py` (`make m1-functions`) |
 | pytest | the model's tests (`make model-test`) |
 | `klayout` (KLayout's Python package) | `flow/abstract_outline.py` and `checks/views_check.py` in the views step of `make signoff`, and `scripts/unit_picture.py` |
@@ -273,7 +314,7 @@ run their own helpers in `/usr/bin/python3` (their `PYTHON_EXE`), which must hav
 ## Layout of the repository
 
 | Folder | Contents |
-|---|---|
+|---|---|---|
 | `doc/` | specification, interface, design review, integration notes |
 | `model/` | Python reference model and its tests |
 | `rtl/` | SystemVerilog, one module per file; `rtl/models/` simulation models of the macros and the clock gate |
