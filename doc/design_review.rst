@@ -1,7 +1,3 @@
-     - passes in run ``lp_2``: 46.7 to 66.9 ps ahead at FF and 77.5 to 118.3 ps at SS, 255
-       hold buffers before SRAM inputs (the final's routed block 19.9 to 59.4 ps at FF and
-       1,084); the ``late`` case fails as it must; hold in the sign-off +26.0 ps at SS and
-       +9.3 ps at FF
 Design review
 =============
 
@@ -886,9 +882,10 @@ below, and its sign-off of run ``lp_2`` with ``--record`` ended SIGNOFF PASS.
      - ``flow/lp/cts_done.tcl``; ``make sram-clocks LEVEL=rmsc_lp``;
        ``make sram-clocks-bad LEVEL=rmsc_lp``, case ``late`` (a gate hung on a leaf net); hold
        at FF in the level's sign-off
-     - passes in run ``pnr_lp``: 48.5 to 69.3 ps ahead at FF and 76.7 to 117.6 ps at SS, 613
+     - passes in run ``lp_2``: 46.7 to 66.9 ps ahead at FF and 77.5 to 118.3 ps at SS, 255
        hold buffers before SRAM inputs (the final's routed block 19.9 to 59.4 ps at FF and
-       1,084); the ``late`` case fails as it must. Open: hold in the level's sign-off
+       1,084); the ``late`` case fails as it must; hold in the sign-off +26.0 ps at SS and
+       +9.3 ps at FF
    * - L3
      - With a fourth level, CI would take about 2,300 s.
      - minor
