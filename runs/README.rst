@@ -842,3 +842,57 @@ decided. CI (``make ci`` from a clean clone) passed at ``e4ebb5a``, ``86598c5``,
      - 
      - 
      - 324 of 324 digests pass; the moved spare cell fails at the DEF's COMPONENTS and the added M2 box at GDS layer 20/0, nothing else; a new eco/rtl_m1 patch and a changed change list in a scratch clone fail; base and final output unchanged
+   * - ``lp_1``
+     - ``rmsc_lp``: 1.2 RTL with SRAM clock gates (39,922 cells), ``707ec2a``
+     - routed, ECO round
+     - +57
+     - 0
+     - +1
+     - 
+     - 0
+     - not kept; sign-off ``--only``: 55.857 mW, ``electrical`` failed on ``scan_in[15]`` without a port buffer (``runs/release_1_3_flow.rst``)
+   * - ``lp_2``
+     - ``rmsc_lp``, clock gates of one enable merged by place, input port buffers, ``e035294``
+     - routed, ECO round, sign-off with ``--record``
+     - +83
+     - 0
+     - +9
+     - 
+     - 0
+     - 44,804 / 7,962; SIGNOFF PASS (29 checks), 52.82 mW, SRAM pins 46.7 to 66.9 ps ahead at FF; same DEF on four and eight threads
+   * - SRAM clock checks
+     - routed ``rmsc_lp`` (``lp_2``) and the final (``f11_9``)
+     - make sram-clocks, sram-clocks-bad
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``rmsc_lp`` passes; its ``ungated`` case fails (not driven by a clock gate of its own) and its ``late`` case fails (-28.3 ps at FF); the final's figures with ``SRAM_GATES=0``
+   * - power breakdowns 1.3
+     - sign-off of ``lp_2`` and release 1.2's of ``6a5b933``
+     - scripts/power_breakdown.py, scripts/power_compare.py
+     - 
+     - 
+     - 
+     - 
+     - 
+     - every sum agrees; 77.01 to 52.82 mW (``runs/power_1_3.rst``); power_compare exits 1 on a missing sign-off folder
+   * - views of ``rmsc_lp``
+     - ``lp_2``
+     - make views-files views-check-bad views-compare LEVEL=rmsc_lp
+     - 
+     - 
+     - 
+     - 
+     - 
+     - the views and their bad cases pass; the LEF equals the final's, 392 of 392 arcs differ (``doc/integration.rst``)
+   * - CI 1.3 candidate
+     - clean clone of ``42f939e``, empty HOME
+     - .ci/run
+     - 
+     - 
+     - 
+     - 
+     - 
+     - CI PASS, 23 steps in 1,399 s (1,478 s with set-up), the four levels' function checks side by side in 627 s; beside the four-state runs of ``rmsc_lp`` on eight threads
