@@ -855,8 +855,8 @@ below, and its sign-off of run ``lp_2`` with ``--record`` ended SIGNOFF PASS.
        RTL; the level's sign-off checks ``gatesim``, ``equiv`` and ``rtl`` and the four-state
        runs (``make fourstate``) on the ``rmsc_lp`` netlist
      - passes: ``signoff-function`` 5 of 5 checks on the patched RTL; in the sign-off of run
-       ``lp_2``, ``gatesim`` 24 of 24, ``equiv`` 6 of 6 and ``rtl`` 6 of 6. Open: the four-state
-       runs
+       ``lp_2``, ``gatesim`` 24 of 24, ``equiv`` 6 of 6 and ``rtl`` 6 of 6; ``make fourstate
+       LEVEL=rmsc_lp`` 50 of 50 runs
    * - L1
      - The inherited tree steps take each SRAM clock pin off its net and hang it on an ungated
        buffer of the free tree, so the gates drive nothing and nothing is saved.
@@ -892,7 +892,8 @@ below, and its sign-off of run ``lp_2`` with ``--record`` ended SIGNOFF PASS.
      - The levels' function checks run side by side, so that CI stays within about 40 minutes.
      - ``.ci/run``, through ``make signoff-functions`` (the four levels' function checks side
        by side)
-     - open: ``.ci/run`` is being changed, and its time with four levels is still to be measured
+     - passes: CI PASS at ``42f939e`` in 1,399 s (23 steps, the four levels' function checks
+       side by side in 627 s), beside other runs
    * - L4
      - The SRAM gates alone bring the block to about 56.3 mW, above the power goal of 55.0 mW,
        and a small further saving would meet the goal with almost no margin.

@@ -896,3 +896,21 @@ decided. CI (``make ci`` from a clean clone) passed at ``e4ebb5a``, ``86598c5``,
      - 
      - 
      - CI PASS, 23 steps in 1,399 s (1,478 s with set-up), the four levels' function checks side by side in 627 s; beside the four-state runs of ``rmsc_lp`` on eight threads
+   * - four-state of ``rmsc_lp``
+     - routed netlist of ``lp_2``
+     - make fourstate LEVEL=rmsc_lp FOURSTATE_JOBS=4
+     - 
+     - 
+     - 
+     - 
+     - 
+     - FOURSTATE PASS, 50 of 50 runs, 18,067 s of runs, the longest 883 s (``run09-1``); scan shift 16 chains, 12,652 flops
+   * - ``rmsc_lp``'s RTL equivalence
+     - placed netlist of ``lp_2``
+     - make equiv-placed LEVEL=rmsc_lp
+     - 
+     - 
+     - 
+     - 
+     - 
+     - no answer (exit 2, 1,951 registers and 193 clock gates without partner), as for the final; pending row ci_equiv_lp

@@ -230,3 +230,15 @@ The merge met the goal with 2.2 mW to spare, so these stayed untried: SLVT cells
 slack (at most their 0.146 mW of leakage), sizing down where slack allows, a gate for the 1,040
 flip-flops on the free tree (1.40 mW, most of them the window's and the line control's registers
 that load in every cycle), and registers loaded in every cycle whose value rarely changes.
+
+Checks of the level
+-------------------
+
+Besides the sign-off, every own check of ``make signoff-level`` was run on ``lp_2`` one by one:
+cell mix (44,804 cells, SLVT 6.2%), scan shift (16 chains of 364 to 852 flops, 12,652 flops),
+floorplan 12 of 12 (46.4% utilization against the final's target of 48% +/- 3%), macro check 9
+of 9, spares (549 cells) and decap by region (10.40, 1.00 and 0.03 pF), ``make sram-clocks``
+and its two bad cases, the views and their bad cases, and the four-state runs of the 50 bench
+runs in their 1.2 parts, 50 of 50 (18,067 s of runs, the longest 883 s with four at a time).
+``make signoff-level LEVEL=rmsc_lp`` itself, and ``make signoff`` with all four levels, have not
+run yet; they are the release run's.

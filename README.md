@@ -60,7 +60,7 @@ levels (`record`, 17 of 17 each). The low-power level's figures come from its si
 | Spare cells for metal-only changes | about 1%, every region with logic | | 549 (436 gates, 58 scan flops, 55 ties) | 37 used, 457 left | 549, by the final's plan | `make spares`, `make spares-used` |
 | Decap by region, after the ECO round | the specification's amounts | | 10.4, 1.0, 0.03 pF (estimates) | unchanged | 10.4, 1.0, 0.03 pF (estimates) | `make spares` |
 | The change's nets carry the 1.2 RTL's functions | all | | | 12 of 12 | | `make m1-functions` |
-| Four-state run of every case on the final netlist | no unknown on a valid port | 20 of 20 runs | 30 of 30 runs | 50 of 50 runs | open: running | `make signoff`, release 1.2 run of `6a5b933` |
+| Four-state run of every case on the final netlist | no unknown on a valid port | 20 of 20 runs | 30 of 30 runs | 50 of 50 runs | 50 of 50 runs, longest 883 s | `make signoff`, release 1.2 run of `6a5b933`; 1.3: `make fourstate LEVEL=rmsc_lp` on run `lp_2` |
 
 All paths through the SRAMs rest on their typical-only timing views and are estimates, as are the
 SRAMs' share of power and the IR drop.
@@ -209,6 +209,14 @@ goal, from 77.01 mW in release 1.2):
   sign-off checks).
 - The metal-only level is held to its 1.2 build by `make m1-digests` (324 digests,
   `signoff/final_m1_1.2.digests`), which fails as it must on a moved spare and an added box.
+- The level's own checks pass on run `lp_2`: cell mix (SLVT 6.2%), scan shift (16 chains,
+  12,652 flops), floorplan 12 of 12, macro check 9 of 9, spares and decap by region, the SRAM
+  clock check with its bad cases, the views with their bad cases, and the four-state runs 50 of
+  50 (the metal-only level's bench entries in their 1.2 parts, 18,067 s of runs, the longest 883
+  s on four at a time).
+- `.ci/run` takes in the new level through placement with its checks, and runs the four levels'
+  function checks side by side (`make signoff-functions`): CI PASS in 1,399 s at `42f939e`,
+  beside other runs.
 
 Known weaknesses of the frozen flows, kept as they are because the base and the final are held
 to their releases: the base's and the final's ECO rounds read the sign-off's parasitics where
@@ -219,9 +227,14 @@ digests.
 
 Open:
 
-- Release 1.3 itself: the four-state runs of the low-power level, `make signoff` of all four
-  levels from a clean clone and `signoff run --release` are still to run, and tag `v1.3` is not
-  set.
+- Release 1.3 itself: `make signoff` of all four levels from a clean clone and `signoff run
+  --release` on the four levels are still to run, and tag `v1.3` is not set.
+- The low-power level's placed netlist against the RTL in the team's checker ends without an
+  answer, as the final's does (pending row `ci_equiv_lp`); CI compares it with its synthesized
+  netlist, and the sign-off's `equiv` and `rtl` compare it with the RTL and pass.
+- The merged clock gates of the low-power level cost hold buffers before register data pins
+  (2,111 against 1,091 without the merge); setup and hold pass with the final's margins or
+  better, and the channels stand at 62.0% of their 70% budget.
 - The base's whole `reset_core` at 13 ns took 2,991 s in the four-state check of the release run
   and its `framing` at 13 ns 2,581 s, just under the half of the limit at which a test is split.
   A heavier load could take them over half, though not near the limit.
