@@ -242,3 +242,43 @@ and its two bad cases, the views and their bad cases, and the four-state runs of
 runs in their 1.2 parts, 50 of 50 (18,067 s of runs, the longest 883 s with four at a time).
 ``make signoff-level LEVEL=rmsc_lp`` itself, and ``make signoff`` with all four levels, have not
 run yet; they are the release run's.
+
+The sign-off of ``lp_2`` (``signoff run signoff/rmsc_lp.toml --record``, notes left out)::
+
+    signoff 1.6d: rmsc_lp (block, asap7); logs in /var/cache/rmsc-build/signoff/rmsc_lp
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    PASS  lock         3 of 3 items passed, 0 s
+    N/A   antenna      the kit has no antenna rules
+    PASS  size         2 of 2 items passed, 48 s
+    PASS  structure    7 of 7 items passed, 54 s
+    PASS  placement    4 of 4 items passed, 149 s
+    PASS  frozen       3 of 3 items passed, 156 s
+    PASS  grid         7 of 7 items passed, 164 s
+    PASS  design       14 of 14 items passed, 174 s
+    PASS  crossings    7 of 7 items passed, 179 s
+    PASS  equiv        6 of 6 items passed, 190 s
+    PASS  lvs          7 of 7 items passed, 288 s
+    PASS  electrical   13 of 13 items passed, 377 s
+    PASS  parasitics   3 of 3 items passed, 378 s
+    PASS  slack        36 of 36 items passed, 380 s
+    PASS  corners      11 of 11 items passed, 380 s
+    PASS  rtl          6 of 6 items passed, 534 s
+    PASS  macros       11 of 11 items passed, 646 s
+    PASS  constrained  19 of 19 items passed, 945 s
+    PASS  clocks       16 of 16 items passed, 945 s
+    PASS  exceptions   3 of 3 items passed, 945 s
+    PASS  sdc          21 of 21 items passed, 945 s
+    PASS  power        4 of 4 items passed, 960 s
+    PASS  coverage     3 of 3 items passed, 1053 s
+    PASS  routing      5 of 5 items passed, 1077 s
+    PASS  ir           2 of 2 items passed, 1105 s
+    PASS  bench        16 of 16 items passed, 1135 s
+    PASS  drc          3 of 3 items passed, 1983 s
+    PASS  mutants      2 of 2 items passed, 2138 s
+    PASS  gatesim      24 of 24 items passed, 2189 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        3 of 3 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    N/A   record       15 figures were written to runs/signoff.csv, not compared
+    figures: bench_pixels_per_cycle=1.9977 bench_cycles=18894 synth_cells=39922 die_area_um2=33774 core_area_um2=30448 cell_area_um2=7962.2 wire_length_um=3.4636e+05 power_mw=52.82 period_ns=0.943 setup_slack_ns=0.082531 hold_slack_ns=0.009264 timed_endpoints=53932 exceptions=18 excepted_endpoints=1384 max_delays_ns=15.943
+    SIGNOFF PASS rmsc_lp: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
