@@ -892,8 +892,8 @@ below, and its sign-off of run ``lp_2`` with ``--record`` ended SIGNOFF PASS.
      - The levels' function checks run side by side, so that CI stays within about 40 minutes.
      - ``.ci/run``, through ``make signoff-functions`` (the four levels' function checks side
        by side)
-     - passes: CI PASS at ``42f939e`` in 1,399 s (23 steps, the four levels' function checks
-       side by side in 627 s), beside other runs
+     - passes: CI PASS alone at ``9a3a689`` in 1,284 s (23 steps, the four levels' function
+       checks side by side in 600 s), and at ``42f939e`` in 1,399 s beside other runs
    * - L4
      - The SRAM gates alone bring the block to about 56.3 mW, above the power goal of 55.0 mW,
        and a small further saving would meet the goal with almost no margin.

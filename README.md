@@ -215,8 +215,9 @@ goal, from 77.01 mW in release 1.2):
   50 (the metal-only level's bench entries in their 1.2 parts, 18,067 s of runs, the longest 883
   s on four at a time).
 - `.ci/run` takes in the new level through placement with its checks, and runs the four levels'
-  function checks side by side (`make signoff-functions`): CI PASS in 1,399 s at `42f939e`,
-  beside other runs.
+  function checks side by side (`make signoff-functions`): CI PASS in 1,284 s alone in a clean
+  clone of `9a3a689` with an empty HOME (1,295 s with set-up; the function checks 600 s), and in
+  1,399 s at `42f939e` beside other runs.
 
 Known weaknesses of the frozen flows, kept as they are because the base and the final are held
 to their releases: the base's and the final's ECO rounds read the sign-off's parasitics where
