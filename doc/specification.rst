@@ -1093,6 +1093,12 @@ short wire without logic from the flip-flop that also drives ``ce_in``. It must 
 gate's clock rises, and that clock comes early (section Early SRAM clock), but the path still
 keeps about half the cycle to spare at SS.
 
+The register clock gates are those of release 1.2, with one change in the layout. Synthesis
+gives an enable one gate for every few registers, and before the clock tree the gates of one
+enable and one clock that stand within a 25 um square are merged into one, for up to 48
+registers. Each register keeps its enable and its clock, so the function is unchanged, while the
+free clock tree reaches 516 register gates instead of 1,764.
+
 Function against release 1.2
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
