@@ -923,3 +923,12 @@ decided. CI (``make ci`` from a clean clone) passed at ``e4ebb5a``, ``86598c5``,
      - 
      - 
      - CI PASS, 23 steps in 1,284 s (1,295 s with set-up), the four levels' function checks 600 s, nothing else running
+   * - ``rmsc_lp`` sign-off level
+     - ``lp_2`` in the working build at ``9a3a689``
+     - make signoff-level LEVEL=rmsc_lp CORES=6
+     - +83
+     - 0
+     - +9
+     - 
+     - 0
+     - SIGNOFF PASS (30 checks, record 17 of 17), OWN CHECKS PASS; four-state 50 of 50 in 16,596 s of runs, the longest 827 s

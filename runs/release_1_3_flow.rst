@@ -240,8 +240,11 @@ floorplan 12 of 12 (46.4% utilization against the final's target of 48% +/- 3%),
 of 9, spares (549 cells) and decap by region (10.40, 1.00 and 0.03 pF), ``make sram-clocks``
 and its two bad cases, the views and their bad cases, and the four-state runs of the 50 bench
 runs in their 1.2 parts, 50 of 50 (18,067 s of runs, the longest 883 s with four at a time).
-``make signoff-level LEVEL=rmsc_lp`` itself, and ``make signoff`` with all four levels, have not
-run yet; they are the release run's.
+``make signoff-level LEVEL=rmsc_lp`` at ``9a3a689`` in the working build then ran them all in one:
+SIGNOFF PASS with 30 checks, ``record`` 17 of 17 (the figures of ``lp_2`` repeated), and ``OWN
+CHECKS PASS (rmsc_lp)``, the four-state runs 50 of 50 in 16,596 s of runs (the longest 827 s, six
+at a time). ``make signoff`` with all four levels from a clean clone has not run yet; it is the
+release run's.
 
 The sign-off of ``lp_2`` (``signoff run signoff/rmsc_lp.toml --record``, notes left out)::
 

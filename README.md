@@ -60,7 +60,7 @@ levels (`record`, 17 of 17 each). The low-power level's figures come from its si
 | Spare cells for metal-only changes | about 1%, every region with logic | | 549 (436 gates, 58 scan flops, 55 ties) | 37 used, 457 left | 549, by the final's plan | `make spares`, `make spares-used` |
 | Decap by region, after the ECO round | the specification's amounts | | 10.4, 1.0, 0.03 pF (estimates) | unchanged | 10.4, 1.0, 0.03 pF (estimates) | `make spares` |
 | The change's nets carry the 1.2 RTL's functions | all | | | 12 of 12 | | `make m1-functions` |
-| Four-state run of every case on the final netlist | no unknown on a valid port | 20 of 20 runs | 30 of 30 runs | 50 of 50 runs | 50 of 50 runs, longest 883 s | `make signoff`, release 1.2 run of `6a5b933`; 1.3: `make fourstate LEVEL=rmsc_lp` on run `lp_2` |
+| Four-state run of every case on the final netlist | no unknown on a valid port | 20 of 20 runs | 30 of 30 runs | 50 of 50 runs | 50 of 50 runs, longest 827 s | `make signoff`, release 1.2 run of `6a5b933`; 1.3: `make signoff-level LEVEL=rmsc_lp` at `9a3a689` |
 
 All paths through the SRAMs rest on their typical-only timing views and are estimates, as are the
 SRAMs' share of power and the IR drop.
@@ -186,7 +186,9 @@ Release 1.2 adds level `rmsc_final_m1` by metal only (`runs/release_1_2_flow.rst
 
 Release 1.3 is in progress (`runs/release_1_3_flow.rst`, `runs/power_1_3.rst`). Level
 `rmsc_lp` ended SIGNOFF PASS with `--record` (29 checks, power 52.82 mW against the 55.0 mW
-goal, from 77.01 mW in release 1.2):
+goal, from 77.01 mW in release 1.2), and `make signoff-level LEVEL=rmsc_lp` at `9a3a689`, in
+the working build, repeated it (SIGNOFF PASS, 30 checks, `record` 17 of 17) and ended `OWN
+CHECKS PASS`:
 
 - The RTL is the 1.2 RTL with one more patch (`eco/rtl_lp`): each SRAM wrapper puts the macro's
   clock behind a clock gate enabled by the registered select that drives `ce_in`. The
@@ -212,8 +214,8 @@ goal, from 77.01 mW in release 1.2):
 - The level's own checks pass on run `lp_2`: cell mix (SLVT 6.2%), scan shift (16 chains,
   12,652 flops), floorplan 12 of 12, macro check 9 of 9, spares and decap by region, the SRAM
   clock check with its bad cases, the views with their bad cases, and the four-state runs 50 of
-  50 (the metal-only level's bench entries in their 1.2 parts, 18,067 s of runs, the longest 883
-  s on four at a time).
+  50 (the metal-only level's bench entries in their 1.2 parts; 16,596 s of runs, the longest 827
+  s, in `make signoff-level`).
 - `.ci/run` takes in the new level through placement with its checks, and runs the four levels'
   function checks side by side (`make signoff-functions`): CI PASS in 1,284 s alone in a clean
   clone of `9a3a689` with an empty HOME (1,295 s with set-up; the function checks 600 s), and in
