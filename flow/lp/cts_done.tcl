@@ -28,16 +28,14 @@ proc rmsc_hang_gate {gate net x y cell} {
     set buffer [insert_buffer -load_pins [get_pins [$gate getName]/CLK] -buffer_cell $cell \
         -buffer_name sram_gate_clock_buffer -net_name sram_gate_clock -location [list $x $y]]
     estimate_parasitics -placement
-    return [list [$block findInst [get_full_name $buffer]]]
+    return [$block findInst [get_full_name $buffer]]
 }
 
-proc rmsc_unhang_gate {gate buffers} {
+proc rmsc_unhang_gate {gate buffer} {
     [$gate findITerm CLK] disconnect
-    foreach buffer $buffers {
-        set output [[$buffer findITerm Y] getNet]
-        odb::dbInst_destroy $buffer
-        odb::dbNet_destroy $output
-    }
+    set output [[$buffer findITerm Y] getNet]
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $output
 }
 
 set advance $::env(SRAM_CLOCK_ADVANCE)
@@ -69,11 +67,11 @@ dict for {macro_name gate_name} [rmsc_sram_gates] {
     foreach entry [lrange [lsort -real -index 0 $ranked] 0 [expr {$tries - 1}]] {
         lassign [lindex $entry 1] net arrival distance x y
         foreach cell $::env(SRAM_CLOCK_BUFFERS) {
-            set buffers [rmsc_hang_gate $gate $net $x $y $cell]
+            set buffer [rmsc_hang_gate $gate $net $x $y $cell]
             set ahead [rmsc_sram_advance $macro $registers fast]
             puts [format "clock tree: %s on %s from (%.1f, %.1f), %.0f um from its gate through %s, %.1f ps ahead at the fast corner" \
                 $macro_name [$net getName] $x $y $distance $cell $ahead]
-            rmsc_unhang_gate $gate $buffers
+            rmsc_unhang_gate $gate $buffer
             # Short of the advance ranks behind every net that reaches it, and then by how far short
             set score [expr {$ahead >= $advance ? $ahead - $advance : 1000.0 + $advance - $ahead}]
             if {$best eq "" || $score < [lindex $best 0]} {
@@ -82,14 +80,15 @@ dict for {macro_name gate_name} [rmsc_sram_gates] {
         }
     }
     lassign $best score net x y cell
-    set buffers [rmsc_hang_gate $gate $net $x $y $cell]
+    rmsc_hang_gate $gate $net $x $y $cell
     puts [format "clock tree: %s hung on %s through %s and %s, %.1f ps ahead of its %d input registers at the fast corner, %.1f at the slow one" \
         $macro_name [$net getName] $cell $gate_name [rmsc_sram_advance $macro $registers fast] \
         [llength $registers] [rmsc_sram_advance $macro $registers slow]]
+
+    # The gate keeps its size and place: the final's step below would size it by its clock-pin
+    # slew, and repair must not move its clock off the wanted advance.
     set_dont_touch [get_cells $gate_name]
 }
 global_connect
 
-# The SRAM gates keep their size and place: the final's step below would size them by their
-# clock-pin slew, and repair must not move their clock off the wanted advance.
 source [file join [file dirname [info script]] .. final cts_done.tcl]
