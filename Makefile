@@ -344,35 +344,40 @@ BASE_DIGESTS_RESULTS := pnr/results/asap7/rmsc/base
 base-digests:
 	$(PYTHON) checks/base_digests.py --build $(BASE_DIGESTS_BUILD) --jobs $(CORES)
 
-# The check on two changed copies of the base must fail at the changed file and pass the others:
-# cell _59276_ one site (0.054 um) to the right in the routed DEF, and an M2 box added to the GDS.
-# Each copy links the other files of the build.
-base_digests_bad = status=0; $(PYTHON) checks/base_digests.py --build $(BASE_DIGESTS_BAD)/$(1) --jobs $(CORES) \
-	    > $(BASE_DIGESTS_BAD)/$(1).log 2>&1 || status=$$?; \
-	grep -h -e '^FAIL' -e '^BASE DIGESTS' $(BASE_DIGESTS_BAD)/$(1).log || true; \
-	if [ $$status -eq 1 ] && grep -q '^FAIL  $(2):' $(BASE_DIGESTS_BAD)/$(1).log && \
-	    ! grep -q -E '^FAIL  ($(3)) ' $(BASE_DIGESTS_BAD)/$(1).log; then \
-	    echo "base-digests-bad: the check failed on the $(1) copy at $(2), as it must"; \
-	else echo "base-digests-bad: the check did not catch the $(1) copy at $(2) alone (exit $$status)"; exit 1; fi
+# A level's bad copies: a cell one site (0.054 um) to the right in the routed DEF, and an M2 box
+# added to the GDS. Each copy links the other files of the build, and the check must fail at the
+# changed file and pass the others. Arguments: the target, the check's options, its verdict's
+# first word, the build, the bad copies' folder, the results folder and the cell to move.
+digests_bad_case = status=0; $(PYTHON) checks/base_digests.py $(2) --build $(4)/$(5) --jobs $(CORES) \
+	    > $(4)/$(5).log 2>&1 || status=$$?; \
+	grep -h -e '^FAIL' -e '^$(3) DIGESTS' $(4)/$(5).log || true; \
+	if [ $$status -eq 1 ] && grep -q '^FAIL  $(6):' $(4)/$(5).log && \
+	    ! grep -q -E '^FAIL  ($(7)) ' $(4)/$(5).log; then \
+	    echo "$(1): the check failed on the $(5) copy at $(6), as it must"; \
+	else echo "$(1): the check did not catch the $(5) copy at $(6) alone (exit $$status)"; exit 1; fi
 
+define digests_bad
+rm -rf $(5)
+for case in moved added; do \
+    mkdir -p $(5)/$$case/$(6); \
+    for file in 6_final.def 6_final.v scan_chains.tsv 6_final.gds; do \
+        original=$(4)/$(6)/$$file; \
+        test -f $$original || { echo "$(1): no $$original"; exit 1; }; \
+        ln -s $$(realpath $$original) $(5)/$$case/$(6)/$$file; \
+    done; \
+done
+rm $(5)/moved/$(6)/6_final.def $(5)/added/$(6)/6_final.gds
+$(PYTHON) tests/cases/digests/alter_base.py move $(4)/$(6)/6_final.def $(5)/moved/$(6)/6_final.def --name $(7) --dx 54
+$(PYTHON) tests/cases/digests/alter_base.py add-box $(4)/$(6)/6_final.gds $(5)/added/$(6)/6_final.gds \
+    --layer 20/0 --box 150 50 150.2 50.018
+$(call digests_bad_case,$(1),$(2),$(3),$(5),moved,6_final.def COMPONENTS,6_final\.v|scan_chains\.tsv|6_final\.gds)
+$(call digests_bad_case,$(1),$(2),$(3),$(5),added,6_final.gds layer 20/0,6_final\.def|6_final\.v|scan_chains\.tsv)
+@echo "$(1): the check failed on the moved cell and on the added box, as it must"
+endef
+
+# The base's bad copies move cell _59276_.
 base-digests-bad:
-	rm -rf $(BASE_DIGESTS_BAD)
-	for case in moved added; do \
-	    mkdir -p $(BASE_DIGESTS_BAD)/$$case/$(BASE_DIGESTS_RESULTS); \
-	    for file in 6_final.def 6_final.v scan_chains.tsv 6_final.gds; do \
-	        original=$(BASE_DIGESTS_BUILD)/$(BASE_DIGESTS_RESULTS)/$$file; \
-	        test -f $$original || { echo "base-digests-bad: no $$original"; exit 1; }; \
-	        ln -s $$(realpath $$original) $(BASE_DIGESTS_BAD)/$$case/$(BASE_DIGESTS_RESULTS)/$$file; \
-	    done; \
-	done
-	rm $(BASE_DIGESTS_BAD)/moved/$(BASE_DIGESTS_RESULTS)/6_final.def $(BASE_DIGESTS_BAD)/added/$(BASE_DIGESTS_RESULTS)/6_final.gds
-	$(PYTHON) tests/cases/digests/alter_base.py move $(BASE_DIGESTS_BUILD)/$(BASE_DIGESTS_RESULTS)/6_final.def \
-	    $(BASE_DIGESTS_BAD)/moved/$(BASE_DIGESTS_RESULTS)/6_final.def --name _59276_ --dx 54
-	$(PYTHON) tests/cases/digests/alter_base.py add-box $(BASE_DIGESTS_BUILD)/$(BASE_DIGESTS_RESULTS)/6_final.gds \
-	    $(BASE_DIGESTS_BAD)/added/$(BASE_DIGESTS_RESULTS)/6_final.gds --layer 20/0 --box 150 50 150.2 50.018
-	$(call base_digests_bad,moved,6_final.def COMPONENTS,6_final\.v|scan_chains\.tsv|6_final\.gds)
-	$(call base_digests_bad,added,6_final.gds layer 20/0,6_final\.def|6_final\.v|scan_chains\.tsv)
-	@echo "base-digests-bad: the check failed on the moved cell and on the added box, as it must"
+	$(call digests_bad,base-digests-bad,,BASE,$(BASE_DIGESTS_BUILD),$(BASE_DIGESTS_BAD),$(BASE_DIGESTS_RESULTS),_59276_)
 
 .PHONY: base-digests base-digests-bad
 
@@ -384,34 +389,9 @@ FINAL_DIGESTS_RESULTS := pnr_final/results/asap7/rmsc/base
 final-digests:
 	$(PYTHON) checks/base_digests.py --level rmsc_final --build $(FINAL_DIGESTS_BUILD) --jobs $(CORES)
 
-# Bad copies of the final as for the base: spare cell spare_bank_0_0_nand2 one site (0.054 um) to
-# the right in the routed DEF, and an M2 box added to the GDS
-final_digests_bad = status=0; $(PYTHON) checks/base_digests.py --level rmsc_final --build $(FINAL_DIGESTS_BAD)/$(1) \
-	    --jobs $(CORES) > $(FINAL_DIGESTS_BAD)/$(1).log 2>&1 || status=$$?; \
-	grep -h -e '^FAIL' -e '^FINAL DIGESTS' $(FINAL_DIGESTS_BAD)/$(1).log || true; \
-	if [ $$status -eq 1 ] && grep -q '^FAIL  $(2):' $(FINAL_DIGESTS_BAD)/$(1).log && \
-	    ! grep -q -E '^FAIL  ($(3)) ' $(FINAL_DIGESTS_BAD)/$(1).log; then \
-	    echo "final-digests-bad: the check failed on the $(1) copy at $(2), as it must"; \
-	else echo "final-digests-bad: the check did not catch the $(1) copy at $(2) alone (exit $$status)"; exit 1; fi
-
+# The final's bad copies move spare cell spare_bank_0_0_nand2.
 final-digests-bad:
-	rm -rf $(FINAL_DIGESTS_BAD)
-	for case in moved added; do \
-	    mkdir -p $(FINAL_DIGESTS_BAD)/$$case/$(FINAL_DIGESTS_RESULTS); \
-	    for file in 6_final.def 6_final.v scan_chains.tsv 6_final.gds; do \
-	        original=$(FINAL_DIGESTS_BUILD)/$(FINAL_DIGESTS_RESULTS)/$$file; \
-	        test -f $$original || { echo "final-digests-bad: no $$original"; exit 1; }; \
-	        ln -s $$(realpath $$original) $(FINAL_DIGESTS_BAD)/$$case/$(FINAL_DIGESTS_RESULTS)/$$file; \
-	    done; \
-	done
-	rm $(FINAL_DIGESTS_BAD)/moved/$(FINAL_DIGESTS_RESULTS)/6_final.def $(FINAL_DIGESTS_BAD)/added/$(FINAL_DIGESTS_RESULTS)/6_final.gds
-	$(PYTHON) tests/cases/digests/alter_base.py move $(FINAL_DIGESTS_BUILD)/$(FINAL_DIGESTS_RESULTS)/6_final.def \
-	    $(FINAL_DIGESTS_BAD)/moved/$(FINAL_DIGESTS_RESULTS)/6_final.def --name spare_bank_0_0_nand2 --dx 54
-	$(PYTHON) tests/cases/digests/alter_base.py add-box $(FINAL_DIGESTS_BUILD)/$(FINAL_DIGESTS_RESULTS)/6_final.gds \
-	    $(FINAL_DIGESTS_BAD)/added/$(FINAL_DIGESTS_RESULTS)/6_final.gds --layer 20/0 --box 150 50 150.2 50.018
-	$(call final_digests_bad,moved,6_final.def COMPONENTS,6_final\.v|scan_chains\.tsv|6_final\.gds)
-	$(call final_digests_bad,added,6_final.gds layer 20/0,6_final\.def|6_final\.v|scan_chains\.tsv)
-	@echo "final-digests-bad: the check failed on the moved cell and on the added box, as it must"
+	$(call digests_bad,final-digests-bad,--level rmsc_final,FINAL,$(FINAL_DIGESTS_BUILD),$(FINAL_DIGESTS_BAD),$(FINAL_DIGESTS_RESULTS),spare_bank_0_0_nand2)
 
 .PHONY: final-digests final-digests-bad
 
@@ -423,34 +403,10 @@ M1_DIGESTS_RESULTS := pnr_final_m1/results/asap7/rmsc/base
 m1-digests:
 	$(PYTHON) checks/base_digests.py --level rmsc_final_m1 --build $(M1_DIGESTS_BUILD) --jobs $(CORES)
 
-# Bad copies of the metal-only block: spare cell spare_bank_0_0_nand2, which the change leaves on
-# its tie net, one site (0.054 um) to the right in the routed DEF, and an M2 box added to the GDS
-m1_digests_bad = status=0; $(PYTHON) checks/base_digests.py --level rmsc_final_m1 --build $(M1_DIGESTS_BAD)/$(1) \
-	    --jobs $(CORES) > $(M1_DIGESTS_BAD)/$(1).log 2>&1 || status=$$?; \
-	grep -h -e '^FAIL' -e '^METAL-ONLY DIGESTS' $(M1_DIGESTS_BAD)/$(1).log || true; \
-	if [ $$status -eq 1 ] && grep -q '^FAIL  $(2):' $(M1_DIGESTS_BAD)/$(1).log && \
-	    ! grep -q -E '^FAIL  ($(3)) ' $(M1_DIGESTS_BAD)/$(1).log; then \
-	    echo "m1-digests-bad: the check failed on the $(1) copy at $(2), as it must"; \
-	else echo "m1-digests-bad: the check did not catch the $(1) copy at $(2) alone (exit $$status)"; exit 1; fi
-
+# The metal-only level's bad copies move spare cell spare_bank_0_0_nand2, which the change leaves
+# on its tie net.
 m1-digests-bad:
-	rm -rf $(M1_DIGESTS_BAD)
-	for case in moved added; do \
-	    mkdir -p $(M1_DIGESTS_BAD)/$$case/$(M1_DIGESTS_RESULTS); \
-	    for file in 6_final.def 6_final.v scan_chains.tsv 6_final.gds; do \
-	        original=$(M1_DIGESTS_BUILD)/$(M1_DIGESTS_RESULTS)/$$file; \
-	        test -f $$original || { echo "m1-digests-bad: no $$original"; exit 1; }; \
-	        ln -s $$(realpath $$original) $(M1_DIGESTS_BAD)/$$case/$(M1_DIGESTS_RESULTS)/$$file; \
-	    done; \
-	done
-	rm $(M1_DIGESTS_BAD)/moved/$(M1_DIGESTS_RESULTS)/6_final.def $(M1_DIGESTS_BAD)/added/$(M1_DIGESTS_RESULTS)/6_final.gds
-	$(PYTHON) tests/cases/digests/alter_base.py move $(M1_DIGESTS_BUILD)/$(M1_DIGESTS_RESULTS)/6_final.def \
-	    $(M1_DIGESTS_BAD)/moved/$(M1_DIGESTS_RESULTS)/6_final.def --name spare_bank_0_0_nand2 --dx 54
-	$(PYTHON) tests/cases/digests/alter_base.py add-box $(M1_DIGESTS_BUILD)/$(M1_DIGESTS_RESULTS)/6_final.gds \
-	    $(M1_DIGESTS_BAD)/added/$(M1_DIGESTS_RESULTS)/6_final.gds --layer 20/0 --box 150 50 150.2 50.018
-	$(call m1_digests_bad,moved,6_final.def COMPONENTS,6_final\.v|scan_chains\.tsv|6_final\.gds)
-	$(call m1_digests_bad,added,6_final.gds layer 20/0,6_final\.def|6_final\.v|scan_chains\.tsv)
-	@echo "m1-digests-bad: the check failed on the moved cell and on the added box, as it must"
+	$(call digests_bad,m1-digests-bad,--level rmsc_final_m1,METAL-ONLY,$(M1_DIGESTS_BUILD),$(M1_DIGESTS_BAD),$(M1_DIGESTS_RESULTS),spare_bank_0_0_nand2)
 
 .PHONY: m1-digests m1-digests-bad
 
