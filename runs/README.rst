@@ -932,3 +932,12 @@ decided. CI (``make ci`` from a clean clone) passed at ``e4ebb5a``, ``86598c5``,
      - 
      - 0
      - SIGNOFF PASS (30 checks, record 17 of 17), OWN CHECKS PASS; four-state 50 of 50 in 16,596 s of runs, the longest 827 s
+   * - review mends
+     - ``lp_2`` rebuilt after the tree step's tidy-up; the three digest bad cases after the shared recipe
+     - make eco LEVEL=rmsc_lp; make base-digests-bad final-digests-bad m1-digests-bad
+     - 
+     - 
+     - 
+     - 
+     - 
+     - the routed DEF and netlist byte-identical to ``lp_2``'s; each bad case's output line for line as before, the three digest checks pass
