@@ -941,3 +941,21 @@ decided. CI (``make ci`` from a clean clone) passed at ``e4ebb5a``, ``86598c5``,
      - 
      - 
      - the routed DEF and netlist byte-identical to ``lp_2``'s; each bad case's output line for line as before, the three digest checks pass
+   * - release 1.3 (signed off)
+     - clean clone of ``ddc73b5`` (tag ``v1.3``), empty HOME
+     - make signoff CORES=4 FOURSTATE_JOBS=4, signoff run --release
+     - +82.5
+     - 0
+     - +9.3
+     - 
+     - 0
+     - ALL FOUR LEVELS PASS in 3 h 33 min; --release PASS on all four; four-state 20/20, 30/30, 50/50, 50/50, the longest 1,780 s; DEFs equal the working build's; power tables as ``runs/power_1_3.rst``
+   * - CI 1.3
+     - clean clone of ``ddc73b5``, empty HOME, beside the release's four-state runs
+     - .ci/run
+     - 
+     - 
+     - 
+     - 
+     - 
+     - CI PASS, 23 steps in 1,624 s (1,638 s with set-up), the four levels' function checks 796 s

@@ -336,3 +336,71 @@ After the release run, with nothing else running, ``.ci/run`` in its own clean c
 
 It took 1,559 s with its set-up. The function checks took 236 s for the base, 350 s for the
 final and 553 s for the metal-only level.
+
+Release 1.3, signed off
+-----------------------
+
+Release 1.3 is commit ``ddc73b5`` (tag ``v1.3``). It adds level ``rmsc_lp``, the 1.2 function
+with each SRAM's clock behind a clock gate of its own (``runs/release_1_3_flow.rst``,
+``runs/power_1_3.rst``), the metal-only level's digests from the release 1.2 build, and the four
+levels' function checks side by side in CI. No file that the base's, the final's or the
+metal-only level's build reads changed. The run was a clean clone with an empty HOME: ``make
+signoff CORES=4 FOURSTATE_JOBS=4`` from 06:58:27 to 10:31:11 UTC (3 h 33 min), and ``signoff run
+--release -j 2`` on each level as soon as that level's own sign-off had ended, beside the
+four-state runs. With four levels side by side, four four-state runs at a time for each level
+gave a load of about 16 on the machine's 15 cores, which rose to 23 or 24 while the ``--release``
+runs overlapped the four-state runs. The four layouts came out with the same DEFs as the working build's: base
+``7689171a...``, final ``9d2d1547...``, metal-only ``e8240152...``, low-power ``428bd984...``
+(run ``lp_2``). ``make signoff`` ended::
+
+    SIGNOFF PASS rmsc: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    FOURSTATE PASS: 20 of 20 runs pass (12722 s of runs, build/fourstate)
+    OWN CHECKS PASS (rmsc)
+    SIGNOFF PASS rmsc_final: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    FOURSTATE PASS: 30 of 30 runs pass (17405 s of runs, build/final/fourstate)
+    OWN CHECKS PASS (rmsc_final)
+    SIGNOFF PASS rmsc_final_m1: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    NET FUNCTIONS PASS: 12 of 12 nets carry their function
+    FOURSTATE PASS: 50 of 50 runs pass (30370 s of runs, build/final_m1/fourstate)
+    OWN CHECKS PASS (rmsc_final_m1)
+    SIGNOFF PASS rmsc_lp: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SRAM CLOCKS PASS
+    FOURSTATE PASS: 50 of 50 runs pass (24610 s of runs, build/lp/fourstate)
+    OWN CHECKS PASS (rmsc_lp)
+    BASE DIGESTS PASS (3 bench sources changed since 1.0, no layout input)
+    base-digests-bad: the check failed on the moved cell and on the added box, as it must
+    FINAL DIGESTS PASS (4 bench sources changed since 1.1, no layout input)
+    final-digests-bad: the check failed on the moved cell and on the added box, as it must
+    METAL-ONLY DIGESTS PASS
+    m1-digests-bad: the check failed on the moved cell and on the added box, as it must
+    VIEWS COMPARE PASSED: ... build/views/rmsc and build/final/views/rmsc_final ...
+    VIEWS COMPARE PASSED: ... build/final/views/rmsc_final and build/final_m1/views/rmsc_final_m1 ...
+    VIEWS COMPARE PASSED: ... build/final/views/rmsc_final and build/lp/views/rmsc_lp ...
+    ALL FOUR LEVELS PASS
+
+The ``NET FUNCTIONS FAIL: 1 of 12`` line between them in the log is the bad case, on the final's
+unchanged netlist, which ``m1-functions-bad`` requires. The low-power level's SRAM clock check
+failed on its ungated and its late copy, as it must. The ``--release`` runs::
+
+    SIGNOFF PASS rmsc: 29 passed; ...           07:43 to 09:13
+    SIGNOFF PASS rmsc_final: 30 passed; ...     07:49 to 09:30
+    SIGNOFF PASS rmsc_lp: 30 passed; ...        08:00 to 10:00
+    SIGNOFF PASS rmsc_final_m1: 30 passed; ...  08:06 to 10:15
+
+Each level's sign-off passed ``record`` (17 of 17), so its figures are those of
+``runs/signoff.csv``: setup +57.1, +70.9, +70.9 and +82.5 ps, hold at FF +8.8, +5.4, +5.1 and
++9.3 ps, power 75.4, 77.0, 77.0 and 52.8 mW. The longest four-state runs were the base's whole
+``reset_core`` at 13 ns (1,579 s; 2,991 s in release 1.2's run, with six runs at a time for each
+of three levels), the final's ``reset_sweep`` at 0.943 ns (1,780 s), the metal-only level's
+``reset_sweep_part3`` at 13 ns (1,734 s) and the low-power level's ``reset_sweep`` (1,286 s).
+``scripts/power_compare.py`` on the release run's low-power sign-off and netlist, against the
+release 1.2 run's metal-only level, printed the same 51 lines as on the working build's run
+``lp_2``, and each of them stands in ``runs/power_1_3.rst``.
+
+Beside the release run, from 09:33 UTC, ``.ci/run`` in its own clean clone of ``ddc73b5``
+(empty HOME) passed::
+
+    CI PASS: 23 steps (...) in 1624 s
+
+It took 1,638 s with its set-up, the four levels' function checks 796 s. The load fell from
+about 12 to 6 on 15 cores while it ran; alone, at ``9a3a689``, CI had taken 1,284 s.

@@ -6,9 +6,8 @@ lines of a stripe of up to 3,072 pixels in eight SRAMs, corrects the phase-detec
 eight edge directions per pixel, chooses one under a one-cycle consistency rule and rebuilds each
 pixel at its Bayer color. It is one flat ASAP7 block with an L-shaped outline and nine SRAM
 macros. This repository holds the base revision, the final revision with false-color
-suppression, a metal-only change of the final that adds a frame status bit, all three signed
-off (releases 1.0, 1.1 and 1.2), and a low-power implementation of the 1.2 function for release
-1.3, signed off as a level but not yet released.
+suppression, a metal-only change of the final that adds a frame status bit, and a low-power
+implementation of the 1.2 function, all four signed off (releases 1.0, 1.1, 1.2 and 1.3).
 
 ![Routed block: the SRAM wall on the west, the direction SRAM in the north strip, the notch in the north-east; clock nets shown](doc/layout.png)
 
@@ -28,7 +27,8 @@ on run `m1_2`, recorded at `4883206` (`runs/release_1_2_flow.rst`), unless a row
 source. Release 1.2's run of `6a5b933` (tag `v1.2`) repeated every sign-off figure of all three
 levels (`record`, 17 of 17 each). The low-power level's figures come from its sign-off with
 `--record` of run `lp_2`, recorded at `42f939e` (`runs/release_1_3_flow.rst`,
-`runs/power_1_3.rst`); its release run is still to come.
+`runs/power_1_3.rst`). Release 1.3's run of `ddc73b5` (tag `v1.3`) repeated every sign-off
+figure of all four levels (`record`, 17 of 17 each).
 
 | Target | Specification | Base (1.0) | Final (1.1) | Metal-only (1.2) | Low-power (1.3) | Source |
 |---|---|---|---|---|---|---|
@@ -60,7 +60,7 @@ levels (`record`, 17 of 17 each). The low-power level's figures come from its si
 | Spare cells for metal-only changes | about 1%, every region with logic | | 549 (436 gates, 58 scan flops, 55 ties) | 37 used, 457 left | 549, by the final's plan | `make spares`, `make spares-used` |
 | Decap by region, after the ECO round | the specification's amounts | | 10.4, 1.0, 0.03 pF (estimates) | unchanged | 10.4, 1.0, 0.03 pF (estimates) | `make spares` |
 | The change's nets carry the 1.2 RTL's functions | all | | | 12 of 12 | | `make m1-functions` |
-| Four-state run of every case on the final netlist | no unknown on a valid port | 20 of 20 runs | 30 of 30 runs | 50 of 50 runs | 50 of 50 runs, longest 827 s | `make signoff`, release 1.2 run of `6a5b933`; 1.3: `make signoff-level LEVEL=rmsc_lp` at `9a3a689` |
+| Four-state run of every case on the final netlist | no unknown on a valid port | 20 of 20 runs | 30 of 30 runs | 50 of 50 runs | 50 of 50 runs | `make signoff`, release 1.3 run of `ddc73b5` (longest runs 1,579, 1,780, 1,734 and 1,286 s) |
 
 All paths through the SRAMs rest on their typical-only timing views and are estimates, as are the
 SRAMs' share of power and the IR drop.
@@ -184,11 +184,21 @@ Release 1.2 adds level `rmsc_final_m1` by metal only (`runs/release_1_2_flow.rst
   (`make final-digests-bad`). The spare hook's text was put back to 1.1's for it
   (the refactor of `154a487` had given the same DEF).
 
-Release 1.3 is in progress (`runs/release_1_3_flow.rst`, `runs/power_1_3.rst`). Level
-`rmsc_lp` ended SIGNOFF PASS with `--record` (29 checks, power 52.82 mW against the 55.0 mW
-goal, from 77.01 mW in release 1.2), and `make signoff-level LEVEL=rmsc_lp` at `9a3a689`, in
-the working build, repeated it (SIGNOFF PASS, 30 checks, `record` 17 of 17) and ended `OWN
-CHECKS PASS`:
+Release 1.3 is commit `ddc73b5` (tag `v1.3`). From a clean clone of it with an empty HOME,
+`make signoff CORES=4 FOURSTATE_JOBS=4` ended `ALL FOUR LEVELS PASS` in 3 h 33 min: SIGNOFF PASS
+on the four levels (29, 30, 30 and 30 checks, `record` 17 of 17 each), every own check,
+four-state runs 20 of 20, 30 of 30, 50 of 50 and 50 of 50 (the longest 1,780 s against the 6,000
+s limit), the net functions 12 of 12, the SRAM clock check with its bad cases, the base's, the
+final's and the metal-only level's digests with their bad cases, and the views and the three
+comparisons. `signoff run --release` passed on all four levels beside it, and `.ci/run`, in its
+own clean clone of `ddc73b5` beside the release run, passed 23 steps in 1,624 s
+(`runs/release.rst`). The four layouts are the same DEFs as in the working build, byte for byte,
+the low-power level's that of run `lp_2`. Every figure of the low-power level in this README
+comes from its sign-off with `--record` of run `lp_2`, which the release run repeated.
+
+Release 1.3 adds level `rmsc_lp` (`runs/release_1_3_flow.rst`, `runs/power_1_3.rst`). It ended
+SIGNOFF PASS with `--record` (29 checks, power 52.82 mW against the 55.0 mW goal, from 77.01 mW
+in release 1.2), and its own checks pass:
 
 - The RTL is the 1.2 RTL with one more patch (`eco/rtl_lp`): each SRAM wrapper puts the macro's
   clock behind a clock gate enabled by the registered select that drives `ce_in`. The
@@ -230,17 +240,17 @@ digests.
 
 Open:
 
-- Release 1.3 itself: `make signoff` of all four levels from a clean clone and `signoff run
-  --release` on the four levels are still to run, and tag `v1.3` is not set.
 - The low-power level's placed netlist against the RTL in the team's checker ends without an
   answer, as the final's does (pending row `ci_equiv_lp`); CI compares it with its synthesized
   netlist, and the sign-off's `equiv` and `rtl` compare it with the RTL and pass.
 - The merged clock gates of the low-power level cost hold buffers before register data pins
   (2,111 against 1,091 without the merge); setup and hold pass with the final's margins or
   better, and the channels stand at 62.0% of their 70% budget.
-- The base's whole `reset_core` at 13 ns took 2,991 s in the four-state check of the release run
-  and its `framing` at 13 ns 2,581 s, just under the half of the limit at which a test is split.
-  A heavier load could take them over half, though not near the limit.
+- The base's whole `reset_core` at 13 ns took 2,991 s in the four-state check of the release 1.2
+  run and its `framing` at 13 ns 2,581 s, just under the half of the limit at which a test is
+  split; in the release 1.3 run, with four runs at a time for each level, `reset_core` took
+  1,579 s. A heavier load could take them over half, though not near the limit. The bench is
+  locked since release 1.3, so they stay whole.
 - Parts start at other times than their whole test, so in the four-state and gate-level runs an
   offset can meet `pclk` at another phase than in the whole test (`runs/bench_parts.rst`); the
   outcomes stay within those that the specification allows.
