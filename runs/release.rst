@@ -351,7 +351,9 @@ four-state runs. With four levels side by side, four four-state runs at a time f
 gave a load of about 16 on the machine's 15 cores, which rose to 23 or 24 while the ``--release``
 runs overlapped the four-state runs. The four layouts came out with the same DEFs as the working build's: base
 ``7689171a...``, final ``9d2d1547...``, metal-only ``e8240152...``, low-power ``428bd984...``
-(run ``lp_2``). ``make signoff`` ended::
+(run ``lp_2``). The low-power level's views (its LEF and its three Liberty models) and their
+comparison report against the final's are byte-identical to those of the working build, which
+``doc/integration.rst`` describes. ``make signoff`` ended::
 
     SIGNOFF PASS rmsc: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
     FOURSTATE PASS: 20 of 20 runs pass (12722 s of runs, build/fourstate)
