@@ -393,7 +393,7 @@ Each level's sign-off passed ``record`` (17 of 17), so its figures are those of
 ``runs/signoff.csv``: setup +57.1, +70.9, +70.9 and +82.5 ps, hold at FF +8.8, +5.4, +5.1 and
 +9.3 ps, power 75.4, 77.0, 77.0 and 52.8 mW. The longest four-state runs were the base's whole
 ``reset_core`` at 13 ns (1,579 s; 2,991 s in release 1.2's run, with six runs at a time for each
-of three levels), the final's ``reset_sweep`` at 0.943 ns (1,780 s), the metal-only level's
+of three levels), the final's whole ``reset_sweep`` of seed 10 (1,780 s), the metal-only level's
 ``reset_sweep_part3`` at 13 ns (1,734 s) and the low-power level's ``reset_sweep`` (1,286 s).
 ``scripts/power_compare.py`` on the release run's low-power sign-off and netlist, against the
 release 1.2 run's metal-only level, printed the same 51 lines as on the working build's run

@@ -193,8 +193,9 @@ final's and the metal-only level's digests with their bad cases, and the views a
 comparisons. `signoff run --release` passed on all four levels beside it, and `.ci/run`, in its
 own clean clone of `ddc73b5` beside the release run, passed 23 steps in 1,624 s
 (`runs/release.rst`). The four layouts are the same DEFs as in the working build, byte for byte,
-the low-power level's that of run `lp_2`. Every figure of the low-power level in this README
-comes from its sign-off with `--record` of run `lp_2`, which the release run repeated.
+the low-power level's that of run `lp_2`. The low-power level's figures in this README come
+from run `lp_2`, its sign-off with `--record` and its own checks, unless a row names the release
+run; the release run repeated them.
 
 Release 1.3 adds level `rmsc_lp` (`runs/release_1_3_flow.rst`, `runs/power_1_3.rst`). It ended
 SIGNOFF PASS with `--record` (29 checks, power 52.82 mW against the 55.0 mW goal, from 77.01 mW
