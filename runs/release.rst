@@ -343,8 +343,9 @@ Release 1.3, signed off
 Release 1.3 is commit ``ddc73b5`` (tag ``v1.3``). It adds level ``rmsc_lp``, the 1.2 function
 with each SRAM's clock behind a clock gate of its own (``runs/release_1_3_flow.rst``,
 ``runs/power_1_3.rst``), the metal-only level's digests from the release 1.2 build, and the four
-levels' function checks side by side in CI. No file that the base's, the final's or the
-metal-only level's build reads changed. The run was a clean clone with an empty HOME: ``make
+levels' function checks side by side in CI. Since release 1.2 (``6a5b933``), no file under
+``rtl``, ``tb``, ``eco``, ``constraints`` or the base's, the final's and the metal-only level's
+flow folders changed, nor their design files, and the three levels' digests pass. The run was a clean clone with an empty HOME: ``make
 signoff CORES=4 FOURSTATE_JOBS=4`` from 06:58:27 to 10:31:11 UTC (3 h 33 min), and ``signoff run
 --release -j 2`` on each level as soon as that level's own sign-off had ended, beside the
 four-state runs. With four levels side by side, four four-state runs at a time for each level
@@ -366,7 +367,6 @@ comparison report against the final's are byte-identical to those of the working
     FOURSTATE PASS: 50 of 50 runs pass (30370 s of runs, build/final_m1/fourstate)
     OWN CHECKS PASS (rmsc_final_m1)
     SIGNOFF PASS rmsc_lp: 30 passed; not applicable: antenna, rebuilt, levels, faults
-    SRAM CLOCKS PASS
     FOURSTATE PASS: 50 of 50 runs pass (24610 s of runs, build/lp/fourstate)
     OWN CHECKS PASS (rmsc_lp)
     BASE DIGESTS PASS (3 bench sources changed since 1.0, no layout input)
@@ -381,8 +381,9 @@ comparison report against the final's are byte-identical to those of the working
     ALL FOUR LEVELS PASS
 
 The ``NET FUNCTIONS FAIL: 1 of 12`` line between them in the log is the bad case, on the final's
-unchanged netlist, which ``m1-functions-bad`` requires. The low-power level's SRAM clock check
-failed on its ungated and its late copy, as it must. The ``--release`` runs::
+unchanged netlist, which ``m1-functions-bad`` requires. The low-power level's own log
+(``build/signoff-rmsc_lp.log``) has ``SRAM CLOCKS PASS``, and the check failed on its ungated and
+its late copy, as it must. The ``--release`` runs::
 
     SIGNOFF PASS rmsc: 29 passed; ...           07:43 to 09:13
     SIGNOFF PASS rmsc_final: 30 passed; ...     07:49 to 09:30
