@@ -344,8 +344,9 @@ Release 1.3 is commit ``ddc73b5`` (tag ``v1.3``). It adds level ``rmsc_lp``, the
 with each SRAM's clock behind a clock gate of its own (``runs/release_1_3_flow.rst``,
 ``runs/power_1_3.rst``), the metal-only level's digests from the release 1.2 build, and the four
 levels' function checks side by side in CI. Since release 1.2 (``6a5b933``), no file under
-``rtl``, ``tb``, ``eco``, ``constraints`` or the base's, the final's and the metal-only level's
-flow folders changed, nor their design files, and the three levels' digests pass. The run was a clean clone with an empty HOME: ``make
+``rtl``, ``tb``, ``constraints``, ``eco`` (but the new level's ``eco/rtl_lp``) or the base's,
+the final's and the metal-only level's flow folders changed, nor their design files, and the
+three levels' digests pass. The run was a clean clone with an empty HOME: ``make
 signoff CORES=4 FOURSTATE_JOBS=4`` from 06:58:27 to 10:31:11 UTC (3 h 33 min), and ``signoff run
 --release -j 2`` on each level as soon as that level's own sign-off had ended, beside the
 four-state runs. With four levels side by side, four four-state runs at a time for each level
