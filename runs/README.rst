@@ -959,3 +959,12 @@ decided. CI (``make ci`` from a clean clone) passed at ``e4ebb5a``, ``86598c5``,
      - 
      - 
      - CI PASS, 23 steps in 1,624 s (1,638 s with set-up), the four levels' function checks 796 s
+   * - RTL equivalence retry, 1.3
+     - placed netlists of the final and the low-power level in the release clone of ``ddc73b5``
+     - make equiv-placed LEVEL=rmsc_final; make equiv-placed LEVEL=rmsc_lp
+     - 
+     - 
+     - 
+     - 
+     - 
+     - no answer on either (exit 2 after 112 s, no relation found between the registers), as before; pending rows ci_equiv_final and ci_equiv_lp stay
