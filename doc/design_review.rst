@@ -267,7 +267,8 @@ against the requirements found the cases below. The documents were fixed as the 
      - A ``COMMIT`` during a core reset still waits while an acknowledge is high, against
        "accepted at once".
      - minor
-     - The rule is stated in terms of the bank's acknowledge only.
+     - The rule, as corrected: a ``COMMIT`` waits only while a fetch is open (the bank's
+       synchronized request or its acknowledge high).
      - ``config``, ``reset_core``
      - passes (bench at ``e4ebb5a``)
    * - C5
@@ -340,7 +341,9 @@ against the requirements found the cases below. The documents were fixed as the 
    * - C14
      - Reads meeting a status update had no stated outcome.
      - minor
-     - A read returns the value from before the edge that ends it.
+     - The rule, as corrected: the bank performs each access on the edge at which it raises
+       ``apb_pready``, one edge before the edge that ends the access, and a read returns the
+       value from before that edge.
      - ``config``
      - passes (bench at ``e4ebb5a``)
    * - C15

@@ -228,7 +228,7 @@ them shifted by the block's insertion delay.
      - 265.9 ps / 161.5 ps
      - 144 to 280 ps / 94 to 180 ps
    * - ``pclk``
-     - 5 ns
+     - 5 ns (any period from 5 ns to 13 ns in function)
      - 150 ps, 8 ps
      - 142.7 ps / 81.4 ps
      - 99 to 123 ps / 60 to 75 ps
@@ -371,7 +371,7 @@ their own clock inside the block (Gigue-RMSC interface, section Resets).
      - its wire inside the block is bounded to one ``clk`` period; setup arc only
    * - ``presetn``
      - ``pclk``
-     - 4 ``pclk`` cycles, 20 ns
+     - 4 ``pclk`` cycles: 20 ns at a 5 ns ``pclk``, 52 ns at 13 ns
      - its wire inside the block is bounded to one ``pclk`` period; setup arc only
 
 Each reset needs its clock running while it is held. A reset of one domain leaves the other

@@ -2,8 +2,9 @@ Gigue-RMSC interface
 ====================
 
 The block has one core clock ``clk`` (1.06 GHz, 943 ps) for the whole datapath and one APB clock
-``pclk`` (200 MHz) for the register bank. The two are asynchronous. Every port is registered
-inside the block next to its pin, so the budgets below count from the flip-flops at the ports.
+``pclk`` (200 MHz, 5 ns; any period from 5 ns to 13 ns in function) for the register bank. The two
+are asynchronous. Every port is registered inside the block next to its pin, so the budgets below
+count from the flip-flops at the ports.
 
 Ports
 -----
@@ -31,7 +32,7 @@ Ports
      - in
      - 1
      - 
-     - APB clock, 5 ns
+     - APB clock, 5 ns (any period from 5 ns to 13 ns in function)
    * - ``presetn``
      - in
      - 1
@@ -169,6 +170,8 @@ of the next frame can be taken before the flush lines begin, so a frame's first 
 accepted before the previous frame has left the window former. The block never drops an accepted
 beat, except after a missing frame start as described below. ``m_axis_tready`` can be held low
 for any time. The block then stops taking input once the output buffer's credits are used up.
+With ``m_axis_tready`` low from a frame's start, the block takes 2 x ``WIDTH`` + 40 beats (final
+revision 2 x ``WIDTH`` + 42) before ``s_axis_tready`` stays low.
 
 Framing errors
 ~~~~~~~~~~~~~~
@@ -198,9 +201,10 @@ repairs every framing error so that the frame keeps its size. Each error sets it
      - no TLAST on the line's last beat
      - the beat still ends the line; the next beat is taken as the next line's first
 
-A beat with TUSER and TLAST together is a frame start first. A fill with zero pixels runs
-without input and may take ``WIDTH / 2`` steps a line. A frame start with TUSER that arrives
-while the previous frame is still being filled waits until the fill is done.
+A beat with TUSER and TLAST together is a frame start first, and its TLAST then ends line 0 as an
+``eol_early``. A fill with zero pixels runs without input and may take ``WIDTH / 2`` steps a line.
+A frame start with TUSER that arrives while the previous frame is still being filled waits until
+the fill is done.
 
 Phase-detect tap
 ~~~~~~~~~~~~~~~~
@@ -342,18 +346,20 @@ The core clamps ``WIDTH`` to the range 64 to 3072 and ``HEIGHT`` to the range 4 
 it takes a frame copy (see the specification, section Configuration). The register still
 reads back the value that was written.
 
-``frame_done`` is set when the last beat of a frame leaves on ``m_axis``. A read returns the
-register's value from before the clock edge that ends the access, also when a status bit or
-``fetch_due`` changes on that edge. The four error bits are set as described under Framing errors.
-In release 1.2 ``fcs_pulled`` is set before or with the ``frame_done`` of a frame in which the
-suppression pulled a pixel, and never for a frame with ``FCS_THRESH`` at 0 or the bypass set
-(specification, section Release 1.2). The bit usually arrives in a transfer of its own, one
-ahead of ``frame_done``, so software reads and clears bits 5 and 0 together at ``frame_done``
-rather than clearing bit 5 on its own interrupt. After a reset of either domain, bit 5 is valid
-only for frames that start after software has cleared bits 0 and 5, since a reset can split a
-frame's two bits (section Resets). Pulls of a repaired frame's fill also set it, so with a
-framing error bit set in the same frame it says nothing about the image. ``irq`` is high while ``IRQ_STATUS & IRQ_ENABLE`` is not
-zero, one ``pclk`` cycle after the status or enable changes.
+``frame_done`` is set when the last beat of a frame leaves on ``m_axis``. The specification,
+section Events, bounds the time from an event to its status bit. The bank performs each access on
+the edge at which it raises ``apb_pready``, one edge before the edge that ends the access. A read
+returns the register's value from before that edge, also when a status bit or ``fetch_due`` changes
+on it, and a write takes effect on it. The four error bits are set as described under Framing
+errors. In release 1.2 ``fcs_pulled`` is set before or with the ``frame_done`` of a frame in which
+the suppression pulled a pixel, and never for a frame with ``FCS_THRESH`` at 0 or the bypass set
+(specification, section Release 1.2). The bit usually arrives in a transfer of its own, one ahead
+of ``frame_done``, so software reads and clears bits 5 and 0 together at ``frame_done`` rather than
+clearing bit 5 on its own interrupt. After a reset of either domain, bit 5 is valid only for frames
+that start after software has cleared bits 0 and 5, since a reset can split a frame's two bits
+(section Resets). Pulls of a repaired frame's fill also set it, so with a framing error bit set in
+the same frame it says nothing about the image. ``irq`` is high while ``IRQ_STATUS & IRQ_ENABLE``
+is not zero, one ``pclk`` cycle after the status or enable changes.
 
 Where requests meet
 -------------------
@@ -367,13 +373,14 @@ Where requests meet
    * - APB write to a configuration register while a fetch is open
      - the working register is written at once; the fetched data are the committed copy, which
        the write does not touch
-   * - ``COMMIT`` write while the bank's fetch acknowledge is high
+   * - ``COMMIT`` write while a fetch is open (the bank's synchronized request or its
+       acknowledge high)
      - the bank holds ``apb_pready`` low until its acknowledge has fallen, then copies the
        working registers and sets ``fetch_due``; the acknowledge never rises on the edge on
        which the committed copy changes, so the copy is stable for at least one ``pclk`` cycle
        before and during every acknowledge
    * - ``COMMIT`` write while the core is in reset
-     - completes as any other ``COMMIT`` (it waits only while the acknowledge is high); the core
+     - completes as any other ``COMMIT`` (it waits only while a fetch is open); the core
        fetches after its reset ends in any case
    * - Two commits before the core fetches
      - the core fetches once and receives the second
@@ -399,9 +406,12 @@ Where requests meet
      - the bit stays set
    * - APB access whose setup phase falls in the bank's reset and whose access phase comes after
      - the access is performed and completes with one wait state: ``apb_pready`` rises in the
-       cycle after the bank finds an access phase without it
+       cycle after the bank finds an access phase without it. A ``COMMIT`` there can wait longer
+       while a fetch is open, such as the fetch of the reset values that follows the bank's reset
    * - Configuration committed between two frames with no gap
-     - each frame uses exactly the copy that was fetched when its first beat was accepted
+     - each frame uses exactly the copy that was fetched when its first beat was accepted,
+       except that a frame start accepted while an earlier one still waits in the input buffer
+       (a frame of fewer than four beats) gives its copy to the waiting frame too
    * - Read and write of one line SRAM in one cycle
      - cannot happen; the read goes first and the write waits for the next cycle without a
        read (specification, section Line buffer)
@@ -411,11 +421,11 @@ Resets
 
 ``rst_n`` and ``presetn`` are asynchronous inputs, each synchronized by two flip-flops of its own
 clock, and act synchronously inside. Each must be held low for at least four cycles of its own
-clock while that clock runs: 4.0 ns for ``rst_n`` and 20 ns for ``presetn``. A reset of one
-domain leaves the other running. The handshake outputs (``s_axis_tready``, ``m_axis_tvalid``,
-``pdaf_valid``, ``apb_pready``) are forced low by the synchronized reset in the same cycle in
-which it reaches the logic behind them, so no transfer completes on the edge at which that
-logic takes its reset.
+clock while that clock runs: 4.0 ns for ``rst_n``, and for ``presetn`` 20 ns at a 5 ns ``pclk`` and
+52 ns at 13 ns. A reset of one domain leaves the other running. The handshake outputs
+(``s_axis_tready``, ``m_axis_tvalid``, ``pdaf_valid``, ``apb_pready``) are forced low by the
+synchronized reset in the same cycle in which it reaches the logic behind them, so no transfer
+completes on the edge at which that logic takes its reset.
 
 .. list-table::
    :header-rows: 1
@@ -446,7 +456,8 @@ Final revision
 --------------
 
 The final revision has the ports, pin timing, stream rules and resets of the base revision. It
-differs at the interface in the register map and in the output's delay.
+differs at the interface in the register map, in the output's delay and in the number of beats
+it takes while ``m_axis_tready`` is low (section Pixel stream).
 
 .. list-table::
    :header-rows: 1

@@ -323,7 +323,8 @@ The register bank keeps working registers, which APB writes, and a committed cop
 write of ``COMMIT`` loads from them. The core fetches the committed copy through a four-phase
 handshake: after each release of ``rst_n``, and whenever ``fetch_due`` is seen set. The bank
 clears ``fetch_due`` when it acknowledges, and keeps the committed copy unchanged while its
-acknowledge is high. A ``COMMIT`` write in that time waits with ``apb_pready`` low.
+acknowledge is high. A ``COMMIT`` write waits with ``apb_pready`` low while a fetch is open, from
+the bank's first sight of the request until its acknowledge has fallen.
 
 The core holds three copies in the ``clk`` domain:
 
@@ -336,8 +337,9 @@ The core holds three copies in the ``clk`` domain:
 - the direction unit's copy (``DIR_MARGIN``, ``DIR_CTRL``, ``RESTART``), loaded from the frame
   copy when the frame's first output pair reaches the direction unit.
 
-So a commit takes effect at the first frame whose first beat is accepted after the fetch, and
-every unit of a frame uses that frame's copy, even with frames back to back.
+So a commit takes effect at the first frame whose first beat is accepted after the fetch (and at
+a frame of fewer than four beats still waiting ahead of it, as above), and every unit of a frame
+uses that frame's copy, even with frames back to back.
 
 Events
 ------
@@ -347,6 +349,20 @@ Release 1.2 adds a sixth class, ``fcs_pulled`` (section Release 1.2).
 When any bit is pending and no transfer is open, it moves the bits into a held word, clears them
 and raises a request. The bank ORs the word into ``IRQ_STATUS`` when it sees the request and
 acknowledges. Events that happen meanwhile collect in the pending bits for the next transfer.
+
+A status bit is set at most 12 ``pclk`` plus 2 ``clk`` cycles after its event (``frame_done``:
+after the frame's last beat leaves on ``m_axis``; a framing error: after the input stage takes the
+beat that shows it), with ``clk`` at 943 ps, ``pclk`` at any period from 5 ns to 13 ns and neither
+domain in reset. The event reaches the pending bits on the second ``clk`` edge after the one at
+which that beat leaves (for a framing error, on the first edge after the one at which the input
+stage takes the beat). If a transfer starts on that edge, the event misses it and travels in the
+next one. From there the request changes three times, rising, falling and rising for the next
+transfer, and the bank answers each change (acknowledge up, acknowledge down, status bit set) at
+the latest on the fourth ``pclk`` edge after it, counting a synchronizer's first stage that misses
+the edge. The core's answers in between, to the acknowledge's rise and to its fall with the next
+request, take at most five ``clk`` cycles (4.7 ns), less than one ``pclk`` period, so they add no
+``pclk`` edge. With every first stage catching its edge the bound is 9 ``pclk`` plus 2 ``clk``
+cycles.
 
 Each side, after its own reset, treats a handshake that it finds open as void. The core waits
 31 ``clk`` cycles after its reset and then until it sees the acknowledge low before it requests
@@ -936,8 +952,9 @@ Both are configuration registers. They read back what was written (their field b
 they travel in the committed copy and the frame copy like the others. The suppression stage
 takes its own copy of them from the frame copy at the frame's first output pair, as the direction
 unit takes ``DIR_MARGIN``, ``DIR_CTRL`` and ``RESTART`` at ``win_sof``. So a commit in mid-frame
-takes effect from the next frame whose first beat is accepted after the fetch, and every frame is
-suppressed with its own copy, also with frames back to back.
+takes effect from the next frame whose first beat is accepted after the fetch (section
+Configuration gives the one exception), and every frame is suppressed with its own copy, also with
+frames back to back.
 
 In the base revision both addresses are reserved, read zero and ignore writes. Both registers
 reset to 0, and with ``K`` = 0 the final revision gives the base image bit for bit. A base driver
