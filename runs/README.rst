@@ -7,7 +7,7 @@ hold slack at the flow's fast corner. Cells are placed standard cells without ta
 decap. From the clock tree on, slack and hold are the flow's own figures on extracted
 parasitics, and the sign-off row is the sign-off's. Run folders are under ``build/`` and are not
 kept; the records (``integration.rst``, ``synthesis.rst``, ``placement.rst``, ``routing.rst``,
-``signoff.rst``, ``freeze.rst``, ``make-signoff.rst``, ``standin.rst``, ``final_flow.rst``, ``fourstate.rst``, ``triage.rst``, ``views.rst``, ``scan_order.rst``, ``release.rst``, ``release_1_1_flow.rst``, ``release_1_2_flow.rst``, ``m1_bench.rst``, ``release_1_3_flow.rst``, ``power_1_3.rst``) give what each run
+``signoff.rst``, ``freeze.rst``, ``make-signoff.rst``, ``standin.rst``, ``final_flow.rst``, ``fourstate.rst``, ``triage.rst``, ``views.rst``, ``scan_order.rst``, ``release.rst``, ``release_1_1_flow.rst``, ``release_1_2_flow.rst``, ``m1_bench.rst``, ``release_1_3_flow.rst``, ``power_1_3.rst``, ``document_corrections.rst``) give what each run
 decided. CI (``make ci`` from a clean clone) passed at ``e4ebb5a``, ``86598c5``, ``e72b17d``, ``537d09f``, ``c197dbf``, ``7dd7a7e``, ``edb1b2b``, ``57c8003``, ``09704d4``, ``a185496``, ``bd75796``, ``1c12770``, ``42f939e`` and ``9a3a689``.
 
 .. list-table::
@@ -968,3 +968,12 @@ decided. CI (``make ci`` from a clean clone) passed at ``e4ebb5a``, ``86598c5``,
      - 
      - 
      - no answer on either (exit 2 after 112 s, no relation found between the registers), as before; pending rows ci_equiv_final and ci_equiv_lp stay
+   * - document checks, after 1.3
+     - RTL of ``972364a``, base and final revision, release 1.2 and 1.3 sources; two benches not kept in the repository
+     - the simulator
+     - 
+     - 
+     - 
+     - 
+     - 
+     - beats taken with ``m_axis_tready`` low: 2 x ``WIDTH`` + 40, final revision + 42; event to status bit at most 9 ``pclk`` periods from the capture edge (5 ns and 13 ns, 400 transfers each); ``runs/document_corrections.rst``

@@ -232,6 +232,14 @@ in release 1.2), and its own checks pass:
   clone of `9a3a689` with an empty HOME (1,295 s with set-up; the function checks 600 s), and in
   1,399 s at `42f939e` beside other runs.
 
+After release 1.3 the interface, the specification and the integration notes were corrected in
+eight statements that misstated the design or left an outcome open: when the register bank
+performs an access, `presetn`'s length at a slow `pclk`, a frame start with TLAST, the beats taken
+while `m_axis_tready` is low, a frame start that meets a waiting one, when a `COMMIT` waits, a
+`COMMIT` across `presetn`, and the time from an event to its status bit
+(`runs/document_corrections.rst`). The RTL is unchanged, so the corrections hold for every
+release; the documents in the tag `v1.3` still carry the old statements.
+
 Known weaknesses of the frozen flows, kept as they are because the base and the final are held
 to their releases: the base's and the final's ECO rounds read the sign-off's parasitics where
 they are newer than the DEF (file dates), and `tools/pnr.mk` redoes pictures by file dates. The
@@ -275,6 +283,11 @@ Open:
   multiplexers; `GRAD_TERMS` is at its top).
 - The decap capacitance and the spare plan's distances are estimates; dynamic drop is not
   analysed.
+- The interface's count of beats taken while `m_axis_tready` is low and the specification's
+  bound on the time to a status bit were measured with two benches that are not in the
+  repository, and the committed bench checks neither. The bound's 12 `pclk` edges, which count
+  synchronizer first stages that miss an edge, rest on a derivation that no RTL simulation can show
+  (`runs/document_corrections.rst`).
 
 Runs and their records are in `runs/`, the design review's findings and what covers each in
 `doc/design_review.rst`, and the integration notes for the levels in `doc/integration.rst`.
