@@ -232,13 +232,8 @@ in release 1.2), and its own checks pass:
   clone of `9a3a689` with an empty HOME (1,295 s with set-up; the function checks 600 s), and in
   1,399 s at `42f939e` beside other runs.
 
-After release 1.3 the interface, the specification and the integration notes were corrected in
-eight statements that misstated the design or left an outcome open: when the register bank
-performs an access, `presetn`'s length at a slow `pclk`, a frame start with TLAST, the beats taken
-while `m_axis_tready` is low, a frame start that meets a waiting one, when a `COMMIT` waits, a
-`COMMIT` across `presetn`, and the time from an event to its status bit
-(`runs/document_corrections.rst`). The RTL is unchanged, so the corrections hold for every
-release; the documents in the tag `v1.3` still carry the old statements.
+The documents from commit `9920a07` on correct eight statements that those in tag `v1.3` make
+about the same RTL (`runs/document_corrections.rst` lists them), so they hold for every release.
 
 Known weaknesses of the frozen flows, kept as they are because the base and the final are held
 to their releases: the base's and the final's ECO rounds read the sign-off's parasitics where
