@@ -353,16 +353,11 @@ acknowledges. Events that happen meanwhile collect in the pending bits for the n
 A status bit is set at most 12 ``pclk`` plus 2 ``clk`` cycles after its event (``frame_done``:
 after the frame's last beat leaves on ``m_axis``; a framing error: after the input stage takes the
 beat that shows it), with ``clk`` at 943 ps, ``pclk`` at any period from 5 ns to 13 ns and neither
-domain in reset. The event reaches the pending bits on the second ``clk`` edge after the one at
-which that beat leaves (for a framing error, on the first edge after the one at which the input
-stage takes the beat). If a transfer starts on that edge, the event misses it and travels in the
-next one. From there the request changes three times, rising, falling and rising for the next
-transfer, and the bank answers each change (acknowledge up, acknowledge down, status bit set) at
-the latest on the fourth ``pclk`` edge after it, counting a synchronizer's first stage that misses
-the edge. The core's answers in between, to the acknowledge's rise and to its fall with the next
-request, take at most five ``clk`` cycles (4.7 ns), less than one ``pclk`` period, so they add no
-``pclk`` edge. With every first stage catching its edge the bound is 9 ``pclk`` plus 2 ``clk``
-cycles.
+domain in reset. The worst case is an event that reaches the pending bits on the edge at which a
+transfer starts and so travels in the next one. The bank answers each of the request's three
+changes by the fourth ``pclk`` edge after it, counting a synchronizer's first stage that misses
+the edge, and each answer of the core takes less than one ``pclk`` period (at most five ``clk``
+cycles). With every first stage catching its edge the bound is 9 ``pclk`` plus 2 ``clk`` cycles.
 
 Each side, after its own reset, treats a handshake that it finds open as void. The core waits
 31 ``clk`` cycles after its reset and then until it sees the acknowledge low before it requests
