@@ -977,3 +977,12 @@ decided. CI (``make ci`` from a clean clone) passed at ``e4ebb5a``, ``86598c5``,
      - 
      - 
      - beats taken with ``m_axis_tready`` low: 2 x ``WIDTH`` + 40, final revision + 42; event to status bit at most 9 ``pclk`` periods from the capture edge (5 ns and 13 ns, 400 transfers each); ``runs/document_corrections.rst``
+   * - CI, after the document corrections
+     - clean clone of ``b2c3812``, empty HOME
+     - .ci/run
+     - 
+     - 
+     - 
+     - 
+     - 
+     - CI PASS, 23 steps in 1,393 s (1,405 s with set-up)
